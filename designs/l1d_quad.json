@@ -1,0 +1,76 @@
+{
+  "top": "l1d_quad",
+  "files": [
+    "rtl/l1d_clock_gate.sv",
+    "rtl/l1d_data_ram.sv",
+    "rtl/l1d_tag_ram.sv",
+    "rtl/l1d_sync.sv",
+    "rtl/l1d_reset_sync.sv",
+    "rtl/l1d_quad_tag.sv",
+    "rtl/l1d_quad_channel.sv",
+    "rtl/l1d_quad_align.sv",
+    "rtl/l1d_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "l1d_tb",
+    "files": [
+      "rtl/l1d_bank_conflict.sv",
+      "rtl/l1d_load_port.sv",
+      "rtl/l1d_store_queue.sv",
+      "rtl/l1d_slot.sv",
+      "rtl/l1d_gather_buffer.sv",
+      "rtl/l1d_write_through_queue.sv",
+      "rtl/l1d_reload_link.sv",
+      "rtl/l1d_fill.sv",
+      "rtl/l1d_poison.sv",
+      "rtl/l1d_clear_walk.sv",
+      "rtl/l1d_response.sv",
+      "rtl/l1d_regs.sv",
+      "rtl/l1d_regs_core.sv",
+      "rtl/l1d.sv",
+      "model/l1d_reference.sv",
+      "tb/l1d_tb.sv"
+    ],
+    "inc": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_quad0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/l1d_reference.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/l1d_quad/setup.tcl",
+    "sdc": [
+      "flow/l1d_quad/l1d_quad.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,3 @@
+.PHONY: test
+test:
+	scripts/ci_checks.sh

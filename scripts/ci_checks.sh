@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# runs the landing checks in order and prints one summary line
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/test
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    local minutes=$2
+    shift 2
+    local start=$SECONDS
+    if timeout "${minutes}m" "$@" >"$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+        tail -n 25 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# specification's checks on the sources
+step signoff_function 60 signoff run signoff/l1d.toml --only lock,design,bench,mutants
+step signoff_quad_function 20 signoff run signoff/l1d_quad.toml --only lock,design
+
+# project's own checks
+step gather_depths 20 scripts/gather_depths.sh
+
+# partition through global placement
+step quad_place 60 make quad-global-place
+step quad_floorplan_targets 5 make quad-check-floorplan
+step quad_early 20 signoff run signoff/l1d_quad.toml --early build/l1d_quad/3_global_place.odb
+
+# top level from its netlist
+step top_synth 30 make top-synth
+step top_early 20 signoff run signoff/l1d.toml --early build/l1d/1_synth.v
+
+echo "${failures[*]:+failed: ${failures[*]}}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

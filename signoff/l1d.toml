@@ -1,0 +1,30 @@
+include = "signoff/l1d.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/l1d/1_synth.v"
+odb = "build/l1d/6_final.odb"
+gds = "build/l1d/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "l1d_quad"
+lef = "build/l1d_quad/views/l1d_quad.lef"
+gds = "build/l1d_quad/6_final.gds"
+lib = { slow = "build/l1d_quad/views/l1d_quad_slow.lib", typical = "build/l1d_quad/views/l1d_quad_typical.lib", fast = "build/l1d_quad/views/l1d_quad_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/l1d/l1d.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/l1d/l1d.sdc"]
