@@ -1,0 +1,20 @@
+# synthesis
+set clock_period 1111
+set blackboxes {}
+set keep_modules {}
+
+# floorplan
+set die_area {0 0 100.224 140.4}
+set core_area {1.08 1.08 99.144 139.32}
+set utilization_target 54
+set routing_layers {M1 M6}
+set pin_layers {M4 M6}
+set channel_width 11.016
+set macro_halo 1.08
+
+# scan
+set scan_chains 8
+set synchronizer_stages {}
+
+# placement
+set place_density 0.62
