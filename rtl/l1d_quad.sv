@@ -187,34 +187,28 @@ module l1d_quad (
   assign fill_data = wr_select_q & (op_fill_first | (op_fill_last & fill_row_ready));
   assign data_write = op_store | fill_data | op_data_write;
 
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      bank_onehot[bank] = wr_bank_q == bank[2:0];
-    end
-  end
-
   // data array reads, both ways of every bank a load touches
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      use_port0[bank] = rd_valid_q[0] & rd_bank_mask_q[0][bank];
-      use_port1[bank] = rd_valid_q[1] & rd_bank_mask_q[1][bank] & ~use_port0[bank];
-      for (int way = 0; way < 2; way++) begin
-        read_enable[way][bank] = use_port0[bank] | use_port1[bank] | (op_data_read & way_onehot[way] & bank_onehot[bank]);
-      end
-      read_row[bank] = ({7{use_port0[bank]}} & rd_set_q[0])
-                     | ({7{use_port1[bank]}} & rd_set_q[1])
-                     | ({7{~use_port0[bank] & ~use_port1[bank]}} & wr_set_q);
+  for (genvar bank = 0; bank < 8; bank++) begin : g_read
+    assign bank_onehot[bank] = wr_bank_q == bank;
+    assign use_port0[bank] = rd_valid_q[0] & rd_bank_mask_q[0][bank];
+    assign use_port1[bank] = rd_valid_q[1] & rd_bank_mask_q[1][bank] & ~use_port0[bank];
+    assign read_row[bank] = ({7{use_port0[bank]}} & rd_set_q[0])
+                          | ({7{use_port1[bank]}} & rd_set_q[1])
+                          | ({7{~use_port0[bank] & ~use_port1[bank]}} & wr_set_q);
+
+    for (genvar way = 0; way < 2; way++) begin : g_way
+      assign read_enable[way][bank] = use_port0[bank] | use_port1[bank] | (op_data_read & way_onehot[way] & bank_onehot[bank]);
     end
   end
 
   // tag array access
-  always_comb begin
-    for (int copy = 0; copy < 2; copy++) begin
-      copy_read[copy] = rd_valid_q[copy] | op_store | (op_fill_first & (copy == 0)) | (op_tag_read & way_onehot[copy]);
-      copy_write_word[copy] = op_tag_write & way_onehot[copy];
-      copy_row[copy] = wr_valid_q ? wr_set_q : rd_set_q[copy];
-      compare_tag[copy] = op_store ? wr_tag_q : rd_tag_q[copy];
-    end
+  assign copy_read[0] = rd_valid_q[0] | op_store | op_fill_first | (op_tag_read & ~wr_way_q);
+  assign copy_read[1] = rd_valid_q[1] | op_store | (op_tag_read & wr_way_q);
+  assign copy_write_word = {2{op_tag_write}} & way_onehot;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    assign copy_row[copy] = wr_valid_q ? wr_set_q : rd_set_q[copy];
+    assign compare_tag[copy] = op_store ? wr_tag_q : rd_tag_q[copy];
   end
 
   l1d_quad_tag u_tag (
@@ -250,10 +244,10 @@ module l1d_quad (
       lookup_fill_first <= 1'b0;
       lookup_write_way <= '0;
     end else begin
-      for (int port = 0; port < 2; port++) begin
-        lookup_load_enable[port] <= {2{rd_valid_q[port]}} & way_enabled;
-        lookup_check[port] <= {2{rd_valid_q[port] | op_store}} & way_enabled;
-      end
+      lookup_load_enable[0] <= {2{rd_valid_q[0]}} & way_enabled;
+      lookup_load_enable[1] <= {2{rd_valid_q[1]}} & way_enabled;
+      lookup_check[0] <= {2{rd_valid_q[0] | op_store}} & way_enabled;
+      lookup_check[1] <= {2{rd_valid_q[1] | op_store}} & way_enabled;
       lookup_store_enable <= {2{op_store}} & way_enabled & ~({2{wr_select_q}} & way_onehot);
       lookup_force_way <= {2{op_data_read}} & way_onehot;
       lookup_tag_copy <= {2{op_tag_read}} & way_onehot;
@@ -264,9 +258,8 @@ module l1d_quad (
   end
 
   always_ff @(posedge clk) begin
-    for (int copy = 0; copy < 2; copy++) begin
-      lookup_expected[copy] <= {~^compare_tag[copy], 1'b1, compare_tag[copy]};
-    end
+    lookup_expected[0] <= {~^compare_tag[0], 1'b1, compare_tag[0]};
+    lookup_expected[1] <= {~^compare_tag[1], 1'b1, compare_tag[1]};
     if (op_data_read || op_tag_read) begin
       lookup_half[0] <= {wr_bank_q[2], ~wr_bank_q[2]};
       lookup_offset[0] <= {op_data_read ? wr_bank_q[1:0] : 2'b00, 3'b000};
@@ -297,14 +290,10 @@ module l1d_quad (
   end
 
   // way selection
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      store_way[way] = lookup_store_enable[way] & (match[0][way] | match[1][way]);
-      write_way_enable[way] = lookup_write_way[way] | store_way[way];
-      way_select[0][way] = (lookup_load_enable[0][way] & match[0][way]) | lookup_force_way[way];
-      way_select[1][way] = lookup_load_enable[1][way] & match[1][way];
-    end
-  end
+  assign store_way = lookup_store_enable & (match[0] | match[1]);
+  assign write_way_enable = lookup_write_way | store_way;
+  assign way_select[0] = (lookup_load_enable[0] & match[0]) | lookup_force_way;
+  assign way_select[1] = lookup_load_enable[1] & match[1];
 
   l1d_quad_channel u_channel_even (
     .clk               (clk),
@@ -341,33 +330,29 @@ module l1d_quad (
   // tag array reads share the port 0 result path
   assign tag_word = ({64{lookup_tag_copy[0]}} & tag_row[0]) | ({64{lookup_tag_copy[1]}} & tag_row[1]);
 
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      selected[port] = {odd_result[port][1], even_result[port][1], odd_result[port][0], even_result[port][0]};
-    end
-    selected[0][63:0] = selected[0][63:0] | tag_word;
-  end
+  assign selected[0] = {odd_result[0][1], even_result[0][1], odd_result[0][0], even_result[0][0] | tag_word};
+  assign selected[1] = {odd_result[1][1], even_result[1][1], odd_result[1][0], even_result[1][0]};
 
   // align stage
-  // The active flags are set in reset so that the ungated-reset data registers
-  // load zeros and the quadrant drives no stale bytes into the spine OR.
+  // The active flags are set in reset so that the gated data registers, which
+  // have no reset, load zeros and no stale bytes reach the spine OR. The
+  // alignment controls are reset so that the first result after reset is known.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       align_hit <= '0;
       align_perr <= '0;
+      align_offset <= '0;
+      align_size <= '0;
       align_active <= '1;
     end else begin
-      for (int port = 0; port < 2; port++) begin
-        align_hit[port] <= lookup_load_enable[port] & match[port];
-        align_perr[port] <= lookup_check[port] & parity_odd[port];
-      end
+      align_hit[0] <= lookup_load_enable[0] & match[0];
+      align_hit[1] <= lookup_load_enable[1] & match[1];
+      align_perr[0] <= lookup_check[0] & parity_odd[0];
+      align_perr[1] <= lookup_check[1] & parity_odd[1];
+      align_offset <= lookup_offset;
+      align_size <= lookup_size;
       align_active <= lookup_result;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    align_offset <= lookup_offset;
-    align_size <= lookup_size;
   end
 
   l1d_clock_gate u_align_gate0 (

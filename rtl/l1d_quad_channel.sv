@@ -22,18 +22,14 @@ module l1d_quad_channel (
   logic [1:0][1:0][1:0][63:0] half_data;
 
   // write fan-out
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int bit_index = 0; bit_index < 64; bit_index++) begin
-        write_mask[slot][bit_index] = write_byte_enable[slot][bit_index / 8];
-      end
+  for (genvar slot = 0; slot < 2; slot++) begin : g_mask
+    for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : g_byte
+      assign write_mask[slot][8 * byte_index +: 8] = {8{write_byte_enable[slot][byte_index]}};
     end
   end
 
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      write_enable[way] = write_bank_enable & {4{write_way_enable[way]}};
-    end
+  for (genvar way = 0; way < 2; way++) begin : g_write
+    assign write_enable[way] = write_bank_enable & {4{write_way_enable[way]}};
   end
 
   // arrays, bank i holds line bank 2i of the even channel or 2i+1 of the odd one
@@ -136,44 +132,31 @@ module l1d_quad_channel (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
+  for (genvar bank = 0; bank < 4; bank++) begin : g_row
+    always_ff @(posedge clk) begin
       row_match[bank] <= read_row[bank] == write_row;
     end
   end
 
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int bit_index = 0; bit_index < 64; bit_index++) begin
-          if (written[way][bank] && row_match[bank] && write_mask[bank % 2][bit_index]) begin
-            forwarded[way][bank][bit_index] = write_data[bank % 2][bit_index];
-          end else begin
-            forwarded[way][bank][bit_index] = ram_data[way][bank][bit_index];
-          end
-        end
-      end
+  for (genvar way = 0; way < 2; way++) begin : g_forward_way
+    for (genvar bank = 0; bank < 4; bank++) begin : g_forward_bank
+      logic [63:0] replace;
+
+      assign replace = {64{written[way][bank] & row_match[bank]}} & write_mask[bank % 2];
+      assign forwarded[way][bank] = (ram_data[way][bank] & ~replace) | (write_data[bank % 2] & replace);
     end
   end
 
   // half select ahead of the late way select
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      for (int way = 0; way < 2; way++) begin
-        for (int slot = 0; slot < 2; slot++) begin
-          half_data[port][way][slot] = ({64{half_select[port][0]}} & forwarded[way][slot])
-                                     | ({64{half_select[port][1]}} & forwarded[way][2 + slot]);
-        end
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      for (genvar way = 0; way < 2; way++) begin : g_way
+        assign half_data[port][way][slot] = ({64{half_select[port][0]}} & forwarded[way][slot])
+                                          | ({64{half_select[port][1]}} & forwarded[way][2 + slot]);
       end
-    end
-  end
 
-  always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        read_result[port][slot] = ({64{way_select[port][0]}} & half_data[port][0][slot])
-                                | ({64{way_select[port][1]}} & half_data[port][1][slot]);
-      end
+      assign read_result[port][slot] = ({64{way_select[port][0]}} & half_data[port][0][slot])
+                                     | ({64{way_select[port][1]}} & half_data[port][1][slot]);
     end
   end
 

@@ -58,26 +58,24 @@ module l1d_quad_tag (
   assign fill_valid = ~fill_poison;
   assign fill_entry = {^fill_tag ^ fill_valid, fill_valid, fill_tag};
 
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      if (fill_way[way]) begin
-        fill_row[32 * way +: 32] = fill_entry;
-      end else if (fill_source[32 * way + 30] && fill_source[32 * way +: 30] == fill_tag) begin
-        fill_row[32 * way +: 32] = {~fill_source[32 * way + 31], 1'b0, fill_source[32 * way +: 30]};
-      end else begin
-        fill_row[32 * way +: 32] = fill_source[32 * way +: 32];
-      end
-    end
+  for (genvar way = 0; way < 2; way++) begin : g_fill
+    logic [31:0] source_entry;
+    logic        duplicate;
+
+    assign source_entry = fill_source[32 * way +: 32];
+    assign duplicate = source_entry[30] & (source_entry[29:0] == fill_tag);
+
+    assign fill_row[32 * way +: 32] = fill_way[way] ? fill_entry
+                                    : duplicate ? {~source_entry[31], 1'b0, source_entry[29:0]}
+                                    : source_entry;
   end
 
   // both copies take every fill and clear
   assign fill_write = fill_last & fill_row_ready;
 
-  always_comb begin
-    for (int copy = 0; copy < 2; copy++) begin
-      copy_write[copy] = fill_write | clear | copy_write_word[copy];
-      copy_data[copy] = ({64{fill_write}} & fill_row) | ({64{copy_write_word[copy]}} & write_word);
-    end
+  for (genvar copy = 0; copy < 2; copy++) begin : g_write
+    assign copy_write[copy] = fill_write | clear | copy_write_word[copy];
+    assign copy_data[copy] = ({64{fill_write}} & fill_row) | ({64{copy_write_word[copy]}} & write_word);
   end
 
   l1d_tag_ram u_copy0 (
@@ -99,12 +97,10 @@ module l1d_quad_tag (
   );
 
   // compare and parity per way
-  always_comb begin
-    for (int copy = 0; copy < 2; copy++) begin
-      for (int way = 0; way < 2; way++) begin
-        match[copy][way] = row[copy][32 * way +: 32] == expected[copy];
-        parity_odd[copy][way] = ^row[copy][32 * way +: 32];
-      end
+  for (genvar copy = 0; copy < 2; copy++) begin : g_compare_copy
+    for (genvar way = 0; way < 2; way++) begin : g_compare_way
+      assign match[copy][way] = row[copy][32 * way +: 32] == expected[copy];
+      assign parity_odd[copy][way] = ^row[copy][32 * way +: 32];
     end
   end
 
