@@ -266,7 +266,6 @@ module l1d #(
     .clk             (clk),
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
-    .candidate_valid (store_valid),
     .candidate_addr  (store_addr),
     .candidate_data  (store_data),
     .candidate_be    (store_be),

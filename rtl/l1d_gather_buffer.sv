@@ -5,7 +5,6 @@ module l1d_gather_buffer #(
   input  logic                      core_rst_n,
   input  logic                      scan_en,
 
-  input  logic                      candidate_valid,
   input  logic [42:5]               candidate_addr,
   input  logic [255:0]              candidate_data,
   input  logic [31:0]               candidate_be,
@@ -34,8 +33,8 @@ module l1d_gather_buffer #(
   logic          youngest_open;
 
   logic          match;
-  logic          youngest_closed;
   logic          oldest_closed;
+  logic          youngest_draining;
   logic          merge;
   logic          allocate;
   logic [255:0]  masked_data;
@@ -46,16 +45,16 @@ module l1d_gather_buffer #(
   assign tail_next = (tail == 2'(ENTRIES - 1)) ? 2'd0 : tail + 2'd1;
 
   // close and drain
-  // A waiting store to the youngest half line keeps that entry open so that it merges, and any other
-  // waiting store closes it at once. A drain then frees the place in the cycle that the store needs it.
+  // A store to another half line closes the youngest entry in the cycle it arrives, so that entry can
+  // drain at the same edge and free the place the store takes.
   assign match = (count != 3'd0) & (entry_addr[youngest] == candidate_addr);
-  assign youngest_closed = candidate_valid ? ~match : ~youngest_open;
-  assign oldest_closed = (count > 3'd1) | youngest_closed;
-  assign drain = (count != 3'd0) & queue_space & oldest_closed;
-  assign place = match | (count < 3'(ENTRIES)) | drain;
+  assign oldest_closed = (count > 3'd1) | ~youngest_open;
+  assign drain = (count != 3'd0) & queue_space & (oldest_closed | (grant & ~match));
+  assign youngest_draining = (count == 3'd1) & queue_space & ~youngest_open;
+  assign place = (match & ~youngest_draining) | (count < 3'(ENTRIES)) | ((count != 3'd0) & queue_space & (oldest_closed | ~match));
 
-  assign merge = grant & match;
-  assign allocate = grant & ~match;
+  assign merge = grant & match & ~youngest_draining;
+  assign allocate = grant & ~merge;
 
   assign drain_addr = entry_addr[head];
   assign drain_data = entry_data[head];
