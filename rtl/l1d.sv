@@ -362,16 +362,16 @@ module l1d #(
   // fill poison
   assign held_valid = {departed_valid, wt_entry_valid, gather_valid, waiting_valid[2:1]};
 
-  always_comb begin
-    held_line[0] = waiting_addr[1][42:6];
-    held_line[1] = waiting_addr[2][42:6];
-    for (int entry = 0; entry < GATHER_ENTRIES; entry++) begin
-      held_line[entry + 2] = gather_addr[entry][42:6];
-    end
-    held_line[GATHER_ENTRIES + 2] = wt_entry_line[0];
-    held_line[GATHER_ENTRIES + 3] = wt_entry_line[1];
-    held_line[GATHER_ENTRIES + 4] = departed_line;
+  assign held_line[0] = waiting_addr[1][42:6];
+  assign held_line[1] = waiting_addr[2][42:6];
+
+  for (genvar entry = 0; entry < GATHER_ENTRIES; entry++) begin : g_held
+    assign held_line[entry + 2] = gather_addr[entry][42:6];
   end
+
+  assign held_line[GATHER_ENTRIES + 2] = wt_entry_line[0];
+  assign held_line[GATHER_ENTRIES + 3] = wt_entry_line[1];
+  assign held_line[GATHER_ENTRIES + 4] = departed_line;
 
   l1d_poison #(
     .HELD (HELD)

@@ -43,9 +43,12 @@ module l1d_clear_walk (
     end
   end
 
-  // the new mask reaches the quadrants as the walk starts
+  // The mask clears in reset and a different synchronized mask then restarts the walk, so the
+  // quadrants never see the new mask before their rows are cleared.
   always_ff @(posedge clk) begin
-    if (!core_rst_n || start) begin
+    if (!core_rst_n) begin
+      mask <= 8'h00;
+    end else if (start) begin
       mask <= way_disable;
     end
   end
