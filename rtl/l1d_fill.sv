@@ -20,12 +20,9 @@ module l1d_fill (
 );
 
   logic [127:0][2:0]  pointer;
-  logic [2:0]         start;
-  logic [7:0]         enabled;
-  logic [7:0]         rotated;
-  logic [2:0]         offset;
+  logic [7:0][2:0]    victim_table;
+  logic               all_disabled;
   logic [2:0]         first_victim;
-  logic               first_void;
   logic               open_void;
   logic [29:0]        open_tag;
   logic               first_beat;
@@ -34,25 +31,21 @@ module l1d_fill (
   assign first_beat = beat_valid & ~beat_last;
   assign last_beat = beat_valid & beat_last;
 
-  // victim: the first enabled way at or after the set's pointer
-  assign start = pointer[beat_addr[12:6]];
-  assign enabled = ~mask;
-
-  for (genvar way = 0; way < 8; way++) begin : g_rotate
-    assign rotated[way] = enabled[3'(start + 3'(way))];
-  end
-
-  always_comb begin
-    offset = 3'd0;
-    for (int way = 7; way >= 0; way--) begin
-      if (rotated[way]) begin
-        offset = 3'(way);
+  // The victim for each pointer value is registered from the mask to keep the pointer lookup alone
+  // in the slot cycle. The mask only changes as a walk starts, long before the next fill.
+  always_ff @(posedge clk) begin
+    for (int start = 0; start < 8; start++) begin
+      victim_table[start] <= 3'(start);
+      for (int step = 7; step >= 0; step--) begin
+        if (!mask[(start + step) % 8]) begin
+          victim_table[start] <= 3'((start + step) % 8);
+        end
       end
     end
+    all_disabled <= mask == 8'hff;
   end
 
-  assign first_victim = start + offset;
-  assign first_void = enabled == 8'h00;
+  assign first_victim = victim_table[pointer[beat_addr[12:6]]];
 
   // set, victim and line held between the beats
   always_ff @(posedge clk) begin
@@ -70,7 +63,7 @@ module l1d_fill (
       open_set <= beat_addr[12:6];
       open_tag <= beat_addr[42:13];
       open_victim <= first_victim;
-      open_void <= first_void;
+      open_void <= all_disabled;
     end
   end
 
@@ -86,7 +79,7 @@ module l1d_fill (
   end
 
   // beat in this slot
-  assign send = beat_last ? ~open_void : ~first_void;
+  assign send = beat_last ? ~open_void : ~all_disabled;
   assign set = beat_last ? open_set : beat_addr[12:6];
   assign tag = beat_last ? open_tag : beat_addr[42:13];
   assign victim = beat_last ? open_victim : first_victim;
