@@ -119,6 +119,7 @@ module l1d #(
   logic                change_waiting;
   logic                clear_valid;
   logic [6:0]          clear_set;
+  logic                pointer_clear;
 
   logic                fill_send;
   logic [6:0]          fill_set;
@@ -201,9 +202,13 @@ module l1d #(
     .sync_rst_n (fabric_rst_n)
   );
 
-  // one registered copy per quadrant, placed at its pin
-  always_ff @(posedge clk) begin
-    quad_rst_n <= {4{core_rst_n}};
+  // One registered copy per quadrant is placed at its pin. The keep attribute stops synthesis from
+  // merging the four copies.
+  for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : g_quad_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      quad_rst_n[quadrant] <= core_rst_n;
+    end
   end
 
   // load input registers
@@ -337,26 +342,27 @@ module l1d #(
     .walk_next      (walk_next),
     .change_waiting (change_waiting),
     .clear_valid    (clear_valid),
-    .clear_set      (clear_set)
+    .clear_set      (clear_set),
+    .pointer_clear  (pointer_clear)
   );
 
   // fill window and victim
   l1d_fill u_fill (
-    .clk         (clk),
-    .core_rst_n  (core_rst_n),
-    .beat_valid  (beat_valid),
-    .beat_last   (beat_last),
-    .beat_addr   (beat_addr[42:6]),
-    .mask        (mask),
-    .clear_valid (clear_valid),
-    .clear_set   (clear_set),
-    .send        (fill_send),
-    .set         (fill_set),
-    .tag         (fill_tag),
-    .victim      (fill_victim),
-    .open        (fill_open),
-    .open_set    (open_set),
-    .open_victim (open_victim)
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .beat_valid    (beat_valid),
+    .beat_last     (beat_last),
+    .beat_addr     (beat_addr[42:6]),
+    .mask          (mask),
+    .pointer_clear (pointer_clear),
+    .clear_set     (clear_set),
+    .send          (fill_send),
+    .set           (fill_set),
+    .tag           (fill_tag),
+    .victim        (fill_victim),
+    .open          (fill_open),
+    .open_set      (open_set),
+    .open_victim   (open_victim)
   );
 
   // fill poison

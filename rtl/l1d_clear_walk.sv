@@ -13,13 +13,15 @@ module l1d_clear_walk (
   output logic        walk_next,
   output logic        change_waiting,
   output logic        clear_valid,
-  output logic [6:0]  clear_set
+  output logic [6:0]  clear_set,
+  output logic        pointer_clear
 );
 
   logic       change;
   logic       start;
   logic       finish;
   logic [7:0] count;
+  logic       after_reset;
 
   // a change waits for an open fill and a beat already accepted
   assign change = way_disable != mask;
@@ -55,5 +57,16 @@ module l1d_clear_walk (
 
   assign clear_valid = active & ~count[7];
   assign clear_set = count[6:0];
+
+  // only the walk that follows a core reset zeroes the replacement pointers
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      after_reset <= 1'b1;
+    end else if (finish) begin
+      after_reset <= 1'b0;
+    end
+  end
+
+  assign pointer_clear = clear_valid & after_reset;
 
 endmodule

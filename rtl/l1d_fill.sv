@@ -6,7 +6,7 @@ module l1d_fill (
   input  logic         beat_last,
   input  logic [42:6]  beat_addr,
   input  logic [7:0]   mask,
-  input  logic         clear_valid,
+  input  logic         pointer_clear,
   input  logic [6:0]   clear_set,
 
   output logic         send,
@@ -67,10 +67,10 @@ module l1d_fill (
     end
   end
 
-  // the walk zeroes each set's pointer, so no reset is needed
+  // the walk after a core reset zeroes each set's pointer, so no reset is needed
   always_ff @(posedge clk) begin
     for (int row = 0; row < 128; row++) begin
-      if (clear_valid && clear_set == 7'(row)) begin
+      if (pointer_clear && clear_set == 7'(row)) begin
         pointer[row] <= 3'd0;
       end else if (last_beat && !open_void && open_set == 7'(row)) begin
         pointer[row] <= open_victim + 3'd1;
