@@ -45,8 +45,8 @@ module l1d_clear_walk (
     end
   end
 
-  // The mask clears in reset and a different synchronized mask then restarts the walk, so the
-  // quadrants never see the new mask before their rows are cleared.
+  // The mask is cleared in reset, and a synchronized mask that differs restarts the walk. Loading the
+  // synchronizer output during reset would keep an unknown value in four-state simulation.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       mask <= 8'h00;

@@ -118,7 +118,7 @@ module l1d_store_queue (
     end
   end
 
-  // ready only while the store now in the input register and one accepted at this edge both find a place
+  // the store in the input register and one accepted now must both find a place
   assign ready_next = ~walk_next & ({1'b0, count_next} + {2'b00, accept} <= 3'd1);
 
   always_ff @(posedge clk) begin
