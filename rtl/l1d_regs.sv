@@ -60,7 +60,7 @@ module l1d_regs (
 
   state_type   state;
   logic        write_pending;
-  logic [3:0]  data_register;
+  logic [3:0]  access_word;
   logic [7:0]  way_disable_mask;
   logic        select_tag;
   logic [6:0]  select_set;
@@ -99,21 +99,21 @@ module l1d_regs (
 
   // address phase decode
   logic       transfer_start;
-  logic [3:0] address_register;
+  logic [3:0] address_word;
   logic       address_mapped;
   logic       address_readable;
   logic       address_writable;
   logic       address_error;
   logic       address_core;
 
-  assign transfer_start = hsel && htrans[1] && hready && fabric_rst_n && (state == IDLE || state == ERROR_SECOND);
-  assign address_register = haddr[5:2];
-  assign address_mapped = haddr[11:6] == 6'd0 && haddr[1:0] == 2'd0 && address_register <= PARITY_CLEAR;
+  assign transfer_start = hsel && htrans[1] && hready && (state == IDLE || state == ERROR_SECOND);
+  assign address_word = haddr[5:2];
+  assign address_mapped = haddr[11:6] == 6'd0 && haddr[1:0] == 2'd0;
 
   always_comb begin
     address_readable = 1'b0;
     address_writable = 1'b0;
-    case (address_register)
+    case (address_word)
       WAY_DISABLE, ARRAY_SELECT, ARRAY_DATA_LO, ARRAY_DATA_HI: begin
         address_readable = 1'b1;
         address_writable = 1'b1;
@@ -130,7 +130,7 @@ module l1d_regs (
   end
 
   assign address_error = hsize != 3'd2 || !address_mapped || (hwrite ? !address_writable : !address_readable);
-  assign address_core = address_register >= ARRAY_COMMAND;
+  assign address_core = address_word >= ARRAY_COMMAND;
 
   // held request contents
   logic        core_acknowledged;
@@ -146,11 +146,11 @@ module l1d_regs (
   always_comb begin
     next_command = COMMAND_NONE;
     next_wdata = {array_data_high, array_data_low};
-    if (data_register == PARITY_CLEAR) begin
+    if (access_word == PARITY_CLEAR) begin
       next_command = COMMAND_PARITY_CLEAR;
       next_wdata = {32'd0, hwdata};
-    end else if (data_register != ARRAY_COMMAND) begin
-      next_command = COMMAND_PARITY_READ | {1'b0, data_register[1:0]};
+    end else if (access_word != ARRAY_COMMAND) begin
+      next_command = COMMAND_PARITY_READ | {1'b0, access_word[1:0]};
     end else if (hwdata == 32'd1) begin
       next_command = COMMAND_ARRAY_READ;
     end else if (hwdata == 32'd2) begin
@@ -165,7 +165,7 @@ module l1d_regs (
       hreadyout <= 1'b1;
       hresp <= 1'b0;
       write_pending <= 1'b0;
-      data_register <= WAY_DISABLE;
+      access_word <= WAY_DISABLE;
       request <= 1'b0;
     end else begin
       write_pending <= 1'b0;
@@ -205,7 +205,7 @@ module l1d_regs (
       endcase
 
       if (transfer_start) begin
-        data_register <= address_register;
+        access_word <= address_word;
         if (address_error) begin
           state <= ERROR_FIRST;
           hreadyout <= 1'b0;
@@ -250,7 +250,7 @@ module l1d_regs (
   always_ff @(posedge hclk) begin
     if (!fabric_rst_n && !core_ready_sync) begin
       way_disable_mask <= 8'd0;
-    end else if (write_pending && data_register == WAY_DISABLE) begin
+    end else if (write_pending && access_word == WAY_DISABLE) begin
       way_disable_mask <= hwdata[7:0];
     end
   end
@@ -268,18 +268,18 @@ module l1d_regs (
       array_data_high <= 32'd0;
       count_buffer <= 16'd0;
     end else begin
-      if (write_pending && data_register == ARRAY_SELECT) begin
+      if (write_pending && access_word == ARRAY_SELECT) begin
         select_set <= hwdata[6:0];
         select_bank <= hwdata[10:8];
         select_way <= hwdata[14:12];
         select_tag <= hwdata[16];
       end
 
-      if (write_pending && data_register == ARRAY_DATA_LO) begin
+      if (write_pending && access_word == ARRAY_DATA_LO) begin
         array_data_low <= hwdata;
       end
 
-      if (write_pending && data_register == ARRAY_DATA_HI) begin
+      if (write_pending && access_word == ARRAY_DATA_HI) begin
         array_data_high <= hwdata;
       end
 
@@ -296,7 +296,7 @@ module l1d_regs (
 
   // read data
   always_comb begin
-    case (data_register)
+    case (access_word)
       WAY_DISABLE: hrdata = {24'd0, way_disable_mask};
       STATUS: hrdata = {31'd0, core_ready_sync};
       ARRAY_SELECT: hrdata = {15'd0, select_tag, 1'b0, select_way, 1'b0, select_bank, 1'b0, select_set};

@@ -48,16 +48,16 @@ module l1d_regs_core (
   logic      abandoned;
 
   // core ready
-  // held low for three cycles after the reset so that the hclk synchronizer catches even the shortest core reset
-  logic ready_delay;
+  // held low for three more cycles after the reset, so that even the shortest core reset spans two hclk edges
+  logic [1:0] ready_delay;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ready_delay <= 1'b0;
+      ready_delay <= 2'b00;
       core_ready <= 1'b0;
     end else begin
-      ready_delay <= 1'b1;
-      core_ready <= ready_delay;
+      ready_delay <= {ready_delay[0], 1'b1};
+      core_ready <= ready_delay[1];
     end
   end
 
