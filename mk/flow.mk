@@ -23,7 +23,7 @@ endef
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("models/")))' $(1))
 
 FLOW_LIB := flow/lib/kit.tcl flow/lib/platform.tcl flow/lib/parasitics.tcl
-OPEN_LIB := $(FLOW_LIB) flow/lib/open.tcl
+OPEN_LIB := $(FLOW_LIB) flow/lib/open.tcl flow/lib/constraints.tcl
 
 # one block: $(1) target prefix, $(2) block name, $(3) rtl files
 define block_flow
@@ -44,7 +44,7 @@ $$($(2)_DIR)/1_synth.v: $$($(2)_DIR)/stamps/synth
 	@grep -A1 "Number of cells" $$($(2)_DIR)/reports/synth_stat.txt | head -n 2 || true
 
 $$($(2)_DIR)/stamps/floorplan: FORCE $$($(2)_DIR)/1_synth.v
-	$$(call stamp,$$($(2)_DIR)/1_synth.v flow/lib/floorplan.tcl $(FLOW_LIB) $$($(2)_SETUP) \
+	$$(call stamp,$$($(2)_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/constraints.tcl $(FLOW_LIB) $$($(2)_SETUP) \
 		flow/$(2)/floorplan.tcl flow/$(2)/pins.tcl flow/$(2)/pdn.tcl)
 $$($(2)_DIR)/2_floorplan.odb: $$($(2)_DIR)/stamps/floorplan
 	$$(call run_stage,$(2),floorplan,$(OPENROAD) -no_init -no_splash -exit flow/lib/floorplan.tcl)
@@ -55,12 +55,12 @@ $$($(2)_DIR)/2_scan.odb: $$($(2)_DIR)/stamps/scan
 	$$(call run_stage,$(2),scan,$(OPENROAD) -no_init -no_splash -exit flow/lib/scan.tcl)
 
 $$($(2)_DIR)/stamps/global_place: FORCE $$($(2)_DIR)/2_scan.odb
-	$$(call stamp,$$($(2)_DIR)/2_scan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl $(OPEN_LIB) $$($(2)_SETUP))
+	$$(call stamp,$$($(2)_DIR)/2_scan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/checks.tcl $(OPEN_LIB) $$($(2)_SETUP))
 $$($(2)_DIR)/3_global_place.odb: $$($(2)_DIR)/stamps/global_place
 	$$(call run_stage,$(2),global_place,$(OPENROAD) -no_init -no_splash -exit flow/lib/global_place.tcl)
 
 $$($(2)_DIR)/stamps/place: FORCE $$($(2)_DIR)/3_global_place.odb
-	$$(call stamp,$$($(2)_DIR)/3_global_place.odb flow/lib/place.tcl flow/lib/report_place.tcl $(OPEN_LIB) $$($(2)_SETUP))
+	$$(call stamp,$$($(2)_DIR)/3_global_place.odb flow/lib/place.tcl flow/lib/report_place.tcl flow/lib/checks.tcl $(OPEN_LIB) $$($(2)_SETUP))
 $$($(2)_DIR)/3_place.odb: $$($(2)_DIR)/stamps/place
 	$$(call run_stage,$(2),place,$(OPENROAD) -no_init -no_splash -exit flow/lib/place.tcl)
 	@cat $$($(2)_DIR)/reports/place_summary.txt

@@ -16,7 +16,7 @@ read_verilog $out/1_synth.v
 link_design $block
 source flow/lib/parasitics.tcl
 set_dont_use $dont_use_cells
-read_sdc flow/$block/$block.sdc
+source flow/lib/constraints.tcl
 
 # die, rows and tracks
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site

@@ -9,8 +9,11 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[ord::get_db_block] findBTe
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 source flow/lib/scan_stitch.tcl
+global_connect
 
 estimate_parasitics -placement
+set cells_legal 0
+source flow/lib/checks.tcl
 report_worst_slack -max
 report_tns
 write_db $out/3_global_place.odb

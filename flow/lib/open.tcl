@@ -7,5 +7,6 @@ read_db $out/$input
 source flow/lib/platform.tcl
 source flow/lib/parasitics.tcl
 set_dont_use $dont_use_cells
-read_sdc flow/$block/$block.sdc
+
+source flow/lib/constraints.tcl
 set_routing_layers -signal M2-[lindex $routing_layers end] -clock M4-[lindex $routing_layers end]

@@ -1,13 +1,20 @@
 set input 3_global_place.odb
 source flow/lib/open.tcl
 
+# Under case analysis scan_en is a constant, which repair passes over, yet its
+# net must still meet slew when it switches in shift mode.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+set cells_legal 1
+source flow/lib/checks.tcl
 
 estimate_parasitics -placement
 source flow/lib/report_place.tcl

@@ -28,7 +28,7 @@ foreach inst [$block_db getInsts] {
 
     set connections {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
             lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
         }
     }
