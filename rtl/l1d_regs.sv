@@ -129,8 +129,9 @@ module l1d_regs (
     endcase
   end
 
-  assign address_error = hsize != 3'd2 || !address_mapped || (hwrite ? !address_writable : !address_readable);
-  assign address_core = address_word >= ARRAY_COMMAND;
+  // a write to a read-only register or a read of a write-only one completes at once with OKAY and no effect
+  assign address_error = hsize != 3'd2 || !address_mapped || !(address_readable || address_writable);
+  assign address_core = address_word >= ARRAY_COMMAND && (hwrite ? address_writable : address_readable);
 
   // held request contents
   logic        core_acknowledged;
@@ -140,7 +141,7 @@ module l1d_regs (
   logic [63:0] next_wdata;
 
   assign core_acknowledged = acknowledge_sync && acknowledge_phase_sync == request_phase;
-  assign request_start = fabric_rst_n && state == PREPARE && core_ready_sync && !acknowledge_sync;
+  assign request_start = fabric_rst_n && state == PREPARE && next_command != COMMAND_NONE && core_ready_sync && !acknowledge_sync;
   assign request_done = state == WAIT_ACKNOWLEDGE && core_ready_sync && core_acknowledged;
 
   always_comb begin
@@ -172,7 +173,10 @@ module l1d_regs (
 
       case (state)
         PREPARE: begin
-          if (!core_ready_sync) begin
+          if (next_command == COMMAND_NONE) begin
+            state <= IDLE;
+            hreadyout <= 1'b1;
+          end else if (!core_ready_sync) begin
             state <= ERROR_FIRST;
             hresp <= 1'b1;
           end else if (!acknowledge_sync) begin
