@@ -68,6 +68,7 @@ module l1d_slot (
 
   logic array_blocked;
   logic slot_taken;
+  logic store_in_fill;
 
   // slot priority
   assign array_blocked = array_tag & array_write & open;
@@ -98,6 +99,7 @@ module l1d_slot (
   end
 
   // write bus
+  assign store_in_fill = open & (open_set == store_addr[12:6]);
   assign wr_valid = clear_valid | (beat_valid & fill_send) | array_grant | store_grant;
 
   always_comb begin
@@ -124,7 +126,7 @@ module l1d_slot (
     end
   end
 
-  // A store never writes the way being filled, so it names that way while a fill is open.
+  // A store never writes the way being filled, so it names that way when it falls in the fill's set.
   always_comb begin
     if (beat_valid) begin
       wr_select = 4'b0001 << fill_victim[2:1];
@@ -133,7 +135,7 @@ module l1d_slot (
       wr_select = 4'b0001 << array_way[2:1];
       wr_way = array_way[0];
     end else begin
-      wr_select = open ? 4'b0001 << open_victim[2:1] : 4'b0000;
+      wr_select = store_in_fill ? 4'b0001 << open_victim[2:1] : 4'b0000;
       wr_way = open_victim[0];
     end
   end
