@@ -42,6 +42,7 @@ package l1d_reference;
     bit [2:0]   size;
     int         cycle;
     bit         replay_required;
+    bit         replay_allowed;
     string      replay_reason;
     int         store_sequence;
     bit         hit_certain;
@@ -115,6 +116,8 @@ package l1d_reference;
     int        fill_way;
     int        fill_presented;
     bit        last_fill_poisoned;
+    bit        fill_dropped;
+    bit [6:0]  fill_dropped_set;
 
     // stores outstanding and recently written
     store_record stores [$];
@@ -162,6 +165,8 @@ package l1d_reference;
       fill_open = 0;
       fill_way = -1;
       last_fill_poisoned = 0;
+      fill_dropped = 0;
+      fill_dropped_set = '0;
       stores.delete();
       written.delete();
       for (int quadrant = 0; quadrant < QUADRANTS; quadrant++) begin
@@ -265,15 +270,16 @@ package l1d_reference;
       int hit_way;
       int possible_way;
 
+      set = set_of(address);
       record.port = port;
       record.address = address;
       record.size = size;
       record.cycle = cycle;
       record.replay_required = 0;
+      record.replay_allowed = fill_dropped && fill_dropped_set == set;
       record.replay_reason = "";
       record.store_sequence = stores.size() > 0 ? stores[$].number : -1;
       record.unchecked = 0;
-      set = set_of(address);
 
       // replays the rules demand
       if (beat_accepted) begin
@@ -346,7 +352,7 @@ package l1d_reference;
       record.way = way0 >= 0 ? way0 : way1;
       store_count++;
 
-      if (fill_open && record.way == fill_way)
+      if (fill_open && record.way == fill_way && fill_line[6:0] == set)
         record.way = -1;
       if (record.way >= 0) begin
         for (int byte_index = 0; byte_index < 32; byte_index++)
@@ -447,8 +453,13 @@ package l1d_reference;
         return;
       set = address[7:1];
       fill_way = victim(set);
-      if (fill_way < 0)
+
+      // with every way disabled nothing is written, but the set may still be held as if open
+      if (fill_way < 0) begin
+        fill_dropped = 1;
+        fill_dropped_set = set;
         return;
+      end
       fill_open = 1;
       fill_line = address[37:1];
       fill_presented = presented;
@@ -473,6 +484,7 @@ package l1d_reference;
       int set;
       bit poison;
       bit [29:0] tag;
+      fill_dropped = 0;
       if (!fill_open)
         return;
       set = fill_line[6:0];

@@ -158,13 +158,11 @@ module l1d_tb;
   bit        random_loads;
   bit        random_stores;
   bit        random_reloads;
-  bit        workload_loads;
   int        load_percent;
   int        store_percent;
   int        reload_percent;
   int        wt_ready_percent;
   bit [36:0] pool [$];
-  bit [36:0] resident [$];
 
   // reload link
   int            reload_phase;
@@ -194,16 +192,15 @@ module l1d_tb;
   bit [6:0]  array_write_set;
   bit        array_data_known;
   bit        array_data_tag;
-  bit [63:0] array_data_expected;
   bit [1:0]  array_data_loose;
   bit        ahb_aborted;
   bit [63:0] array_before;
   bit        array_before_known;
   bit        side_busy;
+  bit        started;
 
   // workload figures
   int load_bytes;
-  int load_cycles;
   bit count_load_bytes;
   int stores_counted;
   bit count_stores;
@@ -255,10 +252,6 @@ module l1d_tb;
     bit [5:0] offset;
     offset = 6'(random_below(64));
     return offset & ~6'((1 << size) - 1);
-  endfunction
-
-  function automatic bit [7:0] banks(bit [42:0] address, bit [2:0] size);
-    return banks_of(address, size);
   endfunction
 
   // store data differs from memory at every enabled byte, so a merge is never ambiguous
@@ -328,7 +321,7 @@ module l1d_tb;
       fail($sformatf("port %0d load %h: data %h without hit", record.port, record.address, data));
 
     if (replay) begin
-      allowed = record.replay_required || record.unchecked;
+      allowed = record.replay_required || record.replay_allowed || record.unchecked;
       allowed |= ready_low_any(record.cycle - 1, record.cycle + 1);
       allowed |= model.store_may_be_unslotted(record.store_sequence, record.cycle + 1, cycle);
       allowed |= record.cycle + 1 >= array_from && record.cycle + 1 <= array_until + 2;
@@ -422,6 +415,7 @@ module l1d_tb;
     bit ignore_responses;
     bit beat_real;
     bit beat_first;
+    bit beat_dropped;
     bit store_now;
     int first_index;
     int slot;
@@ -510,10 +504,13 @@ module l1d_tb;
     // what this edge accepts
     beat_real = 0;
     beat_first = 0;
+    beat_dropped = 0;
     if (rl_valid && rl_ready && !in_reset) begin
       beat_first = !rl_last;
-      if (beat_first)
+      if (beat_first) begin
         beat_real = !model.fill_open && model.victim(rl_addr[12:6]) >= 0;
+        beat_dropped = !model.fill_open && !beat_real;
+      end
       else
         beat_real = model.fill_open;
     end
@@ -528,6 +525,7 @@ module l1d_tb;
                                            load_valid[0], load_address[0], load_size[0],
                                            beat_real, store_now, st_addr, cycle);
         item.optional = cycle < release_cycle + 4;
+        item.record.replay_allowed |= beat_dropped;
         if (array_write_busy && array_write_set == load_address[port][12:6])
           item.record.unchecked = 1;
         expected.push_back(item);
@@ -967,7 +965,8 @@ module l1d_tb;
     REQUEST_READ,
     REQUEST_ERROR_WRITE,
     REQUEST_ERROR_READ,
-    REQUEST_RAW_WRITE
+    REQUEST_RAW_WRITE,
+    REQUEST_RAW_READ
   } request_kind_t;
 
   bit            request_busy;
@@ -1008,6 +1007,27 @@ module l1d_tb;
     error = request_error;
   endtask
 
+  task automatic raw_read(bit [11:0] address, output bit [31:0] value, output bit error);
+    request(REQUEST_RAW_READ, address, 32'h0, 3'd2);
+    value = request_result;
+    error = request_error;
+  endtask
+
+  task automatic ignored_write(bit [11:0] address, bit [31:0] value);
+    bit error;
+    raw_write(address, value, error);
+    if (error)
+      fail($sformatf("AHB write of %h to %h: ERROR, expected OKAY with no effect", value, address));
+  endtask
+
+  task automatic zero_read(bit [11:0] address);
+    bit [31:0] value;
+    bit error;
+    raw_read(address, value, error);
+    if (error || value != 32'h0)
+      fail($sformatf("AHB read of write-only %h: %s %h, expected OKAY and 0", address, error ? "ERROR" : "OKAY", value));
+  endtask
+
   initial begin
     bit [31:0] value;
     bit error;
@@ -1020,7 +1040,7 @@ module l1d_tb;
           REQUEST_READ: register_read(request_address, value);
           REQUEST_ERROR_WRITE, REQUEST_ERROR_READ: register_error(request_kind == REQUEST_ERROR_WRITE, request_address, request_size);
           default: begin
-            ahb_transfer(1, request_address, request_data, request_size, value, error);
+            ahb_transfer(request_kind == REQUEST_RAW_WRITE, request_address, request_data, request_size, value, error);
             request_error = error;
           end
         endcase
@@ -1084,6 +1104,15 @@ module l1d_tb;
     while (model.walk_expected)
       @(negedge clk);
     hold_new_fills = 0;
+  endtask
+
+  // traffic stops, every store drains, and the verdict is printed
+  task automatic end_run();
+    random_loads = 0;
+    random_stores = 0;
+    random_reloads = 0;
+    wait_quiet();
+    finish_run();
   endtask
 
   // side activity started with fork
@@ -1712,6 +1741,17 @@ module l1d_tb;
     expect_error(1, ARRAY_SELECT, 3'd1);
     read_register(ARRAY_SELECT, value);
 
+    // wrong-direction accesses and unknown commands complete with OKAY and no effect
+    ignored_write(STATUS, 32'h0);
+    ignored_write(PARITY_COUNT0, 32'hFFFF);
+    ignored_write(ARRAY_COMMAND, 32'h3);
+    read_register(STATUS, value);
+    check_parity_counts();
+    read_register(ARRAY_DATA_LO, value);
+    read_register(ARRAY_DATA_HI, value);
+    zero_read(ARRAY_COMMAND);
+    zero_read(PARITY_CLEAR);
+
     // reads of filled rows and a data word written into a resident line
     fill_set(90, 0, 8);
     for (int way = 0; way < 8; way++)
@@ -1910,10 +1950,13 @@ module l1d_tb;
     fabric_reset_pulse(5);
     wait_side();
 
-    // a write in the first cycle after release takes effect or ends in ERROR
+    // transfers sampled in the two edges after hresetn rises are ignored, so the first one starts after them
+    @(posedge hclk);
+    #0.1;
     raw_write(ARRAY_SELECT, 32'h0000_1234, error);
-    if (!error)
-      model.register_array_select = 32'h0000_1234;
+    if (error)
+      fail("AHB write in the first cycle after the fabric reset ended in ERROR");
+    model.register_array_select = 32'h0000_1234;
     read_register(ARRAY_SELECT, value);
     read_register(WAY_DISABLE, value);
     read_register(ARRAY_DATA_LO, value);
@@ -2016,7 +2059,6 @@ module l1d_tb;
     random_loads = 0;
     random_stores = 0;
     random_reloads = 0;
-    workload_loads = 0;
     load_percent = 0;
     store_percent = 0;
     reload_percent = 0;
@@ -2037,13 +2079,12 @@ module l1d_tb;
     array_data_known = 1;
     array_data_tag = 0;
     array_data_loose = 2'b00;
-    array_data_expected = '0;
     array_before = '0;
     array_before_known = 0;
+    started = 0;
     ahb_aborted = 0;
     side_busy = 0;
     load_bytes = 0;
-    load_cycles = 0;
     count_load_bytes = 0;
     stores_counted = 0;
     count_stores = 0;
@@ -2067,27 +2108,107 @@ module l1d_tb;
     random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20);
     watchdog_cycles = 20000;
 
-    start_up();
     case (test)
-      "workload": run_workload();
-      "loads": run_loads();
-      "stores": run_stores();
-      "fills": run_fills();
-      "poison": run_poison();
-      "repair": run_repair();
-      "parity": run_parity();
-      "array": run_array();
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
-      "random": run_random();
-      default: fail($sformatf("unknown test %s", test));
+      "workload", "loads", "stores", "fills", "poison", "repair", "parity", "array", "core_reset", "fabric_reset",
+      "random": ;
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        finish_run();
+      end
     endcase
-    random_loads = 0;
-    random_stores = 0;
-    random_reloads = 0;
-    wait_quiet();
-    finish_run();
+    start_up();
+    started = 1;
   end
+
+  // every test in its own process, which keeps each one a separate function after Verilator inlines the tasks
+  initial begin
+    @(posedge started);
+    if (test == "workload") begin
+      run_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge started);
+    if (test == "loads") begin
+      run_loads();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge started);
+    if (test == "stores") begin
+      run_stores();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge started);
+    if (test == "fills") begin
+      run_fills();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge started);
+    if (test == "poison") begin
+      run_poison();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge started);
+    if (test == "repair") begin
+      run_repair();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge started);
+    if (test == "parity") begin
+      run_parity();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge started);
+    if (test == "array") begin
+      run_array();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge started);
+    if (test == "core_reset") begin
+      run_core_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge started);
+    if (test == "fabric_reset") begin
+      run_fabric_reset();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(posedge started);
+    if (test == "random") begin
+      run_random();
+      end_run();
+    end
+  end
+
 
   // watchdog
   initial begin
