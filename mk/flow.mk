@@ -41,7 +41,7 @@ $$($(2)_DIR)/stamps/synth: FORCE
 	$$(call stamp,$(3) flow/lib/synth.tcl flow/lib/kit.tcl flow/$(2)/setup.tcl)
 $$($(2)_DIR)/1_synth.v: $$($(2)_DIR)/stamps/synth
 	$$(call run_stage,$(2),synth,SYNTH_FILES="$(3)" $(YOSYS) -c flow/lib/synth.tcl)
-	@grep -A1 "Number of cells" $$($(2)_DIR)/reports/synth_stat.txt | head -n 2 || true
+	@grep -E " cells$$$$" $$($(2)_DIR)/reports/synth_stat.txt | tail -n 1
 
 $$($(2)_DIR)/stamps/floorplan: FORCE $$($(2)_DIR)/1_synth.v
 	$$(call stamp,$$($(2)_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/constraints.tcl $(FLOW_LIB) $$($(2)_SETUP) \
@@ -55,12 +55,12 @@ $$($(2)_DIR)/2_scan.odb: $$($(2)_DIR)/stamps/scan
 	$$(call run_stage,$(2),scan,$(OPENROAD) -no_init -no_splash -exit flow/lib/scan.tcl)
 
 $$($(2)_DIR)/stamps/global_place: FORCE $$($(2)_DIR)/2_scan.odb
-	$$(call stamp,$$($(2)_DIR)/2_scan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/checks.tcl $(OPEN_LIB) $$($(2)_SETUP))
+	$$(call stamp,$$($(2)_DIR)/2_scan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/groups.tcl flow/lib/checks.tcl $(OPEN_LIB) $$($(2)_SETUP))
 $$($(2)_DIR)/3_global_place.odb: $$($(2)_DIR)/stamps/global_place
 	$$(call run_stage,$(2),global_place,$(OPENROAD) -no_init -no_splash -exit flow/lib/global_place.tcl)
 
 $$($(2)_DIR)/stamps/place: FORCE $$($(2)_DIR)/3_global_place.odb
-	$$(call stamp,$$($(2)_DIR)/3_global_place.odb flow/lib/place.tcl flow/lib/report_place.tcl flow/lib/checks.tcl $(OPEN_LIB) $$($(2)_SETUP))
+	$$(call stamp,$$($(2)_DIR)/3_global_place.odb flow/lib/place.tcl flow/lib/report_place.tcl flow/lib/groups.tcl flow/lib/checks.tcl $(OPEN_LIB) $$($(2)_SETUP))
 $$($(2)_DIR)/3_place.odb: $$($(2)_DIR)/stamps/place
 	$$(call run_stage,$(2),place,$(OPENROAD) -no_init -no_splash -exit flow/lib/place.tcl)
 	@cat $$($(2)_DIR)/reports/place_summary.txt

@@ -55,3 +55,21 @@ foreach inst [$block_db getInsts] {
     place_macro -macro_name [$inst getName] -location [list $tag_x [expr {$tag_y0 + $copy * $tag_height}]] \
         -orientation MY -exact
 }
+
+# Each channel holds only the logic of its bank channel: an exclusive region
+# between the two columns that face it, for the cells of that channel unit.
+set channel_unit {c1 u_channel_even c2 u_channel_odd}
+set channel_edges [list c1 [list [expr {$column_x(A) + $data_width}] $column_x(B)] \
+    c2 [list [expr {$column_x(C) + $data_width}] $column_x(D)]]
+foreach {channel unit} $channel_unit {
+    lassign [dict get $channel_edges $channel] left right
+    set region [odb::dbRegion_create $block_db $channel]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [$core yMin] [ord::microns_to_dbu $right] [$core yMax]
+    set group [odb::dbGroup_create $region $channel]
+    foreach inst [$block_db getInsts] {
+        if {[string match $unit/* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $group addInst $inst
+        }
+    }
+}

@@ -1,7 +1,7 @@
 # synthesis
 set clock_period 1111
 set blackboxes {}
-set keep_modules {}
+set keep_modules {l1d_quad_channel}
 
 # floorplan
 set die_area {0 0 100.224 140.4}

@@ -5,8 +5,10 @@ source flow/lib/open.tcl
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[ord::get_db_block] findBTerm scan_en] getNet] getName] \
     -buffer_name scan_en_buffer
+source flow/lib/groups.tcl
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+source flow/lib/groups.tcl
 
 source flow/lib/scan_stitch.tcl
 global_connect

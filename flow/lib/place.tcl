@@ -7,9 +7,12 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+source flow/lib/groups.tcl
 
+# Cells that global placement left over a macro or in a channel they do not
+# belong to may have to cross a macro column to reach a legal row.
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement -max_displacement {2000 520}
 optimize_mirroring
 check_placement -verbose
 global_connect

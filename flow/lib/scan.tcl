@@ -6,7 +6,8 @@ set db [ord::get_db]
 set scan_enable [[$block_db findBTerm scan_en] getNet]
 
 # Every flop but a synchronizer stage becomes the scan flop of the same drive.
-# SDFH has the same D, CLK and QN as DFFHQN, so the functional nets carry over.
+# SDFH has the same D, CLK and QN as DFFHQN, so the functional nets and the
+# placement group carry over.
 set swapped 0
 set kept {}
 foreach inst [$block_db getInsts] {
@@ -32,8 +33,12 @@ foreach inst [$block_db getInsts] {
             lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
         }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block_db [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     foreach {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
     }

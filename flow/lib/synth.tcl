@@ -34,10 +34,10 @@ foreach name $blackboxes {
 }
 
 # elaborate
-read_slang -j $::env(THREADS) --top $block --ignore-assertions {*}$slang_args {*}$::env(SYNTH_FILES)
+read_slang -j $::env(THREADS) --top $block --keep-hierarchy --ignore-assertions {*}$slang_args {*}$::env(SYNTH_FILES)
 hierarchy -check -top $block
 foreach name $keep_modules {
-    setattr -mod -set keep_hierarchy 1 $name
+    setattr -mod -set keep_hierarchy 1 "$name*"
 }
 
 # generic synthesis; flops take the names of their rtl registers before the

@@ -1,0 +1,90 @@
+# Repair adds buffers without a placement group. A buffer or inverter joins a
+# group when everything it drives belongs to that group or is a macro beside its
+# region, or when it sits inside the region and repeats a signal that a member
+# drives out of it. Buffer trees grow from the loads back, so the pass repeats
+# until nothing joins.
+set block_db [ord::get_db_block]
+set group_of_macro {}
+set group_by_name {}
+foreach group [$block_db getGroups] {
+    dict set group_by_name [$group getName] $group
+    set region [$group getRegion]
+    foreach box [$region getBoundaries] {
+        foreach inst [$block_db getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set macro [$inst getBBox]
+            if {[$macro xMax] >= [$box xMin] && [$macro xMin] <= [$box xMax]
+                && [$macro yMax] >= [$box yMin] && [$macro yMin] <= [$box yMax]} {
+                dict set group_of_macro [$inst getName] $group
+            }
+        }
+    }
+}
+
+set joined 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block_db getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getBTermCount] > 0} {
+            continue
+        }
+        set groups {}
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set load_inst [$load getInst]
+            if {[$load_inst getGroup] ne "NULL"} {
+                lappend groups [[$load_inst getGroup] getName]
+            } elseif {[dict exists $group_of_macro [$load_inst getName]]} {
+                lappend groups [[dict get $group_of_macro [$load_inst getName]] getName]
+            } else {
+                lappend groups ""
+            }
+        }
+        set groups [lsort -unique $groups]
+        set group ""
+        if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
+            set group [dict get $group_by_name [lindex $groups 0]]
+        }
+
+        set driver ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set driver [[$iterm getNet] getFirstOutput]
+            }
+        }
+        if {$group eq "" && $driver ne "" && $driver ne "NULL" && [[$driver getInst] getGroup] ne "NULL"} {
+            set driver_group [[$driver getInst] getGroup]
+            set box [lindex [[$driver_group getRegion] getBoundaries] 0]
+            lassign [$inst getLocation] x y
+            if {[$inst isPlaced] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set group $driver_group
+            }
+        }
+
+        if {$group ne ""} {
+            $group addInst $inst
+            incr joined
+            set changed 1
+
+            # a placed cell moves inside its region, for the legalizer to finish
+            if {[$inst isPlaced]} {
+                set box [lindex [[$group getRegion] getBoundaries] 0]
+                set cell [$inst getBBox]
+                lassign [$inst getLocation] x y
+                set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$cell getDX])}]
+                set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$cell getDY])}]
+                $inst setLocation $x $y
+            }
+        }
+    }
+}
+puts "cells joined to placement groups: $joined"
