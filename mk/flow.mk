@@ -72,9 +72,9 @@ QUAD_FILES := $(if $(wildcard designs/l1d_quad.json),$(call design_files,designs
 $(eval $(call block_flow,quad,l1d_quad,$(QUAD_FILES)))
 
 .PHONY: quad-check-floorplan
-quad-check-floorplan: $(BUILD)/l1d_quad/3_global_place.odb
-	BLOCK=l1d_quad CHECK_ODB=$(BUILD)/l1d_quad/3_global_place.odb \
-		$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+quad-check-floorplan: $(BUILD)/l1d_quad/3_place.odb
+	BLOCK=l1d_quad CHECK_ODB=$(BUILD)/l1d_quad/3_place.odb \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 .PHONY: FORCE
 FORCE:
