@@ -1908,7 +1908,7 @@ module l1d_tb;
     check_line(test_line(104, 0));
   endtask
 
-  // fabric reset alone keeps the mask; both resets together clear it
+  // a fabric reset alone keeps the mask, a reset of both domains clears it
   task automatic fabric_reset_pulse(int cycles);
     @(posedge hclk);
     #0.3;
