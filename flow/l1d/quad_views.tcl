@@ -32,4 +32,42 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 read_sdc flow/$block/$block.sdc
 estimate_parasitics -placement
-write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
+
+# Before its clock tree is built, the block is modelled with an ideal clock.
+# write_timing_model still measures an insertion delay on the unbuffered clock
+# nets (about 680 ps), which the top would subtract from every output arc, so
+# those groups are left out. A block with a tree keeps them and its arcs
+# count from the clock pin.
+set clock_tree_built [regexp {[4-6]_\w+\.odb$} $source]
+if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+set model $views/${block}_$corner.lib
+write_timing_model -library_name ${block}_$corner -cell_name $block $model
+if {!$clock_tree_built} {
+    set file [open $model]
+    set lines [split [read $file] "\n"]
+    close $file
+    set kept {}
+    set group {}
+    set depth 0
+    foreach line $lines {
+        if {$depth == 0 && [regexp {^\s*timing\(\) \{} $line]} {
+            set group [list $line]
+            set depth 1
+            continue
+        }
+        if {$depth > 0} {
+            lappend group $line
+            incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            if {$depth == 0 && ![string match *_clock_tree_path* [join $group]]} {
+                lappend kept {*}$group
+            }
+            continue
+        }
+        lappend kept $line
+    }
+    set file [open $model w]
+    puts -nonewline $file [join $kept "\n"]
+    close $file
+}
