@@ -102,7 +102,9 @@ set_max_delay 1111 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # Request, acknowledge and core-ready levels cross into l1d_sync stages. The
-# bound keeps their wires short; hold has no meaning between the domains.
+# bound keeps their wires short; hold has no meaning between the domains. The
+# launching clock is named, because the synchronizer's own reset reaches the
+# same pins from inside its domain.
 set fabric_to_core_sync [get_pins {
     u_regs_core.u_request_sync.stage1_reg/D
     u_regs_core.g_way_disable_sync[*].u_way_disable_sync.stage1_reg/D}]
@@ -110,10 +112,10 @@ set core_to_fabric_sync [get_pins {
     u_regs.u_core_ready_sync.stage1_reg/D
     u_regs.u_acknowledge_sync.stage1_reg/D
     u_regs.u_acknowledge_phase_sync.stage1_reg/D}]
-set_max_delay 1111 -ignore_clock_latency -to $fabric_to_core_sync
-set_false_path -hold -to $fabric_to_core_sync
-set_max_delay 1111 -ignore_clock_latency -to $core_to_fabric_sync
-set_false_path -hold -to $core_to_fabric_sync
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to $fabric_to_core_sync
+set_false_path -hold -from [get_clocks hclk] -to $fabric_to_core_sync
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $core_to_fabric_sync
+set_false_path -hold -from [get_clocks clk] -to $core_to_fabric_sync
 
 # The request fields and the response word are held for the whole handshake and
 # sampled only after the synchronized request or acknowledge, so they need the
