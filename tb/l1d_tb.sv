@@ -194,6 +194,7 @@ module l1d_tb;
   bit        array_data_tag;
   bit [1:0]  array_data_loose;
   bit        ahb_aborted;
+  int        ahb_wait_states;
   bit [63:0] array_before;
   bit        array_before_known;
   bit        side_busy;
@@ -792,6 +793,7 @@ module l1d_tb;
     ahb_htrans <= 2'b00;
     ahb_hwdata <= write ? write_data : 32'h0;
     waited_error = 0;
+    ahb_wait_states = 0;
     forever begin
       @(posedge hclk);
       if (!hresetn) begin
@@ -802,6 +804,11 @@ module l1d_tb;
         break;
       if (ahb_hresp === 1'b1)
         waited_error = 1;
+      ahb_wait_states++;
+      if (ahb_wait_states == 1000) begin
+        fail($sformatf("AHB %s %h: no response after 1000 wait states", write ? "write" : "read", address));
+        finish_run();
+      end
     end
     error = ahb_hresp === 1'b1;
     read_data = ahb_hrdata;
@@ -976,6 +983,7 @@ module l1d_tb;
   bit [2:0]      request_size;
   bit [31:0]     request_result;
   bit            request_error;
+  int            request_wait_states;
 
   task automatic request(request_kind_t kind, bit [11:0] address, bit [31:0] data, bit [2:0] size);
     while (request_busy)
@@ -1013,19 +1021,28 @@ module l1d_tb;
     error = request_error;
   endtask
 
+  // wrong-direction accesses take no wait state, unknown commands one
   task automatic ignored_write(bit [11:0] address, bit [31:0] value);
     bit error;
+    int expected_waits;
+    string response;
+    expected_waits = address == ARRAY_COMMAND ? 1 : 0;
     raw_write(address, value, error);
-    if (error)
-      fail($sformatf("AHB write of %h to %h: ERROR, expected OKAY with no effect", value, address));
+    response = error ? "ERROR" : "OKAY";
+    if (error || request_wait_states != expected_waits)
+      fail($sformatf("AHB write of %h to %h: %s after %0d wait states, expected OKAY after %0d and no effect", value,
+                     address, response, request_wait_states, expected_waits));
   endtask
 
   task automatic zero_read(bit [11:0] address);
     bit [31:0] value;
     bit error;
+    string response;
     raw_read(address, value, error);
-    if (error || value != 32'h0)
-      fail($sformatf("AHB read of write-only %h: %s %h, expected OKAY and 0", address, error ? "ERROR" : "OKAY", value));
+    response = error ? "ERROR" : "OKAY";
+    if (error || value != 32'h0 || request_wait_states != 0)
+      fail($sformatf("AHB read of write-only %h: %s %h after %0d wait states, expected OKAY and 0 at once", address,
+                     response, value, request_wait_states));
   endtask
 
   initial begin
@@ -1045,6 +1062,7 @@ module l1d_tb;
           end
         endcase
         request_result = value;
+        request_wait_states = ahb_wait_states;
         request_busy = 0;
       end
     end
@@ -1465,6 +1483,20 @@ module l1d_tb;
       wait_reloads();
       wait_cycles(12);
     end
+
+    // every set takes two lines in two ways
+    at = cycle + 1;
+    for (int set = 0; set < 128; set++) begin
+      plan_reload(at, test_line(set, 50), 1'b0, 0);
+      plan_reload(at, test_line(set, 51), 1'b1, 0);
+    end
+    wait_reloads();
+    at = cycle + 2;
+    for (int set = 0; set < 128; set++) begin
+      plan_load(at + set, 0, address_of(test_line(set, 50), 6'h00), 3'd5);
+      plan_load(at + set, 1, address_of(test_line(set, 51), 6'h20), 3'd5);
+    end
+    wait_cycles(at + 128 - cycle + 8);
   endtask
 
   // one poison case: store timing against the first beat
@@ -1592,7 +1624,7 @@ module l1d_tb;
     int at;
     bit [36:0] line;
     bit [63:0] word;
-    watchdog_cycles = 14000;
+    watchdog_cycles = 30000;
 
     // changes in traffic
     pool.delete();
@@ -1663,6 +1695,63 @@ module l1d_tb;
     change_way_disable(8'h00);
     fill(test_line(71, 0), 1'b1);
     check_line(test_line(71, 0));
+
+    check_victims();
+  endtask
+
+  // the tag row of copy 0 that holds a line's way
+  task automatic check_victim_row(bit [36:0] line);
+    bit [63:0] word;
+    int way;
+    way = model.resident_way(line);
+    if (way >= 0)
+      array_read(1, 2 * (way / 2), 0, int'(line[6:0]), word);
+  endtask
+
+  // victims for every pointer value under several masks, read back from the tag rows
+  task automatic check_victims();
+    bit [7:0] masks [6];
+    int at;
+    masks = '{8'h30, 8'h70, 8'hF3, 8'h0F, 8'hFE, 8'h5A};
+
+    // set 8 * group + pointer starts from that pointer
+    for (int group = 0; group < 6; group++)
+      for (int pointer = 0; pointer < 8; pointer++)
+        for (int step = 0; step < pointer; step++)
+          plan_reload(cycle + 1, test_line(8 * group + pointer, 100 + step), 1'(step % 2), 0);
+    wait_reloads();
+    for (int set = 0; set < 48; set++)
+      if (model.round_robin[set] != 3'(set % 8))
+        fail($sformatf("set %0d starts from pointer %0d, the case needs %0d", set, model.round_robin[set], set % 8));
+
+    for (int group = 0; group < 6; group++) begin
+      change_way_disable(masks[group]);
+      for (int pointer = 0; pointer < 8; pointer++)
+        plan_reload(cycle + 1, test_line(8 * group + pointer, 110), 1'(pointer % 2), 0);
+      wait_reloads();
+      at = cycle + 2;
+      for (int pointer = 0; pointer < 8; pointer++)
+        plan_load(at + pointer, pointer % 2, address_of(test_line(8 * group + pointer, 110), 6'h0), 3'd5);
+      wait_cycles(16);
+      for (int pointer = 0; pointer < 8; pointer++)
+        check_victim_row(test_line(8 * group + pointer, 110));
+    end
+
+    // a fill with every way disabled moves no pointer, and every set's next victim is read back
+    change_way_disable(8'hFF);
+    for (int set = 0; set < 128; set++)
+      plan_reload(cycle + 1, test_line(set, 111), 1'(set % 2), 0);
+    wait_reloads();
+    change_way_disable(8'h00);
+    for (int set = 0; set < 128; set++)
+      plan_reload(cycle + 1, test_line(set, 112), 1'(set % 2), 0);
+    wait_reloads();
+    at = cycle + 2;
+    for (int set = 0; set < 128; set++)
+      plan_load(at + set, set % 2, address_of(test_line(set, 112), 6'h0), 3'd5);
+    wait_cycles(136);
+    for (int set = 0; set < 128; set++)
+      check_victim_row(test_line(set, 112));
   endtask
 
   // tag parity errors planted by tag array writes
@@ -1743,8 +1832,11 @@ module l1d_tb;
 
     // wrong-direction accesses and unknown commands complete with OKAY and no effect
     ignored_write(STATUS, 32'h0);
-    ignored_write(PARITY_COUNT0, 32'hFFFF);
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      ignored_write(12'(PARITY_COUNT0 + 4 * quadrant), 32'hFFFF);
+    ignored_write(ARRAY_COMMAND, 32'h0);
     ignored_write(ARRAY_COMMAND, 32'h3);
+    ignored_write(ARRAY_COMMAND, 32'hFFFF_FFFF);
     read_register(STATUS, value);
     check_parity_counts();
     read_register(ARRAY_DATA_LO, value);
@@ -1831,19 +1923,46 @@ module l1d_tb;
     random_reloads = 0;
     wait_quiet();
 
-    // between the two beats
-    fill_set(102, 0, 8);
-    line = test_line(102, 8);
-    plan_reload(cycle + 2, line, 1'b0, 30);
+    // between the two beats, and the next fill of that set starts again at way 0
+    for (int round = 0; round < 2; round++) begin
+      int set;
+      set = round == 0 ? 102 : 1;
+      fill_set(set, 0, round == 0 ? 8 : 3);
+      line = test_line(set, 8);
+      plan_reload(cycle + 2, line, 1'b0, 30);
+      while (reload_phase != 2)
+        @(negedge clk);
+      core_reset_pulse(3);
+      plan_reload(cycle + 2, test_line(set, 9), 1'b1, 0);
+      wait_walk();
+      wait_reloads();
+      check_line(line);
+      check_line(test_line(set, 9));
+      check_tag_rows(set);
+    end
+
+    // a tag write waiting behind an open fill and cut by a core reset is never carried out
+    line = test_line(105, 0);
+    plan_reload(cycle + 2, line, 1'b0, 60);
     while (reload_phase != 2)
       @(negedge clk);
+    side_busy = 1;
+    fork
+      begin
+        array_write(1, 2, 0, 105, {make_entry(30'h15A_A5A5, 1'b1), make_entry(30'h0A5_5A5A, 1'b1)});
+        side_busy = 0;
+      end
+    join_none
+    while (array_until != 1 << 30)
+      @(negedge clk);
+    wait_cycles(12);
+    if (reload_phase != 2)
+      fail("fill closed before the tag write was cut");
     core_reset_pulse(3);
-    plan_reload(cycle + 2, test_line(102, 9), 1'b1, 0);
+    wait_side();
     wait_walk();
     wait_reloads();
-    check_line(line);
-    check_line(test_line(102, 9));
-    check_tag_rows(102);
+    check_tag_rows(105);
 
     // in the cycle a first beat is offered
     line = test_line(103, 0);
@@ -1862,6 +1981,9 @@ module l1d_tb;
     wait_cycles(12);
     read_register(12'h024, value);
     read_register(STATUS, value);
+    ignored_write(12'h02C, 32'h1);
+    ignored_write(ARRAY_COMMAND, 32'h5);
+    zero_read(PARITY_CLEAR);
     @(negedge clk);
 
     // every port in the first cycle after release
@@ -1879,6 +2001,29 @@ module l1d_tb;
     wait_quiet();
     check_line(line);
     check_line(test_line(103, 0));
+
+    // a reset released for one edge and asserted again, then loads around the final release
+    // only loads from the third edge on are answered, as the synchronizer releases at the second
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_cycles(1);
+    rst_n = 1'b0;
+    wait_cycles(3);
+    at = cycle + 1;
+    for (int step = 0; step < 4; step++)
+      plan_load(at + step, 0, address_of(test_line(103, 0), 6'h0), 3'd5);
+    wait_cycles(1);
+    rst_n = 1'b1;
+    wait_cycles(6);
+    for (int step = 0; step < 4; step++) begin
+      if (response_valid[0] !== (step >= 2))
+        fail($sformatf("load at clk edge %0d after the core reset release: response valid %b, expected %b", step + 1,
+                       response_valid[0], step >= 2));
+      wait_cycles(1);
+    end
+    wait_walk();
 
     // a core register access pending when the reset asserts
     side_busy = 1;
@@ -1923,6 +2068,7 @@ module l1d_tb;
 
   task automatic run_fabric_reset();
     bit [31:0] value;
+    bit [63:0] word;
     bit error;
     watchdog_cycles = 9000;
     change_way_disable(8'h04);
@@ -1969,6 +2115,32 @@ module l1d_tb;
     wait_quiet();
     fill_set(111, 0, 10);
     check_tag_rows(111);
+
+    // an array read held by a walk and cut by a fabric reset leaves no data, and the next read is answered
+    write_register(ARRAY_SELECT, {15'h0, 1'b0, 1'b0, 3'd3, 1'b0, 3'd1, 1'b0, 7'd111});
+    hold_new_fills = 1;
+    write_register(WAY_DISABLE, 32'h06);
+    while (rl_ready || !model.walk_expected)
+      @(negedge clk);
+    side_busy = 1;
+    fork
+      begin
+        write_register(ARRAY_COMMAND, 32'd1);
+        side_busy = 0;
+      end
+    join_none
+    wait_cycles(30);
+    if (!model.walk_expected)
+      fail("walk ended before the array read was cut");
+    fabric_reset_pulse(4);
+    wait_side();
+    wait_walk();
+    hold_new_fills = 0;
+    wait_cycles(20);
+    read_register(ARRAY_DATA_LO, value);
+    read_register(ARRAY_DATA_HI, value);
+    array_read(0, 3, 1, 111, word);
+    array_read(1, 6, 0, 111, word);
 
     // a reset of both domains clears the mask
     @(negedge clk);
@@ -2083,6 +2255,7 @@ module l1d_tb;
     array_before_known = 0;
     started = 0;
     ahb_aborted = 0;
+    ahb_wait_states = 0;
     side_busy = 0;
     load_bytes = 0;
     count_load_bytes = 0;
