@@ -77,13 +77,13 @@ Clocks, resets and scan
    * - ``scan_in``
      - in
      - 40
-     - ``clk``
+     - shift
      - Chain inputs. Bits 8q+7 to 8q belong to quadrant q, bits 38 to 32 to
        the spine's ``clk`` chains and bit 39 to its ``hclk`` chain.
    * - ``scan_out``
      - out
      - 40
-     - ``clk``
+     - shift
      - Chain outputs with the same numbering. Driven by the stitched chains
        of the netlist and tied to 0 in the RTL.
 
@@ -331,7 +331,8 @@ The quadrant is one hardened block used four times, the right pair mirrored.
 All its signal pins are on the edge that faces the spine. Every input is
 sampled by a port register at edge k, and every output is a register loaded
 at edge k+3 with the result of the operation sampled at edge k. All pins are
-on ``clk`` except the scan pins in shift.
+on ``clk`` except the scan pins in shift. Pins named with p exist once for
+each lookup port (p = 0, 1).
 
 .. list-table::
    :header-rows: 1
@@ -534,8 +535,9 @@ row holds two invalid entries with good parity.
      - Way 1 parity, the XOR of bits 62 to 32
 
 A way hits when it is enabled and its entry equals the valid entry for the
-looked-up tag, which requires good parity. An entry with odd parity in an enabled way
-misses and reports a parity error, whether its valid bit is set or not. An
+looked-up tag, which requires good parity. An entry with odd parity in an
+enabled way misses and reports a parity error, whether its valid bit is set
+or not. An
 invalidated duplicate keeps its tag with the valid bit cleared and its parity
 bit recomputed, and a poisoned fill writes its tag with the valid bit
 cleared.
@@ -651,8 +653,8 @@ touches follow from its size and address.
 Two loads with no common bank pair whatever their sets. Two loads with a
 common bank and the same set pair, and each port returns its own line, also
 when the two lines are in the two ways of one quadrant. Port 1 is replayed
-by rule 4 otherwise. The two ports sustain 64 bytes per cycle while every
-pair pairs and no other operation needs the slot.
+by rule 4 otherwise. The two ports sustain 64 bytes per cycle as long as the
+loads pair and no other operation needs the slot.
 
 Stores
 ======
@@ -660,8 +662,7 @@ Stores
 Acceptance and store queue
 --------------------------
 
-An accepted store goes into the store input register at the bottom edge and
-then, unless it takes the slot in the next cycle, into a two-place store
+An accepted store goes into the store input register and then, unless it takes the slot in the next cycle, into a two-place store
 queue. The oldest waiting store bids for the slot and takes it when no
 reload beat, array access or walk row has it and the gather buffer has a
 place for it. Stores take their slots in acceptance order.
@@ -728,9 +729,9 @@ last one allocated. The rules are as follows.
   matching store by merging and is open again.
 
 A store gets the slot only when it can merge or when an entry is free or
-drains at the same edge. The cache holds at most ``GATHER_ENTRIES`` + 5
-stores: one in the input register, two in the store queue, the gather
-entries and two in the write-through queue.
+drains at the same edge. The cache holds at most ``GATHER_ENTRIES`` + 4
+stores, which are two in the store input register and queue together, one
+in each gather entry and two in the write-through queue.
 
 Write-through queue
 -------------------
@@ -816,7 +817,7 @@ gather buffer or the write-through queue. A store accepted at the
 same edge as the last beat is outside the window, and its slot comes after
 the fill is installed.
 
-The RTL keeps a match found for a first beat that the L2 withdraws before it
+The cache keeps a match found for a first beat that the L2 withdraws before it
 is accepted until the next last beat takes its slot, so the next fill is then
 poisoned as well. A needless poison costs only a later miss.
 
@@ -1046,6 +1047,9 @@ Requests that meet
 
    * - Requests
      - Outcome
+   * - Several operations ready in one cycle
+     - The slot goes to the first of reload beat, array access, store and
+       loads. The others wait, and the loads of that slot are replayed.
    * - Paired loads on one bank, same set
      - Both are performed and each port returns its own line, also from two
        ways of one quadrant.
@@ -1072,6 +1076,10 @@ Requests that meet
    * - Reload of a line with a store in the gather buffer or write-through
        queue
      - The fill is poisoned.
+   * - Write-through beat of a line taken by the L2 in the first cycle in
+       which a reload of that line is presented
+     - The reload's data need not include the beat, and the fill is
+       poisoned because the store was held in that cycle.
    * - Reload presented while the walk holds ``rl_ready`` low, with a store
        to its line
      - The window starts at the first presentation, so the fill is poisoned
@@ -1081,11 +1089,6 @@ Requests that meet
        of the first one wrote, and each fill installs its own line.
    * - Load in the slot after a fill's last beat
      - The load sees the new line, its data by forwarding.
-   * - Array access and a reload beat in one cycle
-     - The beat takes the slot and the access waits.
-   * - Array access with a store or loads waiting
-     - The access takes the slot. Loads in it are replayed, and the store
-       waits.
    * - Tag array write during a fill window or the walk
      - The write waits until the fill's last beat has had its slot or the
        walk has ended, while stores and loads keep using the slots.
@@ -1101,8 +1104,6 @@ Requests that meet
      - ``rl_ready`` stays high for the last beat, the fill is installed in
        the victim chosen under the old mask, and the walk starts after the
        last beat's slot and clears it.
-   * - Load and reload beat in one cycle
-     - The beat takes the slot and the load is replayed.
    * - Core reset between two beats
      - The open fill is discarded. The lone last beat is accepted and dropped
        after the walk, and the line is not installed.
@@ -1156,10 +1157,13 @@ Fabric reset alone
 Both resets
 -----------
 
-WAY_DISABLE is cleared when ``rst_n`` and ``hresetn`` are held low together
-for at least four ``hclk`` cycles. The core reset then behaves as above and
-its walk leaves every way enabled. With a shorter overlap the mask may be
-kept.
+WAY_DISABLE is cleared at an ``hclk`` edge at which the fabric domain is in
+reset and STATUS[0] reads 0. Holding ``rst_n`` and ``hresetn`` low together
+for at least four ``hclk`` cycles always clears it, and the walk after the
+core reset then leaves every way enabled. Because STATUS[0] lags the core
+reset, a fabric reset asserted within about four ``hclk`` cycles after
+``rst_n`` is released also clears the mask, which then restarts or repeats
+the walk.
 
 First transfer after a reset
 ----------------------------
