@@ -608,8 +608,7 @@ exactly one outcome.
      - 0
      - Zero. The load-store unit asks the L2 for the line outside this block.
 
-Data is never returned for a replayed load, even when its slot carried an
-array read.
+A replayed load returns zero data even when its slot carried an array read.
 
 Replay rules
 ------------
@@ -679,7 +678,7 @@ Lookup and write
 
 In its slot a store is sent to every quadrant, reads both tag copies of its
 set and writes the four banks of its half line under ``st_be`` in the way
-that matches with good parity in either copy. A store never writes a disabled
+that matches with good parity in either copy. A store does not write a disabled
 way. When the store's set equals the set of an open fill, it does not write
 the fill's victim way, which holds the old line's tag and part of the new
 line's data. Stores in other sets write that way normally. A store that
@@ -860,9 +859,9 @@ comes after the change, and an open fill completes with the victim it
 already has. The applied mask is sent to the quadrants on
 ``cfg_way_disable``.
 
-A disabled way never hits, never reports a parity error, is never a fill
-victim and is never written by a store. It is still read and written by
-array accesses.
+A disabled way does not hit, reports no parity error, is not chosen as a
+fill victim and is not written by a store. Array accesses still read and
+write it.
 
 Parity errors
 =============
