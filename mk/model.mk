@@ -13,7 +13,7 @@ pipeline_two_sets_MODEL := pipeline
 pipeline_one_set_MODEL := pipeline
 pipeline_one_set_SET := SETS=1 HELD_LIMIT=2 MASK_EVENTS=false
 
-# runs with a rule of the contract's first draft, which must fail with the given message
+# runs with an earlier draft of a rule, which must fail with the given message
 MODEL_FAIL := links_reset_clears_poison pipeline_mask_at_once pipeline_guard_every_set
 
 links_reset_clears_poison_MODEL := links

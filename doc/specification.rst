@@ -1,0 +1,821 @@
+===================================
+Diamantina-L1D Design Specification
+===================================
+
+Diamantina-L1D is the 64 KB L1 data cache of a server core in the ASAP7
+kit. It is 8-way set-associative with 128 sets of 64-byte lines, writes
+through to the L2 and runs at 900 MHz (1.111 ns) at the slow corner (SS,
+0.63 V, 100 C). Each cycle carries one operation into the arrays: two
+independent loads of up to 32 bytes each, one 32-byte store, one 32-byte
+reload beat, one direct array access or one row of the tag clear walk. Four
+identical quadrants of two ways stand at the corners of the die around a
+vertical spine, and the right pair is the same hardened block placed
+mirrored. The spine holds the port registers, the slot logic, the gather
+buffer and the link registers.
+
+The behaviour at the ports and registers is fixed by the Diamantina-L1D
+Interface Specification. This document gives the organization, the
+floorplan, the clock, power, scan and timing budgets with their
+derivations, and the verification plan.
+
+Organization
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``l1d``
+     - Spine logic and four ``l1d_quad`` instances, about 14,000 cells
+   * - Partition
+     - ``l1d_quad``
+     - One hardened block, about 22,000 cells and 18 SRAMs
+   * - Quadrant instances
+     - ``u_quad0`` to ``u_quad3``
+     - 0 top left (R0), 1 bottom left (R0), 2 top right (MY), 3 bottom
+       right (MY). Quadrant q holds global ways 2q and 2q+1.
+   * - Core clock
+     - ``clk``
+     - 1.111 ns in mode ``func``, 10 ns in mode ``shift``
+   * - Fabric clock
+     - ``hclk``
+     - 2.0 ns in ``func``, 10 ns in ``shift``, asynchronous to ``clk``
+   * - Resets
+     - ``rst_n``, ``hresetn``
+     - Active low, asynchronous at the pins, synchronized in each domain
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``scan_en`` at 1
+   * - Sizing parameter
+     - ``GATHER_ENTRIES``
+     - Gather buffer depth, 1 to 4, set to 1 by trial synthesis
+
+A quadrant compares tags, selects the way, aligns the load bytes and
+forwards write data to a load of the same row. The spine decodes and
+distributes addresses, detects bank conflicts, merges stores in the gather
+buffer and ORs the four quadrant results, of which only the hitting
+quadrant's is non-zero. Flops use a synchronous reset taken from the
+reset synchronizer of their domain, because no ASAP7 scan flop has an
+asynchronous reset. Each quadrant gets a registered copy of the core reset
+on its own ``rst_n`` pin.
+
+Load pipeline
+=============
+
+The load latency is 6 cycles from the edge that samples the request to the
+edge that samples the response, one cycle inside the 7-cycle limit. Every
+quadrant has the same stages and the spine's OR follows all four, so the
+latency is the same for every quadrant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Cycle
+     - Place
+     - Work
+   * - 0
+     - Pin to spine
+     - Input registers in the bottom strip
+   * - 1
+     - Spine
+     - Bank conflict check, slot decision, set and bank decode, drive up
+       the spine to the quadrant port registers
+   * - 2
+     - Quadrant
+     - Port registers to the address pins of 16 data and 2 tag arrays
+   * - 3
+     - Quadrant
+     - Array read, tag compare with parity, way and half select for each
+       port in the bank channels, write forwarding
+   * - 4
+     - Quadrant
+     - Byte alignment and zero fill into the quadrant output registers
+   * - 5
+     - Spine
+     - OR of the four quadrants, hit and replay flags, response registers
+       in the bottom strip
+   * - 6
+     - Pin
+     - Response on the pins, 555 ps output delay
+
+Cycle 3 is the worst stage. It holds the array access (218 ps in the
+typical view, taken with 10% margin as 240 ps), the 31-bit compare with
+parity, the fan-out of the hit to 256 way-select cells in each channel and
+the bank select. Each bank channel selects the way and half line for each
+port separately, as the dual-read POWER6 cache does with its local way
+multiplexing ("A 5.6GHz 64kB Dual-Read Data Cache for the POWER6
+Processor", data path section). Two paired loads can hit different ways of
+one quadrant in the same bank row, and a shared select would return one
+port's line to the other. Cycles 1 and 5 cross the quadrant boundary and
+carry up to about 300 um of spine wire from the bottom strip to the upper
+quadrants. Latency in a many-macro cache is bound by this wire rather than
+by the arrays ("A 45 nm SOI Embedded DRAM Macro for the POWER Processor 32
+MByte On-Chip L3 Cache", Section II), which is why those two cycles hold
+only registers, decode and wire.
+
+Store and reload
+================
+
+Stores wait in a store input register and a two-place store queue for a
+slot, write the hitting way with their byte enables at the end of cycle 3
+and enter the gather buffer in their slot, hit or miss. Gather entries are
+half lines and leave as single write-through beats through a two-place
+write-through queue, in store order. A reload is two beats. The first
+reads the victim quadrant's tag row and the second writes the whole row
+into both tag copies at its own cycle 2. Tag arrays are read and written
+only at the end of an operation's cycle 2, and data arrays are read at the
+end of cycle 2 and written at the end of cycle 3, so two writes never meet
+on one array port and a load in the next slot takes written bytes by
+forwarding.
+
+A fill is installed invalid (poisoned) when a store to its line is held in
+the cache at any time between the first presentation of its first beat and
+the acceptance of its last beat. The L2 must include in a reload every
+write-through beat it accepted before the first beat was presented. The
+rules in full, with the replay rules, are in the Interface Specification
+(sections Replay rules, Gather buffer, Poison and Way disable).
+
+Three rules were settled by the protocol models and are part of the
+design:
+
+* A core reset sets the poison state, which clears when a last beat takes
+  its slot. The first fill completed after a core reset is therefore
+  installed invalid. Clearing the state instead loses a store that the L2
+  accepted while a first beat waited across the reset.
+* The mask sent to the quadrants on ``cfg_way_disable`` takes the
+  synchronized value only when the walk starts. A way enabled again while
+  the walk waits for an open fill would otherwise serve lines that missed
+  the stores made while it was disabled.
+* A store does not write the open fill's victim way only when the store's
+  set equals the fill's set. Stores to other sets write that way.
+
+Gather buffer depth
+-------------------
+
+Store throughput is one store per cycle at every depth from 1 to 4 while
+the L2 accepts a beat every cycle, because the write-through queue takes the
+oldest closed entry in the cycle a store needs its place. The depth was set
+by trial synthesis of ``l1d`` (ASAP7 LVT, slow corner, quadrants as black
+boxes) to the smallest spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``GATHER_ENTRIES``
+     - Spine cells
+   * - 1
+     - 15,739
+   * - 2
+     - 16,495
+   * - 3
+     - 17,380
+   * - 4
+     - 17,816
+
+Depth 1 is nearest the planned 14,000 cells and is the default. Deeper
+buffers merge more stores only when stores to one half line arrive with
+gaps.
+
+Memories
+========
+
+Each quadrant holds 16 data arrays and 2 tag arrays, 72 macros in all. The
+kit ships no usable behavioural model of either macro, so the project
+writes both. Their timing view is typical only, and figures that rest on it
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 16 10 44
+
+   * - Use
+     - Macro
+     - Wrapper
+     - Count
+     - Organization
+   * - Data
+     - ``fakeregfile_128x64``, 1R1W, both clocks on ``clk``, bit write mask
+     - ``l1d_data_ram``
+     - 16
+     - One per way and 8-byte bank, row = set. Even banks in channel c1,
+       odd banks in c2.
+   * - Tags
+     - ``fakeram7_128x64``, single port, no mask
+     - ``l1d_tag_ram``
+     - 2
+     - One copy per load port, row = set, both ways of the quadrant in
+       one row. Both copies are always written together.
+
+A tag field holds 30 tag bits (address bits 42 to 13), a valid bit and an
+even parity bit over both. The macros have no spare columns, so a failing
+way is repaired by disabling it.
+
+Floorplan
+=========
+
+Quadrant
+--------
+
+The quadrant is sized from its macros and cells at the 54% starting
+utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Area
+   * - 16 data arrays of 8.36 x 33.6 um
+     - 4,494 um²
+   * - 2 tag arrays of 16.72 x 21.6 um
+     - 722 um²
+   * - About 22,000 cells
+     - about 2,300 um²
+   * - Total at 54%
+     - about 13,900 um²
+
+The outline is 100.224 x 140.4 um (14,071 um², 53% utilization). The data
+arrays stand in four columns of four from the outer edge inward, with
+their pins on M4 facing a bank channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Column
+     - Width
+     - Content
+   * - A
+     - 8.36 um
+     - Way 0 of the even banks, MY
+   * - c1
+     - 11.016 um
+     - Way and half select and write fan-out of the even banks
+   * - B
+     - 8.36 um
+     - Way 1 of the even banks, R0
+   * - C
+     - 8.36 um
+     - Way 0 of the odd banks, MY
+   * - c2
+     - 11.016 um
+     - Way and half select and write fan-out of the odd banks
+   * - D
+     - 8.36 um
+     - Way 1 of the odd banks, R0
+   * - Logic region
+     - 42.6 um
+     - Tag arrays, compare, alignment, port registers, up to the spine edge
+
+The height is four arrays and three 0.96 um gaps (137.28 um) within a
+1.08 um margin, rounded up to 520 rows (140.4 um). The two columns and one
+channel of a bank side take 27.7 um, so the four columns, two channels and
+the margin leave 42.6 um for the logic region. The two tag arrays stand MY
+against column D at mid height with their pins toward the logic region.
+A channel of 11 um holds the select and write logic of its four banks and
+stays inside the 12 um limit for plain channels.
+
+Only the selected bits leave a channel, 128 for each port, and they cross
+column D to the logic region on M6 together with the write bus going the
+other way. That is 512 result wires and about 320 write wires against 2,193
+M6 tracks over the 140.4 um height, about 38% use.
+
+Every signal pin sits on the spine edge on M4 and M6, so that the mirrored
+copies present the same pin order along the spine. The edge carries 987
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Group
+     - Pins
+     - Direction
+   * - Lookups ``rd0_``, ``rd1_`` (55 each)
+     - 110
+     - in
+   * - Write bus ``wr_``
+     - 336
+     - in
+   * - Results ``res0_``, ``res1_`` (260 each)
+     - 520
+     - out
+   * - ``cfg_way_disable``, ``clk``, ``rst_n``, ``scan_en``
+     - 5
+     - in
+   * - ``scan_in``, ``scan_out``
+     - 16
+     - in and out
+
+M4 and M6 give 5,118 tracks along the 140.4 um edge, so the pins use 19%
+of them, or 39% when every pin keeps a free track beside it.
+
+Top level
+---------
+
+The quadrants take the four corners. The die is two quadrant widths and
+the spine wide, and two quadrant heights, the channel and two edge strips
+tall. The width is rounded to the 1.728 um period of the M5 and M7 tracks
+and the height to whole rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Dimension
+     - Derivation
+   * - Width 255.744 um
+     - 2 x 100.224 + 55 um spine = 255.45 um, rounded to 148 periods
+   * - Height 321.03 um
+     - 2 x (140.4 + 16 um strip) + 8 um channel = 320.8 um, rounded to
+       1,189 rows
+   * - Horizontal channel 8 um
+     - Between the upper and lower quadrants, within the 12 um limit
+
+The spine width follows from its vertical wires at mid height. A wire over
+a quadrant can turn only in the channel or in the edge strips, so the long
+buses stay in the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Vertical wires at mid height
+     - Wires
+   * - Load lookups to the upper quadrants
+     - 110
+   * - Write bus to the upper quadrants
+     - 337
+   * - Store address, data and enables to the gather buffer
+     - 326
+   * - Results of the upper quadrants (two ports, 256 data and 4 flags each)
+     - 520
+   * - Resets, way disable and array access return
+     - about 40
+   * - Total
+     - about 1,330
+
+M5 and M7 give 20.8 and 15.6 tracks per um, 36.5 in all. The spine's M5
+straps take about 43 tracks and its M7 straps about 51 in 55 um, and the
+clock trunk at double width and spacing about 3. At 70% use of the rest, a
+width W gives 0.7 x (36.5 W - 97) tracks, which reaches 1,330 at W = 55 um.
+
+The bottom edge carries 940 pins (two load ports of 306 and the store port
+of 328) and the top edge about 715 (reload link 297, write-through link
+328, AHB-Lite 86, clocks and resets 4). The pins are packed into about
+110 um centred on the spine, in the load-store unit's order on the bottom
+edge, and spread over the M5 and M7 tracks at no less than two tracks
+apart. About a quarter of each edge's pins lie outside the spine on either
+side, so about 235 wires cross each side of the spine in the strip. A
+16 um strip offers 583 tracks on M4 and M6, 408 at 70% use. The strip
+under the spine (880 um²) also holds the bottom port registers, about
+530 um², at 60% density.
+
+Clocking
+========
+
+The ``clk`` pin sits at the top-right corner, where the core's clock spine
+drops in. A trunk at double width and spacing runs left along the top strip
+on M6 and down the spine on M7, with a tap beside each quadrant's clock pin
+(the middle of its spine edge) and one for each register group of the
+spine. Inside the quadrant the SRAM clock pins join the register tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Budget at the slow corner
+     - Figure
+     - Holds for
+   * - Insertion delay, pin to every flop and macro
+     - 600 ps
+     - Both levels together
+   * - Top trunk, corner pin to a quadrant clock pin
+     - 300 ps
+     - About 360 um of trunk to the farthest tap
+   * - Quadrant tree, clock pin to every flop and macro
+     - 300 ps
+     - Up to about 170 um of Manhattan distance from the pin
+   * - Skew across both levels
+     - 100 ps
+     - Every flop and macro of ``clk``
+
+The top tree is balanced against each quadrant's internal clock latency
+read from its timing model, so that the spine's port registers and the
+quadrant's port registers see the same arrival. Hold between them is closed
+with the minimum port delays below. ``hclk`` gets a plain tree from its pin
+beside the AHB-Lite pins. Wide data registers are clock gated with the kit's
+ICG cell behind ``l1d_clock_gate``, whose test enable is ``scan_en``.
+
+Timing budgets
+==============
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Left inside, after 35 ps setup uncertainty
+   * - Load and store inputs, ``st_ready``
+     - 445 ps
+     - 555 ps
+     - 631 ps in, 521 ps out
+   * - Load responses
+     -
+     - 555 ps
+     - 521 ps
+   * - Reload and write-through links
+     - 610 ps
+     - 610 ps
+     - 466 ps in and out
+   * - AHB-Lite on ``hclk``
+     - 1.0 ns
+     - 1.0 ns
+     - 965 ps of the 2.0 ns period
+   * - Scan ports, and every port in ``shift``
+     - 30%
+     - 30%
+     - 70% of the period
+
+Quadrant port budgets
+---------------------
+
+Every quadrant port is registered on both sides of the boundary. The
+outside keeps 70% of the period in both directions, because it holds the
+spine's slot logic and up to 300 um of spine wire, and the quadrant keeps
+the rest for a short wire to or from a port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - Input and output delay, maximum
+     - 778 ps
+     - 0.7 x 1,111 ps
+   * - Left inside the quadrant
+     - 333 ps
+     - 1,111 - 778 ps, less 35 ps uncertainty and the flop's own setup
+       or clock-to-output
+   * - Input delay, minimum
+     - 20 ps
+     - A spine register launching into the pin
+   * - Output delay, minimum
+     - 0 ps
+     - A spine register next to the pin
+
+The delays are referred to the mean arrival of ``clk``, so one set of
+constraints holds in all four placements, mirrored or not. Flat timing of
+the assembled top with extracted parasitics at both corners confirms it.
+
+Power grid and IR drop
+======================
+
+The SRAMs alone draw 72 x 3 mW = 216 mW, about 310 mA in each rail at the
+nominal 0.7 V. Over the 0.0821 mm² die that is 2.6 W/mm², and over a
+quadrant's data columns with their channels (55.5 x 137.3 um holding 16
+arrays) 6.3 W/mm².
+
+The static drop is held to 3% per rail, 21 mV at 0.7 V. The quadrant's
+grid hangs below the top's, so their drops add, and the limit is shared as
+1% (7 mV) inside the quadrant and 2% (14 mV) at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Grid
+   * - Quadrant
+     - M1 and M2 rails, M5 strap pairs every 2.7 um kept clear of the macro
+       edges and tapping the SRAMs' M4 supply stripes, M6 strap pairs every
+       5.4 um across the whole block. The M6 straps are the supply pins.
+   * - Top
+     - Rails with M5 and M6 strap pairs every 10.8 um in the spine, channel
+       and strips, M7 straps every 21.6 um, M7 stubs every 5.4 um over the
+       quadrants down to their M6 pins, an M8 mesh and M9 straps.
+
+The top is fed, as by the core's bumps, at points on the M9 straps of each
+rail, 35 um apart in both directions. That gives about 67 feed points per
+rail over the die, each carrying about 4.6 mA, so the top's share of 14 mV
+allows about 3 ohm from a feed point to the quadrant pins it serves. At a
+50 um pitch there are half as many points and each serves twice the area,
+which roughly doubles the top's drop, so a grid that meets 2% at 35 um
+would reach about 4% at 50 um.
+Cells add to the SRAM current, and the IR runs at both levels measure the
+drops against their shares.
+
+Scan
+====
+
+Scan replaces every flop except the synchronizer stages. Every chain
+reaches the top-level pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Chains
+     - Pins
+     - Clock
+   * - 8 in each quadrant
+     - ``scan_in[8q+7:8q]``, ``scan_out[8q+7:8q]``
+     - ``clk``
+   * - 7 of the top
+     - ``scan_in[38:32]``, ``scan_out[38:32]``
+     - ``clk``
+   * - 1 of the top
+     - ``scan_in[39]``, ``scan_out[39]``
+     - ``hclk``
+
+That is 40 chains and 40 pins in each direction, on the left and right
+edges beside the channel, plus ``scan_en``. Shift runs at 100 MHz with
+``scan_en`` held at 1.
+
+Threshold voltage
+=================
+
+Cells are LVT. Timing repair may swap cells to SLVT up to 32% of the cells
+at each level, and no level is synthesized in SLVT.
+
+Cell budget
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Level
+     - Cells
+   * - Quadrant
+     - about 22,000, 88,000 for four
+   * - Top (spine)
+     - about 14,000
+   * - Total
+     - about 102,000 and 72 SRAMs
+
+Protocol models
+===============
+
+Two Murphi models in ``model/protocol`` check the reload, write-through and
+store protocol. ``make model`` generates their verifiers with rumur,
+compiles them with ``gcc -O2 -mcx16``, runs each configuration with a
+300 s limit and fails on any error, time-out or missing tool. It runs
+outside CI.
+
+The message model (``links.m``) has one set with two ways and two lines, a
+store queue of three places that stands for the store input register and
+the two-place store queue, the gather buffer and the two-place
+write-through queue, and an L2 that takes write-through beats and presents
+reloads of either line in either order of halves. Each rule is one
+message or step, and a message that its receiver does not expect is an
+error. Core resets and way-disable changes can happen at any point.
+
+The pipeline model (``pipeline.m``) advances one clock edge per rule with
+the cycle numbering of the Interface Specification (section Cycle timing).
+A request sampled at edge E0 has its slot in cycle 1, tags are read and
+written at E2, data is read at E2 and written at E3, and a load reading at
+the same edge as a write takes the written bytes.
+It holds tag and data arrays of two ways in one or two sets, the store
+input register and store queue, the slot priority, the fill window with
+its held tag row, poison, the walk, way disable and the ready registers,
+with only the stalls and bypasses of the Interface Specification.
+
+Both models check the same properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Property
+     - Check
+   * - Data
+     - A load that hits returns the newest value that the load-store unit
+       stored to that byte before the load, or is replayed. A fill installed
+       valid holds the newest data.
+   * - Order
+     - Every write-through beat holds the oldest stores still in the cache,
+       and a merge joins the store right after the entry's youngest one.
+       With no store to a byte held in the cache, the L2 holds the newest
+       value of that byte.
+   * - Uniqueness
+     - No line is valid in two ways of a set.
+   * - Protocol
+     - No first beat while a fill is open, no lone last beat except after a
+       core reset or a dropped first beat, no last beat of another line, no
+       store accepted beyond the store queue.
+   * - Progress
+     - The message model must be able to drain from every state (liveness).
+       In the pipeline model a cycle without new requests must change the
+       state of a cache that is not drained.
+
+Decisions made in the models
+----------------------------
+
+* Data is tracked for one byte (byte 0 of half 0 of line 0). Lines are
+  symmetric, so one byte stands for every byte, and two values are enough
+  to tell a stale byte from the newest.
+* The L2 builds a reload's data when the first beat is first presented,
+  which is the oldest data the L2 side of the poison rule allows.
+* A core reset loses the stores held in the cache, so the newest value of
+  a byte restarts from the L2.
+* In the pipeline model a load of the observed byte is presented in every
+  cycle, since loads change no state, and the gather buffer and
+  write-through queue are one FIFO of one place, so that a store can wait
+  for a place while a load meets it.
+* The round-robin pointer chooses the victim, and a walk clears one row
+  per slot.
+
+What the models leave out
+-------------------------
+
+The models leave out the second load port and bank conflicts (replay rule
+4), byte alignment and load sizes, the second tag copy and parity, array
+accesses and the AHB-Lite port, the quadrant structure (all ways are one
+array), and throughput. The walk is one row per set of the model rather
+than 128 or 129 rows. To stay within five minutes the pipeline model runs
+in two configurations: one set with two stores in flight and core resets,
+and two sets with one store in flight, core resets and way-disable changes.
+The message model holds at most three stores in the cache.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Run
+     - Configuration
+     - States
+     - Time
+   * - ``links_gather1``
+     - Message model, gather depth 1
+     - 1,286,372
+     - 17 s
+   * - ``links_gather2``
+     - Message model, gather depth 2
+     - 1,573,028
+     - 25 s
+   * - ``pipeline_two_sets``
+     - Two sets, one store, resets and way disable
+     - 2,973,750
+     - 132 s
+   * - ``pipeline_one_set``
+     - One set, two stores, resets
+     - 2,388,545
+     - 92 s
+
+Each run passes. ``make model`` also runs three drafts of the rules that
+the models rejected and requires each to fail: the poison state cleared by
+a core reset (message model, a stale fill installed valid), the mask
+applied before its walk, and the fill's victim way guarded for stores of
+every set (pipeline model, a load returns a stale byte). The times are from
+two threads on the project's build machine.
+
+Verification plan
+=================
+
+The Interface Specification and the reference model (``model/``) come
+before the RTL. The self-checking testbench ``tb/l1d_tb.sv`` drives both
+load ports, the store port, an L2 model on both links with random
+backpressure and an AHB-Lite master, and checks every response against the
+reference model. Each run ends in ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - Sustained mixed traffic. Prints ``FIGURE load_bytes_per_cycle``
+       (goal 64), ``FIGURE stores_per_cycle`` (goal 1.0) and the load
+       latency of each quadrant (6 cycles), and gives the activity for
+       power.
+   * - ``+test=loads``
+     - Paired loads of every size, bank conflicts, paired loads 8 KB apart
+       hitting both ways of every quadrant
+   * - ``+test=stores``
+     - Forwarding, loads behind waiting stores, store streams with idle
+       cycles and write-through backpressure
+   * - ``+test=fills``
+     - Back-to-back reloads to one set, loads after each beat, duplicate
+       lines, lone last beats
+   * - ``+test=poison``
+     - Every holding place of a store against a reload
+   * - ``+test=repair``
+     - Way-disable changes in traffic and between beats, planted entries in
+       disabled ways
+   * - ``+test=parity``
+     - Parity errors planted in one tag copy, counts and clear
+   * - ``+test=array``
+     - Array reads and writes in traffic, tag writes during a fill
+   * - ``+test=core_reset``
+     - Core reset alone in traffic, between beats, as a beat is offered,
+       and an access in the first cycle after release
+   * - ``+test=fabric_reset``
+     - Fabric reset alone with a way disabled, an AHB-Lite access right
+       after release, then both resets together
+   * - ``+test=random +seed=1``
+     - Constrained random traffic on every port
+   * - ``+test=random +seed=2``
+     - The same with another seed and heavier backpressure
+
+Cases from the models
+---------------------
+
+Each counterexample of the models and each collision that they exercise is
+a testbench case in the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Case
+   * - ``+test=core_reset``
+     - Hold ``rl_ready`` low with a way-disable change waiting for its walk,
+       present the first beat of line X while a store to X waits in the
+       write-through queue, let the L2 take the store, assert ``rst_n``,
+       then complete the reload with data built before the store. A load
+       of X must miss, because the first fill after a core reset is
+       installed invalid.
+   * - ``+test=core_reset``
+     - Core reset between the two beats of a reload. The lone last beat is
+       accepted and dropped after the walk, and the next reload installs
+       its own line.
+   * - ``+test=repair``
+     - Line Y valid in global way w, a fill of another set open with its
+       last beat held back, a store to Y with a new value, way w disabled
+       and enabled again while the fill is still open. A load of Y must
+       not return the old bytes before or after the walk.
+   * - ``+test=repair``
+     - Way-disable change between two beats. The fill completes in the
+       victim chosen under the old mask and the walk then clears it.
+   * - ``+test=repair``
+     - All ways disabled. Both beats are accepted and nothing is written.
+   * - ``+test=stores``
+     - A store to set s hitting way w while a fill of another set with
+       victim way w is open. The store's bytes are written, and a later
+       load returns them.
+   * - ``+test=stores``
+     - Store and load of one set and half line presented in the same cycle
+       while the gather buffer and write-through queue are full and
+       ``wt_ready`` is low. The load is replayed until the store has had
+       its slot, then returns the store's bytes.
+   * - ``+test=stores``
+     - Store followed by a load of the same byte in the next slot. The load
+       returns the store's bytes by forwarding.
+   * - ``+test=stores``
+     - Stores A (line L, half 0), B (L, half 1) and C (L, half 0), with an
+       idle cycle before C and the write-through link stalled. The L2
+       receives A, B and C in that order with C's bytes.
+   * - ``+test=fills``
+     - A store to the old line of the victim way while a fill of its set
+       is open. The store does not write the victim, the old line is
+       evicted, and the L2 gets the store.
+   * - ``+test=fills``
+     - A reload of a line already valid in another way. The last beat
+       invalidates the other copy.
+   * - ``+test=fills``
+     - Back-to-back reloads to one set and a load in the slot after each
+       last beat, which returns the new line by forwarding.
+   * - ``+test=poison``
+     - First beat presented while the walk holds ``rl_ready`` low, with a
+       store to its line that leaves for the L2 before the beat is
+       accepted. The fill is poisoned.
+   * - ``+test=poison``
+     - Write-through beat of line X taken by the L2 in the first cycle in
+       which a reload of X is presented. The fill is poisoned.
+   * - ``+test=poison``
+     - Store to X in the store input register when the first beat of X is
+       accepted. The fill is poisoned.
+
+Sign-off checks
+---------------
+
+``signoff`` with ``signoff/l1d_quad.toml`` and ``signoff/l1d.toml`` checks
+the testbench on RTL and netlists, coverage and mutants, equivalence,
+clock-domain crossings, setup and hold in both modes at the slow and fast
+corners with extracted parasitics and 5% OCV, port budgets and skew,
+slew, capacitance and fanout, placement, routing, antennas, the power
+grid and static IR drop, DRC and LVS. The project's own scripts add a scan
+shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, flat timing of the assembled top
+with the quadrant netlists and parasitics, the sum of both levels' IR
+drops per rail against 3%, and a check of the placed design against the
+floorplan and scan targets in CI.
