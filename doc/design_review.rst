@@ -220,8 +220,8 @@ Second review
    * - R6
      - ``wt_ready``, arriving at 610 ps, reached the gather buffer's drain,
        the store's slot and the write bus to the quadrants in the same
-       cycle, a path that cannot close in the 466 ps left after the input
-       delay.
+       cycle, one path from the pin through the spine to the quadrant
+       inputs within the 466 ps left after the input delay.
      - High
      - A two-place write-through queue drives the link, and the gather
        buffer and the slot see only its registered occupancy, so

@@ -367,15 +367,16 @@ clock trunk at double width and spacing about 3. At 70% use of the rest, a
 width W gives 0.7 x (36.5 W - 97) tracks, which reaches 1,330 at W = 55 um.
 
 The bottom edge carries 940 pins (two load ports of 306 and the store port
-of 328) and the top edge about 715 (reload link 297, write-through link
-328, AHB-Lite 86, clocks and resets 4). The pins are packed into about
-110 um centred on the spine, in the load-store unit's order on the bottom
-edge, and spread over the M5 and M7 tracks at no less than two tracks
-apart. About a quarter of each edge's pins lie outside the spine on either
-side, so about 235 wires cross each side of the spine in the strip. A
-16 um strip offers 583 tracks on M4 and M6, 408 at 70% use. The strip
-under the spine (880 um²) also holds the bottom port registers, about
-530 um², at 60% density.
+of 328) and the top edge 715 (reload link 297, write-through link 328,
+AHB-Lite 86, clocks and resets 4). The bottom pins are packed into 110 um
+centred on the spine in the load-store unit's order, on M5 tracks at least
+two tracks apart, which uses 82% of the 1,146 places. The top pins follow
+at the same density over about 84 um. A quarter of the bottom pins lie
+outside the spine on either side, so about 235 wires cross each side of
+the spine in the bottom strip, and about 125 in the top strip. A 16 um
+strip offers 583 tracks on M4 and M6, 408 at 70% use. The strip under the
+spine (880 um²) also holds the bottom port registers, about 530 um², at
+60% density.
 
 Clocking
 ========
