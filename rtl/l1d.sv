@@ -1,5 +1,5 @@
 module l1d #(
-  parameter int GATHER_ENTRIES = 2
+  parameter int GATHER_ENTRIES = 1
 ) (
   input  logic          clk,
   input  logic          rst_n,
