@@ -32,3 +32,15 @@ $(QUAD_VIEWS)/l1d_quad.lef:
 top-bumps: $(BUILD)/l1d/2_floorplan.odb
 	$(call run_stage,l1d,bumps,BUMP_SOURCE=$< BUMP_FILE=flow/l1d/power_sources.toml \
 		$(OPENROAD) -no_init -no_splash -exit flow/l1d/bumps.tcl)
+
+# picture of the placed top for the documents
+.PHONY: top-image
+top-image: $(BUILD)/l1d/3_place.odb
+	$(call run_stage,l1d,image,QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=$< IMAGE_FILE=$(CURDIR)/doc/images/l1d_place.png \
+		$(OPENROAD) -no_init -no_splash -gui -exit flow/l1d/place_image.tcl)
+
+# global route of the placed top, overflow by layer and region
+.PHONY: top-route-trial
+top-route-trial: $(BUILD)/l1d/3_place.odb
+	$(call run_stage,l1d,route_trial,$(OPENROAD) -no_init -no_splash -exit flow/l1d/route_trial.tcl)
+	@cat $(BUILD)/l1d/reports/route_trial_regions.txt
