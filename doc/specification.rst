@@ -116,7 +116,7 @@ carry up to about 300 um of spine wire from the bottom strip to the upper
 quadrants. Latency in a many-macro cache is bound by this wire rather than
 by the arrays ("A 45 nm SOI Embedded DRAM Macro for the POWER Processor 32
 MByte On-Chip L3 Cache", Section II), which is why those two cycles hold
-only registers, decode and wire.
+only the slot decision and decode, or the OR, besides the wire.
 
 Store and reload
 ================
@@ -126,8 +126,9 @@ slot, write the hitting way with their byte enables at the end of cycle 3
 and enter the gather buffer in their slot, hit or miss. Gather entries are
 half lines and leave as single write-through beats through a two-place
 write-through queue, in store order. A reload is two beats. The first
-reads the victim quadrant's tag row and the second writes the whole row
-into both tag copies at its own cycle 2. Tag arrays are read and written
+reads the set's tag row in every quadrant, and the second writes the row
+back into both tag copies at its own cycle 2, with the new entry in the
+victim way and any other copy of the line invalidated. Tag arrays are read and written
 only at the end of an operation's cycle 2, and data arrays are read at the
 end of cycle 2 and written at the end of cycle 3, so two writes never meet
 on one array port and a load in the next slot takes written bytes by

@@ -181,7 +181,7 @@ end;
 function drained(): boolean;
 begin
   return held = 0 & !fill_open & walk = 0 & !walk_pending & !beat_valid
-       & stage2.kind != OP_STORE & stage3.kind = OP_NONE & rl_phase = RL_IDLE;
+       & (stage2.kind = OP_NONE | stage2.kind = OP_LOAD) & stage3.kind = OP_NONE & rl_phase = RL_IDLE;
 end;
 
 function progress(): progress_t;
