@@ -136,8 +136,8 @@ First review
      - The spine is 55 um wide, derived from a track budget per layer less
        straps and trunk at 70% use.
      - Track budget in the Design Specification (section Top level). The
-       top's global route report (overflow by layer and region), from the
-       top-level routing run, which has not run yet.
+       top's global route report, overflow by layer and by spine band
+       (``make top-route-trial``), and later the routing run of the top.
    * - B2
      - 940 bottom pins spread along 230 um send about 410 wires across each
        side of the spine, against 291 M4 and M6 tracks in an 8 um strip.
@@ -148,7 +148,7 @@ First review
        load-store unit's order, and the strips are 16 um high. The die is
        about 255 x 321 um.
      - Pin placement and target check in CI. The top's global route report
-       from the top-level routing run, which has not run yet.
+       (``make top-route-trial``), and later the routing run of the top.
    * - B3
      - The SRAMs alone draw 216 mW, 2.6 W/mm² over the die and 6 W/mm²
        over the data columns. With feed points 50 um apart the top's 2%

@@ -512,7 +512,8 @@ grid hangs below the top's, so their drops add, and the limit is shared as
 
 The top is fed, as by the core's bumps, at points on the M9 straps of each
 rail, 35 um apart in both directions. That gives about 67 feed points per
-rail over the die, each carrying about 4.6 mA, so the top's share of 14 mV
+rail over the die (the placed grid has 63 for VDD and 64 for VSS), each
+carrying about 4.6 mA, so the top's share of 14 mV
 allows about 3 ohm from a feed point to the quadrant pins it serves. At a
 50 um pitch there are half as many points and each serves twice the area,
 which roughly doubles the top's drop, so a grid that meets 2% at 35 um
