@@ -140,6 +140,9 @@ module l1d_tb;
     int        gap;
     bit        lone_last;
     bit        during_walk;
+    bit        stray_first;
+    bit        stray_last;
+    bit [36:0] stray_line;
   } reload_request;
 
   typedef struct {
@@ -546,7 +549,7 @@ module l1d_tb;
         model.last_beat(rl_addr, rl_data, cycle);
         reload_phase = 0;
       end
-      else
+      else if (reload_phase != 2 || rl_last || !reload_current.stray_first)
         fail("reload beat accepted that the link did not offer");
     end
 
@@ -619,6 +622,9 @@ module l1d_tb;
       request.gap = random_below(3) == 0 ? random_below(6) : 0;
       request.lone_last = 0;
       request.during_walk = 0;
+      request.stray_first = 0;
+      request.stray_last = 0;
+      request.stray_line = '0;
       reload_plan.push_back(request);
     end
     case (reload_phase)
@@ -647,9 +653,18 @@ module l1d_tb;
         if (next >= reload_last_at) begin
           rl_valid <= 1'b1;
           rl_last <= 1'b1;
-          rl_addr <= {reload_current.line, !reload_current.first_half};
+          rl_addr <= {reload_current.stray_last ? reload_current.stray_line : reload_current.line,
+                      !reload_current.first_half};
           rl_data <= reload_line_data[256*(!reload_current.first_half) +: 256];
           reload_phase = 3;
+        end
+        else if (reload_current.stray_first && next == reload_last_at - reload_current.gap) begin
+          bit [511:0] stray_data;
+          stray_data = model.l2_line(reload_current.stray_line);
+          rl_valid <= 1'b1;
+          rl_last <= 1'b0;
+          rl_addr <= {reload_current.stray_line, reload_current.first_half};
+          rl_data <= stray_data[256*reload_current.first_half +: 256];
         end
       end
       default: ;
@@ -704,6 +719,9 @@ module l1d_tb;
     request.gap = gap;
     request.lone_last = 0;
     request.during_walk = 0;
+    request.stray_first = 0;
+    request.stray_last = 0;
+    request.stray_line = '0;
     reload_plan.push_back(request);
   endfunction
 
@@ -1465,6 +1483,9 @@ module l1d_tb;
       request.gap = 0;
       request.lone_last = 1;
       request.during_walk = 0;
+      request.stray_first = 0;
+      request.stray_last = 0;
+      request.stray_line = '0;
       reload_plan.push_back(request);
     end
     wait_reloads();
@@ -1473,6 +1494,28 @@ module l1d_tb;
     fill(test_line(31, 6), 0);
     check_line(test_line(31, 6));
     check_line(test_line(31, 5));
+
+    // a first beat inside the window is dropped, and the line comes from the first beat
+    fill(test_line(34, 0), 0);
+    fill(test_line(35, 0), 1);
+    for (int round = 0; round < 2; round++) begin
+      at = cycle + 2;
+      plan_reload(at, test_line(34, 1 + round), 1'(round), 4);
+      reload_plan[$].stray_first = round == 0;
+      reload_plan[$].stray_last = round == 1;
+      reload_plan[$].stray_line = test_line(35, 5 + round);
+      for (int step = 0; step < 10; step++) begin
+        plan_load(at + step, 0, address_of(test_line(34, step % 2), aligned_offset(3'd3) & 6'h1F), 3'd3);
+        plan_load(at + step, 1, address_of(test_line(35, 0), 6'h20), 3'd5);
+      end
+      wait_reloads();
+      wait_cycles(12);
+      check_line(test_line(34, 1 + round));
+      check_line(test_line(35, 0));
+      check_line(test_line(35, 5 + round));
+    end
+    check_tag_rows(34);
+    check_tag_rows(35);
 
     // reloads with idle cycles between the beats and loads throughout
     for (int round = 0; round < 4; round++) begin
@@ -1605,6 +1648,9 @@ module l1d_tb;
       request.gap = 0;
       request.lone_last = 0;
       request.during_walk = 1;
+      request.stray_first = 0;
+      request.stray_last = 0;
+      request.stray_line = '0;
       reload_plan.push_back(request);
     end
     wait_cycles(10);
@@ -1890,6 +1936,17 @@ module l1d_tb;
     wait_reloads();
     check_tag_rows(92);
     check_line(line);
+
+    // tag copies written and read back one at a time
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      for (int copy = 0; copy < 2; copy++) begin
+        bit [29:0] tag;
+        tag = 30'h1B0_0000 + 30'(4 * quadrant + 2 * copy);
+        array_write(1, 2 * quadrant + copy, 0, 93, {make_entry(tag + 30'd1, 1'b1), make_entry(tag, 1'b1)});
+      end
+    check_tag_rows(93);
+    for (int quadrant = 0; quadrant < 4; quadrant++)
+      check_line(line_of(30'h1B0_0000 + 30'(4 * quadrant), 7'd93));
   endtask
 
   // core reset alone: in traffic, between beats, as a beat is offered, and the first cycle after
