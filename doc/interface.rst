@@ -820,6 +820,11 @@ The cache keeps a match found for a first beat that the L2 withdraws before it
 is accepted until the next last beat takes its slot, so the next fill is then
 poisoned as well. A needless poison costs only a later miss.
 
+A core reset sets the poison state, so the first fill completed after every
+core reset is installed invalid. The L2 may have presented that fill's first
+beat before the reset and taken a write-through beat after it, and the store
+behind that beat is no longer held once the reset has emptied the cache.
+
 The L2 must build each reload so that its data includes every write-through
 beat that the L2 took at an edge before the first cycle in which the reload's
 first beat is presented. Together the two rules ensure that a valid line
@@ -1125,7 +1130,8 @@ Core reset alone
 ----------------
 
 * The load pipelines, the store input register and queue, the gather buffer,
-  the write-through queue, the open fill and the poison state are emptied.
+  the write-through queue and the open fill are emptied. The poison state is
+  set, so the first fill completed after the reset is installed invalid.
   Loads in flight and loads presented during the reset get no response.
   Stores held in the cache are lost and do not reach the L2, and a
   write-through beat on the link is withdrawn without being taken.
