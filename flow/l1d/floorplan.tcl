@@ -42,11 +42,12 @@ set channel_top [tcl::mathfunc::min {*}[lmap box $quad_boxes {
 set bottom_strip_top [tcl::mathfunc::min {*}[lmap box $quad_boxes {ord::dbu_to_microns [$box yMin]}]]
 set top_strip_bottom [tcl::mathfunc::max {*}[lmap box $quad_boxes {ord::dbu_to_microns [$box yMax]}]]
 
-# Register groups of the spine stay near their pins: the gather buffer, the
-# write-through queue and the reload link at the top of the spine, the load
-# and store input registers and the response registers at the bottom. The
-# placer keeps other cells out of a region, so each one reaches only 30 um
-# into the spine and stops 4 um short of the edge, where the port buffers go.
+# Port registers stay by their pins: the reload input and write-through head
+# registers at the top of the spine, the load and store input registers and
+# the response registers at the bottom. The placer keeps other cells out of a
+# region, so each one reaches only 30 um into the spine and stops 4 um short
+# of the edge, where the port buffers go. Fencing whole units here (gather
+# buffer, queues) overflowed the global route below the top region.
 proc spine_region {name box patterns} {
     set block_db [ord::get_db_block]
     set region [odb::dbRegion_create $block_db $name]
@@ -74,7 +75,7 @@ set region_depth 30.0
 set edge_band 4.0
 spine_region spine_top [list $spine_left [expr {$top_strip_bottom - $region_depth}] \
     $spine_right [expr {[ord::dbu_to_microns [$core yMax]] - $edge_band}]] \
-    {u_gather_buffer.* u_write_through_queue.* u_reload_link.*}
+    {u_reload_link.beat_* u_write_through_queue.head_*}
 spine_region spine_bottom [list $spine_left [expr {[ord::dbu_to_microns [$core yMin]] + $edge_band}] \
     $spine_right [expr {$bottom_strip_top + $region_depth}]] \
     {g_load* u_bank_conflict.* u_store_queue.input_* u_response.g_port* u_response.resp_*}
