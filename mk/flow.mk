@@ -76,5 +76,13 @@ quad-check-floorplan: $(BUILD)/l1d_quad/3_place.odb
 	BLOCK=l1d_quad CHECK_ODB=$(BUILD)/l1d_quad/3_place.odb \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
+# placement picture for the documents
+.PHONY: quad-image
+quad-image: doc/images/l1d_quad_place.png
+doc/images/l1d_quad_place.png: $(BUILD)/l1d_quad/3_place.odb scripts/layout_image.py
+	@mkdir -p $(dir $@)
+	klayout -zz -rd def_file=$(BUILD)/l1d_quad/3_place.def -rd image_file=$@ -rd width=600 \
+		-r scripts/layout_image.py
+
 .PHONY: FORCE
 FORCE:

@@ -19,6 +19,8 @@ global_connect
 set cells_legal 1
 source flow/lib/checks.tcl
 
+write_db $out/3_place.odb
+write_def $out/3_place.def
+
 estimate_parasitics -placement
 source flow/lib/report_place.tcl
-write_db $out/3_place.odb

@@ -35,5 +35,18 @@ puts $summary "total negative slack [format %.1f [sta::time_sta_ui [sta::total_n
 puts $summary "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 puts $summary "cells $cells, flops $flops, slvt [format %.1f [expr {100.0 * $slvt / $cells}]]%"
 puts $summary "utilization [format %.1f [expr {100.0 * $used / $free}]]% of the core, macros and taps included"
+
+# Congestion from a global route that is not kept. At the platform's 25% layer
+# adjustment the router spent 15 minutes to bring overflow down to 36, so the
+# estimate runs at 15%, where it converges in about two.
+set_global_routing_layer_adjustment M2-[lindex $routing_layers end] 0.15
+utl::teeFileBegin $reports/place_congestion.txt
+global_route -allow_congestion -verbose
+utl::teeFileEnd
+set route_log [exec cat $reports/place_congestion.txt]
+if {![regexp {Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_log -> usage horizontal vertical overflow]} {
+    error "no congestion table in the global route"
+}
+puts $summary "global route estimate: usage $usage%, overflow $overflow (horizontal $horizontal, vertical $vertical)"
 close $summary
 puts [exec cat $reports/place_summary.txt]
