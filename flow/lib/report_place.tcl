@@ -48,5 +48,23 @@ if {![regexp {Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_
     error "no congestion table in the global route"
 }
 puts $summary "global route estimate: usage $usage%, overflow $overflow (horizontal $horizontal, vertical $vertical)"
+
+# static drop at the slow corner with 3 mW in each sram, fed from the M6 pins
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power 0.003 -corner slow
+    }
+}
+foreach net {VDD VSS} {
+    utl::teeFileBegin $reports/place_ir_$net.txt
+    analyze_power_grid -net $net -corner slow -source_type FULL
+    utl::teeFileEnd
+    if {![regexp {Percentage drop\s*:\s*([\d.]+)} [exec cat $reports/place_ir_$net.txt] -> drop]} {
+        error "no drop reported for $net"
+    }
+    puts $summary "static drop on $net: $drop%"
+}
 close $summary
 puts [exec cat $reports/place_summary.txt]
