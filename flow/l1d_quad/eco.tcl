@@ -3,7 +3,7 @@
 set eco_input 5_route.odb
 
 # cells that an ECO may add or swap in; SLVT stays under the specification's 32%
-set eco_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
+set eco_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set eco_slvt_limit 32
 
 # Hold inside the block reads a few picoseconds worse in flat timing than alone.
