@@ -33,8 +33,24 @@ foreach name $blackboxes {
     }
 }
 
-# elaborate
-read_slang -j $::env(THREADS) --top $block --keep-hierarchy --ignore-assertions {*}$slang_args {*}$::env(SYNTH_FILES)
+# elaborate; the hierarchy is kept only where a unit must stay whole
+if {[llength $keep_modules]} {
+    lappend slang_args --keep-hierarchy
+}
+read_slang -j $::env(THREADS) --top $block --ignore-assertions {*}$slang_args {*}$::env(SYNTH_FILES)
+
+# The frontend hands a black box's local parameters and genvars to its
+# instances as overrides, which its liberty view lacks. The instances take no
+# overrides, so they are dropped.
+foreach name $blackboxes {
+    set params {}
+    foreach {match param} [regexp -all -inline {parameter \\(\S+)} [tee -q -s result.string dump t:$name]] {
+        lappend params $param
+    }
+    foreach param [lsort -unique $params] {
+        setparam -unset $param t:$name
+    }
+}
 hierarchy -check -top $block
 foreach name $keep_modules {
     setattr -mod -set keep_hierarchy 1 "$name*"
