@@ -116,6 +116,7 @@ package l1d_reference;
     int        fill_way;
     int        fill_presented;
     bit        last_fill_poisoned;
+    bit        reset_poison;
     bit        fill_dropped;
     bit [6:0]  fill_dropped_set;
 
@@ -165,6 +166,7 @@ package l1d_reference;
       fill_open = 0;
       fill_way = -1;
       last_fill_poisoned = 0;
+      reset_poison = 1;
       fill_dropped = 0;
       fill_dropped_set = '0;
       stores.delete();
@@ -484,12 +486,18 @@ package l1d_reference;
       int set;
       bit poison;
       bit [29:0] tag;
+
+      // a kept last beat clears the poison set by a core reset, also with every way disabled
+      if (fill_open || fill_dropped) begin
+        poison = reset_poison;
+        reset_poison = 0;
+      end
       fill_dropped = 0;
       if (!fill_open)
         return;
       set = fill_line[6:0];
       tag = fill_line[36:7];
-      poison = fill_poisoned(cycle);
+      poison |= fill_poisoned(cycle);
       last_fill_poisoned = poison;
       data_array[fill_way][set][256*address[0] +: 256] = data;
       data_known[fill_way][set] |= 8'h0F << {address[0], 2'b00};

@@ -46,8 +46,13 @@ module l1d_poison #(
   assign check = watch_valid & (|hit);
 
   // gathered from the first presentation until the last beat takes its slot
+  // A core reset sets the flag rather than clearing it. A first beat presented before the reset may
+  // predate a store that the L2 took just before it, and that store is no longer held, so the first
+  // fill completed after a reset is installed invalid.
   always_ff @(posedge clk) begin
-    if (!core_rst_n || last_slot) begin
+    if (!core_rst_n) begin
+      gathered <= 1'b1;
+    end else if (last_slot) begin
       gathered <= 1'b0;
     end else begin
       gathered <= gathered | check;

@@ -1185,6 +1185,15 @@ module l1d_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_walk();
+    fill_after_reset(test_line(127, 127));
+  endtask
+
+  // the first fill completed after a core reset is installed invalid, and its loads miss
+  task automatic fill_after_reset(bit [36:0] line);
+    fill(line, 1'b0);
+    if (!model.last_fill_poisoned)
+      fail($sformatf("first fill after a core reset, of line %h, is valid in the model", line));
+    check_line(line);
   endtask
 
   // lines: tag from a base, set and index so that lines 8 KB apart share a set
@@ -1393,6 +1402,18 @@ module l1d_tb;
     at = cycle + 2;
     for (int step = 0; step < 30; step++)
       plan_load(at + step, step % 2, address_of(test_line(40, step % 8), {1'(step / 8 % 2), 5'h0}), 3'd5);
+    wait_quiet();
+
+    // a lone store at the head of the store queue holds back port 0 loads of its set and half
+    wt_ready_percent = 0;
+    at = cycle + 2;
+    for (int step = 0; step < 3; step++)
+      plan_store(at + step, {test_line(9, step), 1'b1}, random_enables());
+    plan_store(at + 3, {test_line(40, 2), 1'b0}, '1);
+    for (int step = 0; step < 12; step++)
+      plan_load(at + 4 + step, 0, address_of(test_line(40, 2), 6'(8 * (step % 4))), 3'd3);
+    wait_cycles(20);
+    wt_ready_percent = 100;
     wait_quiet();
 
     // same-line streams with idle cycles and write-through backpressure
@@ -1996,6 +2017,8 @@ module l1d_tb;
       check_line(line);
       check_line(test_line(set, 9));
       check_tag_rows(set);
+      fill(test_line(set, 9), 1'b0);
+      check_line(test_line(set, 9));
     end
 
     // a tag write waiting behind an open fill and cut by a core reset is never carried out
@@ -2031,6 +2054,8 @@ module l1d_tb;
     wait_walk();
     wait_reloads();
     check_line(line);
+    fill(line, 1'b1);
+    check_line(line);
 
     // a core register while the core domain is held in reset
     @(negedge clk);
@@ -2058,6 +2083,9 @@ module l1d_tb;
     wait_quiet();
     check_line(line);
     check_line(test_line(103, 0));
+    check_tag_rows(103);
+    fill(line, 1'b0);
+    check_line(line);
 
     // a reset released for one edge and asserted again, then loads around the final release
     // only loads from the third edge on are answered, as the synchronizer releases at the second
@@ -2108,6 +2136,59 @@ module l1d_tb;
     wait_quiet();
     fill(test_line(104, 0), 1'b0);
     check_line(test_line(104, 0));
+    fill(test_line(104, 0), 1'b1);
+    check_line(test_line(104, 0));
+
+    // a first beat waits out a walk while the l2 takes a store to its line, then a core reset
+    // the reload's data predates the store, so the fill completed after the reset must not hit
+    line = test_line(106, 0);
+    wt_ready_percent = 0;
+    plan_store(cycle + 2, {line, 1'b0}, '1);
+    wait_cycles(8);
+    if (model.stores.size() != 1)
+      fail("store to the reloaded line is not held before the first beat");
+    hold_new_fills = 1;
+    side_busy = 1;
+    fork
+      begin
+        write_register(WAY_DISABLE, 32'h40);
+        side_busy = 0;
+      end
+    join_none
+    while (rl_ready || !model.walk_expected)
+      @(negedge clk);
+    plan_reload(cycle + 1, line, 1'b1, 0);
+    reload_plan[$].during_walk = 1;
+    wait_cycles(4);
+    wt_ready_percent = 100;
+    wait_cycles(6);
+    wait_side();
+    if (reload_phase != 1 || rl_ready || model.stores.size() != 0)
+      fail("the l2 has not taken the store while the first beat waits");
+    if (model.l2_line(line) == reload_line_data)
+      fail("the reload's data already holds the store");
+    core_reset_pulse(3);
+    wait_walk();
+    hold_new_fills = 0;
+    wait_reloads();
+    wait_cycles(3);
+    if (!model.last_fill_poisoned)
+      fail("the fill that waited across the core reset was installed valid");
+    at = cycle + 2;
+    for (int step = 0; step < 4; step++)
+      plan_load(at + step, step % 2, address_of(line, 6'(8 * step)), 3'd3);
+    wait_cycles(14);
+    check_line(line);
+    check_tag_rows(106);
+    fill(line, 1'b0);
+    at = cycle + 2;
+    for (int step = 0; step < 4; step++)
+      plan_load(at + step, step % 2, address_of(line, 6'(8 * step)), 3'd3);
+    plan_load(at + 4, 0, address_of(line, 6'h0), 3'd5);
+    plan_load(at + 4, 1, address_of(line, 6'h0), 3'd5);
+    wait_cycles(16);
+    check_line(line);
+    change_way_disable(8'h00);
   endtask
 
   // a fabric reset alone keeps the mask, a reset of both domains clears it
