@@ -759,8 +759,9 @@ a testbench case in the run named.
        installed invalid.
    * - ``+test=core_reset``
      - Core reset between the two beats of a reload. The lone last beat is
-       accepted and dropped after the walk, and the next reload installs
-       its own line.
+       accepted and dropped after the walk. The next reload is installed
+       invalid, as the first fill after every core reset is, and a second
+       fill of its line installs it valid with its own data.
    * - ``+test=repair``
      - Line Y valid in global way w, a fill of another set open with its
        last beat held back, a store to Y with a new value, way w disabled
