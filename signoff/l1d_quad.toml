@@ -22,3 +22,22 @@ sdc = ["flow/l1d_quad/l1d_quad.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/l1d_quad/l1d_quad.sdc"]
+
+# Port budgets of the partition: the spine keeps 70% of the period on every
+# port, and its shortest path to a quadrant pin is a register in the channel.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.02, 0.778]
+output_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.02, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
