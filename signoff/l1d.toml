@@ -1,4 +1,4 @@
-include = "signoff/l1d.limits.toml"
+include = ["signoff/l1d.limits.toml", "flow/l1d/power_sources.toml"]
 design = "design.json"
 patience = 4
 
