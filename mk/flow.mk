@@ -25,10 +25,12 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(f for f in j
 FLOW_LIB := flow/lib/kit.tcl flow/lib/platform.tcl flow/lib/parasitics.tcl
 OPEN_LIB := $(FLOW_LIB) flow/lib/open.tcl flow/lib/constraints.tcl
 
-# one block: $(1) target prefix, $(2) block name, $(3) rtl files
+# one block: $(1) target prefix, $(2) block name, $(3) rtl files, $(4) hardened
+# blocks inside it, whose views count among the inputs once they exist
 define block_flow
 $(2)_DIR := $(BUILD)/$(2)
 $(2)_SETUP := flow/$(2)/setup.tcl flow/$(2)/$(2).sdc
+$(2)_VIEWS = $(foreach name,$(4),$(BUILD)/$(name)/views/$(name).lef $(BUILD)/$(name)/views/$(name)_*.lib)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global-place $(1)-place
 $(1)-synth: $$($(2)_DIR)/1_synth.v
@@ -38,29 +40,31 @@ $(1)-global-place: $$($(2)_DIR)/3_global_place.odb
 $(1)-place: $$($(2)_DIR)/3_place.odb
 
 $$($(2)_DIR)/stamps/synth: FORCE
-	$$(call stamp,$(3) flow/lib/synth.tcl flow/lib/kit.tcl flow/$(2)/setup.tcl)
+	$$(call stamp,$(3) flow/lib/synth.tcl flow/lib/kit.tcl flow/$(2)/setup.tcl $$(wildcard $$($(2)_VIEWS)))
 $$($(2)_DIR)/1_synth.v: $$($(2)_DIR)/stamps/synth
 	$$(call run_stage,$(2),synth,SYNTH_FILES="$(3)" $(YOSYS) -c flow/lib/synth.tcl)
 	@grep -E " cells$$$$" $$($(2)_DIR)/reports/synth_stat.txt | tail -n 1
 
 $$($(2)_DIR)/stamps/floorplan: FORCE $$($(2)_DIR)/1_synth.v
 	$$(call stamp,$$($(2)_DIR)/1_synth.v flow/lib/floorplan.tcl flow/lib/constraints.tcl $(FLOW_LIB) $$($(2)_SETUP) \
-		flow/$(2)/floorplan.tcl flow/$(2)/pins.tcl flow/$(2)/pdn.tcl)
+		flow/$(2)/floorplan.tcl flow/$(2)/pins.tcl flow/$(2)/pdn.tcl $$(wildcard $$($(2)_VIEWS)))
 $$($(2)_DIR)/2_floorplan.odb: $$($(2)_DIR)/stamps/floorplan
 	$$(call run_stage,$(2),floorplan,$(OPENROAD) -no_init -no_splash -exit flow/lib/floorplan.tcl)
 
 $$($(2)_DIR)/stamps/scan: FORCE $$($(2)_DIR)/2_floorplan.odb
-	$$(call stamp,$$($(2)_DIR)/2_floorplan.odb flow/lib/scan.tcl $(OPEN_LIB) $$($(2)_SETUP))
+	$$(call stamp,$$($(2)_DIR)/2_floorplan.odb flow/lib/scan.tcl $(OPEN_LIB) $$($(2)_SETUP) $$(wildcard $$($(2)_VIEWS)))
 $$($(2)_DIR)/2_scan.odb: $$($(2)_DIR)/stamps/scan
 	$$(call run_stage,$(2),scan,$(OPENROAD) -no_init -no_splash -exit flow/lib/scan.tcl)
 
 $$($(2)_DIR)/stamps/global_place: FORCE $$($(2)_DIR)/2_scan.odb
-	$$(call stamp,$$($(2)_DIR)/2_scan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/groups.tcl flow/lib/checks.tcl $(OPEN_LIB) $$($(2)_SETUP))
+	$$(call stamp,$$($(2)_DIR)/2_scan.odb flow/lib/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/groups.tcl \
+		flow/lib/checks.tcl $(OPEN_LIB) $$($(2)_SETUP) $$(wildcard $$($(2)_VIEWS)))
 $$($(2)_DIR)/3_global_place.odb: $$($(2)_DIR)/stamps/global_place
 	$$(call run_stage,$(2),global_place,$(OPENROAD) -no_init -no_splash -exit flow/lib/global_place.tcl)
 
 $$($(2)_DIR)/stamps/place: FORCE $$($(2)_DIR)/3_global_place.odb
-	$$(call stamp,$$($(2)_DIR)/3_global_place.odb flow/lib/place.tcl flow/lib/report_place.tcl flow/lib/groups.tcl flow/lib/checks.tcl $(OPEN_LIB) $$($(2)_SETUP))
+	$$(call stamp,$$($(2)_DIR)/3_global_place.odb flow/lib/place.tcl flow/lib/report_place.tcl flow/lib/groups.tcl \
+		flow/lib/checks.tcl $(OPEN_LIB) $$($(2)_SETUP) $$(wildcard $$($(2)_VIEWS)))
 $$($(2)_DIR)/3_place.odb: $$($(2)_DIR)/stamps/place
 	$$(call run_stage,$(2),place,$(OPENROAD) -no_init -no_splash -exit flow/lib/place.tcl)
 	@cat $$($(2)_DIR)/reports/place_summary.txt

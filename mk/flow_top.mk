@@ -1,5 +1,5 @@
 TOP_FILES := $(call design_files,design.json)
-$(eval $(call block_flow,top,l1d,$(TOP_FILES)))
+$(eval $(call block_flow,top,l1d,$(TOP_FILES),l1d_quad))
 
 # Quadrant views for the top, taken from the furthest stage built so far. The
 # abstract needs only a floorplan; the timing models need placed cells.

@@ -161,10 +161,11 @@ proc follow {net} {
     return {}
 }
 
+set chain_ports [concat {*}[dict values $scan_chains]]
 set chains 0
 set chained 0
 set broken {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+foreach chain $chain_ports {
     set port [$block_db findBTerm "scan_in\[$chain\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set length 0
@@ -192,8 +193,8 @@ foreach inst [$block_db getInsts] {
         incr scan_flops
     }
 }
-result scan_chains [expr {$chains == $scan_chains && $chained == $scan_flops}] \
-    "$chains of $scan_chains chains complete, $chained of $scan_flops scan flops on them, broken: [expr {[llength $broken] ? $broken : {none}}]"
+result scan_chains [expr {$chains == [llength $chain_ports] && $chained == $scan_flops}] \
+    "$chains of [llength $chain_ports] chains complete, $chained of $scan_flops scan flops on them, broken: [expr {[llength $broken] ? $broken : {none}}]"
 
 # routing layers: the flow's top layer, and no shape above it
 set top_layer [lindex $routing_layers end]

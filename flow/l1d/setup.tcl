@@ -28,7 +28,7 @@ if {[file exists $quad_view]} {
 }
 
 # scan
-set scan_chains 8
+set scan_chains {clk {32 33 34 35 36 37 38} hclk {39}}
 set synchronizer_stages {*_sync.stage1_reg *_sync.stage2_reg u_core_reset.* u_fabric_reset.*}
 
 # placement

@@ -59,7 +59,7 @@ set upper [concat \
     [results 128 255]]
 
 # Each chain enters and leaves the block beside the band of rows it covers.
-set half_chains [expr {$scan_chains / 2}]
+set half_chains [expr {[llength [dict get $scan_chains clk]] / 2}]
 for {set chain [expr {$half_chains - 1}]} {$chain >= 0} {incr chain -1} {
     set at [expr {round(($chain + 0.5) / $half_chains * [llength $lower])}]
     set lower [linsert $lower $at "scan_in\[$chain\]" "scan_out\[$chain\]"]

@@ -13,7 +13,7 @@ set channel_width 11.016
 set macro_halo 1.08
 
 # scan
-set scan_chains 8
+set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set synchronizer_stages {}
 
 # placement
