@@ -29,13 +29,16 @@ step() {
 step signoff_function 60 signoff run signoff/l1d.toml --only lock,design,bench,mutants
 step signoff_quad_function 20 signoff run signoff/l1d_quad.toml --only lock,design
 
-# project's own checks
-step gather_depths 20 scripts/gather_depths.sh
+# project's own checks on the sources
+step gather_depths 20 scripts/gather_depths.py
+step four_state 10 make four-state
+step four_state_selftest 10 make four-state-selftest
 
 # partition through global placement
 step quad_place 60 make quad-global-place
 step quad_floorplan_targets 5 make quad-check-floorplan
 step quad_early 20 signoff run signoff/l1d_quad.toml --early build/l1d_quad/3_global_place.odb
+step quad_scan_shift 20 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/3_place.odb
 
 # top level from its netlist
 step top_synth 30 make top-synth
