@@ -1,31 +1,30 @@
 TOP_FILES := $(call design_files,design.json)
 $(eval $(call block_flow,top,l1d,$(TOP_FILES),l1d_quad))
 
-# Quadrant views for the top, taken from the furthest stage built so far. The
-# abstract needs only a floorplan; the timing models need placed cells.
+# Quadrant views for the top: the abstract from the floorplan, which fixes the
+# pins and the outline, and one timing model a corner from the placed block.
 QUAD_VIEWS := $(BUILD)/l1d_quad/views
-quad_view_source = $(lastword $(wildcard $(BUILD)/l1d_quad/2_floorplan.odb $(BUILD)/l1d_quad/3_global_place.odb $(BUILD)/l1d_quad/3_place.odb))
-quad_timed_source = $(lastword $(wildcard $(BUILD)/l1d_quad/3_global_place.odb $(BUILD)/l1d_quad/3_place.odb))
+QUAD_MODELS := $(QUAD_VIEWS)/l1d_quad_slow.lib $(QUAD_VIEWS)/l1d_quad_typical.lib $(QUAD_VIEWS)/l1d_quad_fast.lib
 
 .PHONY: quad-views quad-abstract quad-models
 quad-views: quad-abstract quad-models
+quad-abstract: $(QUAD_VIEWS)/l1d_quad.lef
+quad-models: $(QUAD_MODELS)
 
-quad-abstract: $(BUILD)/l1d_quad/2_floorplan.odb
-	$(call run_stage,l1d_quad,abstract,VIEW_SOURCE=$(quad_view_source) VIEW_DIR=$(QUAD_VIEWS) VIEW_CORNER=none \
-		$(OPENROAD) -no_init -no_splash -exit flow/l1d/quad_views.tcl)
+$(BUILD)/l1d_quad/stamps/abstract: FORCE $(BUILD)/l1d_quad/2_floorplan.odb
+	$(call stamp,$(BUILD)/l1d_quad/2_floorplan.odb flow/l1d/quad_views.tcl flow/lib/kit.tcl)
+$(QUAD_VIEWS)/l1d_quad.lef: $(BUILD)/l1d_quad/stamps/abstract
+	$(call run_stage,l1d_quad,abstract,VIEW_SOURCE=$(BUILD)/l1d_quad/2_floorplan.odb VIEW_DIR=$(QUAD_VIEWS) \
+		VIEW_CORNER=none $(OPENROAD) -no_init -no_splash -exit flow/l1d/quad_views.tcl)
 
-quad_model = VIEW_SOURCE=$(quad_timed_source) VIEW_DIR=$(QUAD_VIEWS) VIEW_CORNER=$(1) \
-	$(OPENROAD) -no_init -no_splash -exit flow/l1d/quad_views.tcl
+$(BUILD)/l1d_quad/stamps/models: FORCE $(BUILD)/l1d_quad/3_place.odb
+	$(call stamp,$(BUILD)/l1d_quad/3_place.odb flow/l1d/quad_views.tcl flow/lib/kit.tcl $(l1d_quad_SETUP))
+$(QUAD_VIEWS)/l1d_quad_%.lib: $(BUILD)/l1d_quad/stamps/models
+	$(call run_stage,l1d_quad,model_$*,VIEW_SOURCE=$(BUILD)/l1d_quad/3_place.odb VIEW_DIR=$(QUAD_VIEWS) \
+		VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/l1d/quad_views.tcl)
 
-quad-models: $(BUILD)/l1d_quad/3_global_place.odb
-	$(call run_stage,l1d_quad,model_slow,$(call quad_model,slow))
-	$(call run_stage,l1d_quad,model_typical,$(call quad_model,typical))
-	$(call run_stage,l1d_quad,model_fast,$(call quad_model,fast))
-
-# the top floorplan is sized from the quadrant abstract
-$(BUILD)/l1d/stamps/floorplan: $(QUAD_VIEWS)/l1d_quad.lef
-$(QUAD_VIEWS)/l1d_quad.lef:
-	$(MAKE) quad-abstract
+# the top is floorplanned from the abstract and timed with the models
+$(BUILD)/l1d/stamps/floorplan: $(QUAD_VIEWS)/l1d_quad.lef $(QUAD_MODELS)
 
 # bump feed points for the top's sign-off, from the M9 straps of the grid
 .PHONY: top-bumps

@@ -1,8 +1,9 @@
-# Repair adds buffers without a placement group. A buffer or inverter joins a
-# group when everything it drives belongs to that group or is a macro beside its
-# region, or when it sits inside the region and repeats a signal that a member
-# drives out of it. Buffer trees grow from the loads back, so the pass repeats
-# until nothing joins.
+# Repair adds buffers without a placement group. A buffer or inverter that is
+# not yet placed, or that sits inside a group's region, joins the group when
+# everything it drives belongs to it or is a macro beside its region, or when it
+# repeats a signal that a member drives out of the region. Buffer trees grow
+# from the loads back, so the pass repeats until nothing joins. A repeater
+# outside the region stays where repair put it.
 set block_db [ord::get_db_block]
 set group_of_macro {}
 set group_by_name {}
@@ -50,39 +51,27 @@ while {$changed} {
             }
         }
         set groups [lsort -unique $groups]
-        set group ""
+        set candidates {}
         if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
-            set group [dict get $group_by_name [lindex $groups 0]]
+            lappend candidates [dict get $group_by_name [lindex $groups 0]]
         }
-
-        set driver ""
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
                 set driver [[$iterm getNet] getFirstOutput]
-            }
-        }
-        if {$group eq "" && $driver ne "" && $driver ne "NULL" && [[$driver getInst] getGroup] ne "NULL"} {
-            set driver_group [[$driver getInst] getGroup]
-            set box [lindex [[$driver_group getRegion] getBoundaries] 0]
-            lassign [$inst getLocation] x y
-            if {[$inst isPlaced] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                set group $driver_group
+                if {$driver ne "NULL" && [[$driver getInst] getGroup] ne "NULL"} {
+                    lappend candidates [[$driver getInst] getGroup]
+                }
             }
         }
 
-        if {$group ne ""} {
-            $group addInst $inst
-            incr joined
-            set changed 1
-
-            # a placed cell moves inside its region, for the legalizer to finish
-            if {[$inst isPlaced]} {
-                set box [lindex [[$group getRegion] getBoundaries] 0]
-                set cell [$inst getBBox]
-                lassign [$inst getLocation] x y
-                set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$cell getDX])}]
-                set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$cell getDY])}]
-                $inst setLocation $x $y
+        lassign [$inst getLocation] x y
+        foreach group $candidates {
+            set box [lindex [[$group getRegion] getBoundaries] 0]
+            if {![$inst isPlaced] || ($x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax])} {
+                $group addInst $inst
+                incr joined
+                set changed 1
+                break
             }
         }
     }

@@ -7,6 +7,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -repair_tns 100
 source flow/lib/groups.tcl
 
 # Cells that global placement left over a macro or in a channel they do not

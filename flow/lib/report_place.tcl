@@ -2,9 +2,9 @@ set reports $out/reports
 set block_db [ord::get_db_block]
 
 # worst paths at the slow corner
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $reports/place_paths.txt
-report_checks -path_delay max -group_path_count 200 -format end > $reports/place_endpoints.txt
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $reports/place_endpoints.txt
 
 # cells and area
 set cells 0
@@ -38,10 +38,10 @@ puts $summary "utilization [format %.1f [expr {100.0 * $used / $free}]]% of the 
 
 # Congestion from a global route that is not kept. At the platform's 25% layer
 # adjustment the router spent 15 minutes to bring overflow down to 36, so the
-# estimate runs at 15%, where it converges in about two.
+# estimate runs at 15% and stops after ten rounds of rip-up.
 set_global_routing_layer_adjustment M2-[lindex $routing_layers end] 0.15
 utl::teeFileBegin $reports/place_congestion.txt
-global_route -allow_congestion -verbose
+global_route -allow_congestion -congestion_iterations 10 -verbose
 utl::teeFileEnd
 set route_log [exec cat $reports/place_congestion.txt]
 if {![regexp {Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_log -> usage horizontal vertical overflow]} {
@@ -49,22 +49,26 @@ if {![regexp {Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_
 }
 puts $summary "global route estimate: usage $usage%, overflow $overflow (horizontal $horizontal, vertical $vertical)"
 
-# static drop at the slow corner with 3 mW in each sram, fed from the M6 pins
-set_pdnsim_net_voltage -net VDD -voltage 0.63
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-foreach inst [$block_db getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power 0.003 -corner slow
+# Static drop at the slow corner with 3 mW in each sram, fed from the pins on
+# the top layer of the grid. A level with hardened blocks is fed from its bumps
+# instead, which this estimate does not model, so it is left to sign-off there.
+if {[llength $blackboxes] == 0} {
+    set_pdnsim_net_voltage -net VDD -voltage 0.63
+    set_pdnsim_net_voltage -net VSS -voltage 0.0
+    foreach inst [$block_db getInsts] {
+        if {[[$inst getMaster] getName] in $sram_names} {
+            set_pdnsim_inst_power -inst [$inst getName] -power 0.003 -corner slow
+        }
     }
-}
-foreach net {VDD VSS} {
-    utl::teeFileBegin $reports/place_ir_$net.txt
-    analyze_power_grid -net $net -corner slow -source_type FULL
-    utl::teeFileEnd
-    if {![regexp {Percentage drop\s*:\s*([\d.]+)} [exec cat $reports/place_ir_$net.txt] -> drop]} {
-        error "no drop reported for $net"
+    foreach net {VDD VSS} {
+        utl::teeFileBegin $reports/place_ir_$net.txt
+        analyze_power_grid -net $net -corner slow -source_type FULL
+        utl::teeFileEnd
+        if {![regexp {Percentage drop\s*:\s*([\d.]+)} [exec cat $reports/place_ir_$net.txt] -> drop]} {
+            error "no drop reported for $net"
+        }
+        puts $summary "static drop on $net: $drop%"
     }
-    puts $summary "static drop on $net: $drop%"
 }
 close $summary
 puts [exec cat $reports/place_summary.txt]
