@@ -118,12 +118,70 @@ Results
 The crossing counts are taken from the pin boxes of each net, so a bus that
 feeds all four quadrants counts once.
 
+Placement from make
+-------------------
+
+``make top-place`` now runs the same steps from the flow library: the
+quadrant's abstract and timing models are built from its floorplan and its
+placed database, the top is scan-inserted and stitched into chains 32 to 38 on
+``clk`` (537 or 538 flops each) and chain 39 on ``hclk`` (197 flops), and
+``repair_timing`` follows ``repair_design`` after global placement. The
+quadrant models are those of the fenced quadrant (Quadrant placement).
+
+With ``repair_design`` alone, the worst paths were the load valid cone and
+the store data fan-out. Legalization had also moved the repair's buffers into
+the port register regions, which left the spine wires unbuffered again:
+
+::
+
+   u_store_queue.input_addr[14]_reg -> 13 levels -> NOR2x1 (42.8 fF, 523 ps slew)
+       -> u_quad2/rd0_valid                                           -288.1
+   u_store_queue.queue_valid[0]_reg -> 5 buffers (fanout 60) -> mux -> u_quad1/wr_data[248]   -65.2
+
+Buffers now join a region only where repair placed them inside it, so that a
+repeater chain toward the port registers stays spread along its wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - WNS (ps)
+     - TNS (ps)
+     - failing endpoints
+   * - repair_design only, repeaters pulled into regions
+     - -288.1
+     - -3,751
+     - 135
+   * - repair_timing, repeaters pulled into regions
+     - -220.3
+     - -3,188
+     - not recorded
+   * - repair_timing, repeaters left in place
+     - +7.2
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after placement, taps excluded (flops)
+     - 18,931 (3,988)
+   * - standard cell area with taps
+     - 2,888 um2
+   * - utilization of the core with the quadrants
+     - 72.6%
+   * - setup WNS and TNS (slow, ideal clocks)
+     - +7.2 ps, 0, ``u_store_queue.queue_valid[0]_reg`` to ``u_quad2/rd0_valid``
+   * - hold WNS before the tree
+     - -1.3 ps
+   * - global route estimate at 15% adjustment
+     - 25.8% usage, 0 overflow
+
 Not checked
 -----------
 
-The run used a copy of the synthesized netlist with the black box's parameters
-removed, because the netlist with them is not read by OpenROAD. The quadrant's
-Liberty views were loaded by hand, since the flow library does not yet read
-them. The top's scan chains, the clock tree, timing repair and detailed
-routing have not run, and the bump feed points have not been through the IR
-drop analysis.
+The clock tree, hold repair and detailed routing have not run, and the bump
+feed points have not been through the IR drop analysis. The quadrant's models
+come from its placement with an ideal clock.
