@@ -32,12 +32,13 @@ $(2)_DIR := $(BUILD)/$(2)
 $(2)_SETUP := flow/$(2)/setup.tcl flow/$(2)/$(2).sdc
 $(2)_VIEWS = $(foreach name,$(4),$(BUILD)/$(name)/views/$(name).lef $(BUILD)/$(name)/views/$(name)_*.lib)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global-place $(1)-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global-place $(1)-place $(1)-place-estimates
 $(1)-synth: $$($(2)_DIR)/1_synth.v
 $(1)-floorplan: $$($(2)_DIR)/2_floorplan.odb
 $(1)-scan: $$($(2)_DIR)/2_scan.odb
 $(1)-global-place: $$($(2)_DIR)/3_global_place.odb
-$(1)-place: $$($(2)_DIR)/3_place.odb
+$(1)-place: $$($(2)_DIR)/3_place.odb $$($(2)_DIR)/reports/place_estimates.txt
+$(1)-place-estimates: $$($(2)_DIR)/reports/place_estimates.txt
 
 $$($(2)_DIR)/stamps/synth: FORCE
 	$$(call stamp,$(3) flow/lib/synth.tcl flow/lib/kit.tcl flow/$(2)/setup.tcl $$(wildcard $$($(2)_VIEWS)))
@@ -68,6 +69,14 @@ $$($(2)_DIR)/stamps/place: FORCE $$($(2)_DIR)/3_global_place.odb
 $$($(2)_DIR)/3_place.odb: $$($(2)_DIR)/stamps/place
 	$$(call run_stage,$(2),place,$(OPENROAD) -no_init -no_splash -exit flow/lib/place.tcl)
 	@cat $$($(2)_DIR)/reports/place_summary.txt
+
+# congestion and drop estimates on the placed block, apart from the placement
+# itself so that checks on the placed database need not wait for them
+$$($(2)_DIR)/stamps/place_estimates: FORCE $$($(2)_DIR)/3_place.odb
+	$$(call stamp,$$($(2)_DIR)/3_place.odb flow/lib/place_estimates.tcl $(OPEN_LIB) $$($(2)_SETUP) $$(wildcard $$($(2)_VIEWS)))
+$$($(2)_DIR)/reports/place_estimates.txt: $$($(2)_DIR)/stamps/place_estimates
+	$$(call run_stage,$(2),place_estimates,$(OPENROAD) -no_init -no_splash -exit flow/lib/place_estimates.tcl)
+	@cat $$@
 endef
 
 # quadrant
