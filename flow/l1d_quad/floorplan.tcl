@@ -2,7 +2,6 @@ set block_db [ord::get_db_block]
 set core [$block_db getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set site_width 0.054
 

@@ -3,7 +3,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# A pair of M5 straps that straddles a macro edge can reach none of its M4
+# M5 straps at half the platform's pitch give each data array three pairs to
+# carry its 3 mW. A pair that straddles a macro edge can reach none of its M4
 # stripes, so the offset keeps every pair clear of the macro edges.
 set strap_pitch 2.7
 set pair_width 0.312

@@ -7,9 +7,11 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[[ord::get_db_block] findBTe
     -buffer_name scan_en_buffer
 source flow/lib/groups.tcl
 
+# timing-driven placement, whose repair adds buffers that may join a group
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 source flow/lib/groups.tcl
 
+# chains by location, now that the flops have one
 source flow/lib/scan_stitch.tcl
 global_connect
 
