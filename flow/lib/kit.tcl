@@ -25,6 +25,9 @@ proc kit_libs {flavor corner} {
         $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib]
 }
 
+# Mapping and repair leave out the weakest cells and the flops without a scan
+# twin. Scan flops come only from the scan swap, clock gates only from their
+# rtl wrapper.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
 
 set site asap7sc7p5t
