@@ -228,4 +228,7 @@ Second review
        ``wt_ready`` reaches only the queue's read side.
      - Message model (two-place queue). ``+test=stores`` with write-through
        backpressure, ``+test=workload`` at 1.0 stores per cycle, and the
-       port budget check of ``signoff``.
+       placed top (``make top-place``), where every path from ``wt_ready``
+       ends in the write-through queue with at least 288 ps of slack at the
+       slow corner (an estimate with ideal clocks). The routed top's timing
+       run will close the row.
