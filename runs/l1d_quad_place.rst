@@ -117,6 +117,14 @@ The three worst paths, by group of endpoints:
 The first group is the 75 registers that ``rst_n`` reaches unregistered from
 the 30% left by the port budget. The second is the cycle 3 path of the plan.
 
+The global route estimate puts 215 of its 281 overflow on horizontal edges
+over column D, between 23 and 50 um, and most of the rest just east of it.
+Over the data arrays and the tag arrays M6 is the only horizontal layer, and
+the channel outputs and the write bus cross there in the band where the
+channel logic sits, rather than over the whole height as the plan counted. The
+router cleared all but 13 of it in 50 rounds, so the detailed route is likely
+to close, but this band is the first place to look if it does not.
+
 Not checked
 -----------
 
