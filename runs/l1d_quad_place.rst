@@ -118,7 +118,8 @@ The first group is the 75 registers that ``rst_n`` reaches unregistered from
 the 30% left by the port budget. The second is the cycle 3 path of the plan.
 
 The global route estimate puts 215 of its 281 overflow on horizontal edges
-over column D, between 23 and 50 um, and most of the rest just east of it.
+over column D, between 23 and 50 um, and most of the rest on vertical edges
+in the logic region.
 Over the data arrays and the tag arrays M6 is the only horizontal layer, and
 the channel outputs and the write bus cross there in the band where the
 channel logic sits, rather than over the whole height as the plan counted. The
