@@ -41,7 +41,7 @@ SRAM views, so they are estimates. Every figure names the run that made it
 | layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set in the flow, quadrant checked | `make quad-check-floorplan` |
 | SLVT share | at most 32% of cells | 0% at placement at both levels | placement runs |
 | static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.51% on VDD, 0.50% on VSS (placement estimate, 3 mW per SRAM) | quadrant placement |
-| mutants | 85% of 30, 70% of 20 in control logic | caught 27 to 28 of 30 and 19 of 20 | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control logic | caught 28 of 30 (93.3%) and 19 of 20 (95%) | `signoff run --only mutants`, commit 5916964 |
 
 ## Building and testing
 
