@@ -3,6 +3,13 @@ set db [ord::get_db]
 set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set core [$block_db getCoreArea]
 
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+
+proc port_x {port} {
+    set box [$port getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 proc is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
 }
@@ -45,12 +52,22 @@ dict for {clock ports} $scan_chains {
         incr band_index
         set band [lrange $flops $first [expr {$band_index * $count / [llength $ports] - 1}]]
 
-        # Each chain runs west along the lower half of its band and back east
-        # along the upper half, so that it starts and ends on the same side.
-        set half [expr {[llength $band] / 2}]
-        set order [concat \
-            [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]] \
-            [lsort -integer -index 1 [lrange $band $half end]]]
+        # A chain whose ports share a side runs out along the lower half of its
+        # band and back along the upper half; one whose ports face each other
+        # crosses the band once, from its input to its output.
+        set in_x [port_x [$block_db findBTerm "scan_in\[$chain\]"]]
+        set out_x [port_x [$block_db findBTerm "scan_out\[$chain\]"]]
+        set from_east [expr {$in_x > $core_middle}]
+        set away [expr {$from_east ? "-decreasing" : "-increasing"}]
+        set back [expr {$from_east ? "-increasing" : "-decreasing"}]
+        if {$from_east == ($out_x > $core_middle)} {
+            set half [expr {[llength $band] / 2}]
+            set order [concat \
+                [lsort -integer $away -index 1 [lrange $band 0 [expr {$half - 1}]]] \
+                [lsort -integer $back -index 1 [lrange $band $half end]]]
+        } else {
+            set order [lsort -integer $away -index 1 $band]
+        }
 
         # chain input behind its port buffer
         set port [$block_db findBTerm "scan_in\[$chain\]"]
