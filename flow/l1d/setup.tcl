@@ -33,3 +33,6 @@ set synchronizer_stages {*_sync.stage1_reg *_sync.stage2_reg u_core_reset.* u_fa
 
 # placement
 set place_density 0.60
+
+# global routing reserve
+set route_layer_adjustments {M2-M7 0.15}

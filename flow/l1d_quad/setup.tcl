@@ -18,3 +18,7 @@ set synchronizer_stages {}
 
 # placement
 set place_density 0.62
+
+# Global routing keeps 15% of M2 to M4 and 10% of M5 in reserve, and none of
+# M6, which is the only horizontal layer over the srams.
+set route_layer_adjustments {M2-M4 0.15 M5 0.10 M6 0.0}

@@ -5,10 +5,12 @@ set block_db [ord::get_db_block]
 set summary [open $reports/place_estimates.txt w]
 estimate_parasitics -placement
 
-# Congestion from a global route that is not kept. At the platform's 25% layer
-# adjustment the router spent 15 minutes to bring overflow down to 36, so the
-# estimate runs at 15% and stops after ten rounds of rip-up.
-set_global_routing_layer_adjustment M2-[lindex $routing_layers end] 0.15
+# Congestion from a global route that is not kept, at the block's layer
+# adjustments and stopped after ten rounds of rip-up. At the platform's 25% on
+# every layer the router spent 15 minutes on the quadrant.
+foreach {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 utl::teeFileBegin $reports/place_congestion.txt
 global_route -allow_congestion -congestion_iterations 10 -verbose
 utl::teeFileEnd
