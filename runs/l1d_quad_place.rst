@@ -95,8 +95,8 @@ Results
      - +57.5 ps, 0
    * - hold WNS before the tree (ideal clock)
      - -4.9 ps
-   * - global route estimate at 15% adjustment
-     - 31.2% usage, 281 overflow after 10 rounds, 13 after 50
+   * - global route estimate, 10 rounds
+     - 29.0% usage, 1 overflow (281 with 15% reserved on every layer)
    * - static drop, 3 mW in each SRAM, 0.63 V
      - 0.51% on VDD, 0.50% on VSS
    * - floorplan and scan targets
@@ -117,14 +117,15 @@ The three worst paths, by group of endpoints:
 The first group is the 75 registers that ``rst_n`` reaches unregistered from
 the 30% left by the port budget. The second is the cycle 3 path of the plan.
 
-The global route estimate puts 215 of its 281 overflow on horizontal edges
-over column D, between 23 and 50 um, and most of the rest on vertical edges
-in the logic region.
-Over the data arrays and the tag arrays M6 is the only horizontal layer, and
-the channel outputs and the write bus cross there in the band where the
-channel logic sits, rather than over the whole height as the plan counted. The
-router cleared all but 13 of it in 50 rounds, so the detailed route is likely
-to close, but this band is the first place to look if it does not.
+With 15% of every layer held in reserve, the global route estimate put 215
+of its 281 overflow on horizontal edges over column D, between 23 and 50 um,
+and most of the rest on vertical edges in the logic region. Over the data
+arrays and the tag arrays M6 is the only horizontal layer, and the channel
+outputs and the write bus cross there in the band where the channel logic
+sits, rather than over the whole height as the plan counted. The block now
+holds no reserve on M6 (15% on M2 to M4, 10% on M5), and the estimate leaves
+1 overflow. This band is still the first place to look if the detailed route
+does not close.
 
 Not checked
 -----------

@@ -45,7 +45,7 @@ estimate at placement.
      - +57.5
      - 0
      - -4.9
-     - 281 (13 after 50 rounds)
+     - 1 (281 with 15% reserved on every layer)
      - not routed
      - 2,069
      - Quadrant placement
