@@ -26,7 +26,7 @@ step() {
 }
 
 # specification's checks on the sources
-step signoff_function 60 signoff run signoff/l1d.toml --only lock,design,bench,mutants
+step signoff_function 60 signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage
 step signoff_quad_function 20 signoff run signoff/l1d_quad.toml --only lock,design
 
 # project's own checks on the sources

@@ -41,6 +41,7 @@ SRAM views, so they are estimates. Every figure names the run that made it
 | layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set in the flow, quadrant checked | `make quad-check-floorplan` |
 | SLVT share | at most 32% of cells | 0% at placement at both levels | placement runs |
 | static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.51% on VDD, 0.50% on VSS (placement estimate, 3 mW per SRAM) | quadrant placement |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.2% of branches | `signoff run --only coverage`, commit 8707e70 |
 | mutants | 85% of 30, 70% of 20 in control logic | caught 28 of 30 (93.3%) and 19 of 20 (95%) | `signoff run --only mutants`, commit 5916964 |
 
 ## Building and testing
@@ -56,7 +57,7 @@ The test command, which CI runs, is:
     make test
 
 It runs the sign-off groups that need only the sources (lock, design, bench,
-mutants), the gather depth script, the four-state simulation and its
+mutants, coverage), the gather depth script, the four-state simulation and its
 self-test, the quadrant flow through placement with its floorplan and scan
 target check, the early sign-off run on the placed quadrant, the scan shift
 flush of the placed quadrant, and the top's synthesis with its early
