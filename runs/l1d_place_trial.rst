@@ -125,8 +125,10 @@ Placement from make
 quadrant's abstract and timing models are built from its floorplan and its
 placed database, the top is scan-inserted and stitched into chains 32 to 38 on
 ``clk`` (537 or 538 flops each) and chain 39 on ``hclk`` (197 flops), and
-``repair_timing`` follows ``repair_design`` after global placement. The
-quadrant models are those of the fenced quadrant (Quadrant placement).
+``repair_timing`` follows ``repair_design`` after global placement. Chains
+whose ports face each other cross their band once, from the left edge to the
+right. The quadrant models are those of the fenced quadrant (Quadrant
+placement). The figures below are from a build that started empty.
 
 With ``repair_design`` alone, the worst paths were the load valid cone and
 the store data fan-out. Legalization had also moved the repair's buffers into
@@ -167,17 +169,17 @@ repeater chain toward the port registers stays spread along its wire.
    * - figure
      - value
    * - cells after placement, taps excluded (flops)
-     - 18,931 (3,988)
+     - 18,949 (3,988)
    * - standard cell area with taps
-     - 2,888 um2
+     - 2,890 um2
    * - utilization of the core with the quadrants
      - 72.6%
    * - setup WNS and TNS (slow, ideal clocks)
      - +7.2 ps, 0, ``u_store_queue.queue_valid[0]_reg`` to ``u_quad2/rd0_valid``
    * - hold WNS before the tree
      - -1.3 ps
-   * - global route estimate at 15% adjustment
-     - 25.8% usage, 0 overflow
+   * - global route estimate, 15% reserved on every layer
+     - 26.3% usage, 0 overflow
 
 Not checked
 -----------

@@ -67,5 +67,5 @@ estimate at placement.
      - -1.3
      - 0
      - not routed
-     - 2,888
+     - 2,890
      - Top level placement trial
