@@ -35,7 +35,7 @@ SRAM views, so they are estimates. Every figure names the run that made it
 | load bandwidth | 64 bytes per cycle | 64.0 | workload run |
 | store throughput | 1 per cycle at every gather depth | 1.000 at depths 1, 2, 3 and 4 | `scripts/gather_depths.py` |
 | gather buffer depth | 1 to 4, set by trial synthesis | 1 (top 15,739 cells at depth 1, 16,495 at 2, 17,380 at 3, 17,816 at 4) | trial synthesis, Design Specification |
-| cells | quadrant about 22,000, top about 14,000 | quadrant 14,277 synthesized, 14,813 placed; top 15,666 synthesized | `make quad-synth`, `make top-synth` |
+| cells | quadrant about 22,000, top about 14,000 | quadrant 14,277 synthesized, 14,808 placed; top 15,666 synthesized | `make quad-synth`, `make top-synth` |
 | starting utilization | 54% | quadrant 53.7% | `make quad-check-floorplan` |
 | channels between quadrants | at most 12 um | 8.0 um horizontal channel | top floorplan |
 | layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set in the flow, quadrant checked | `make quad-check-floorplan` |
