@@ -1,21 +1,21 @@
-# tree cells and wire
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# tree cells
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_layers {M4 M5}
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# The quadrant's share of the 600 ps insertion limit; the top trunk takes the rest.
-set clock_insertion_limit 300
-set clock_skew_target 50
+set clock_library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
 
-# sinks
+# sink clusters
 set sink_cluster_size 20
 set sink_cluster_diameter 30
 
-# The tree builder gives macros a tree of their own and clocks them early. The
-# sram clock pins leave the clock net while the tree is built and are then
-# joined to the register tree nearest to each column.
+# sram clock pins and the cell of their own tree
 set sram_clock_pins {rclk wclk clk}
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+
+# share of the 600 ps insertion limit inside the quadrant
+set clock_insertion_limit 300
 
 # margins for repair after the tree
-set hold_margin 6
 set setup_margin 10
+set hold_margin 6
+set repair_buffer_percent 30

@@ -1,0 +1,213 @@
+set input 3_place.odb
+source flow/lib/open.tcl
+source flow/$block/clock.tcl
+source flow/lib/report_clock.tcl
+set reports $out/reports
+set block_db [ord::get_db_block]
+
+# The tree builder gives macros a tree of their own and clocks them well
+# ahead of the flops. Built with the gated trees instead, the sram tree spread
+# over 240 ps. The sram clock pins therefore leave the clock net while the
+# register tree is built, and get a tree of their own below.
+set clock_net [[$block_db findBTerm clk] getNet]
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in $sram_clock_pins} {
+        $iterm disconnect
+        lappend sram_pins $iterm
+    }
+}
+puts "sram clock pins taken off the tree: [llength $sram_pins]"
+
+# With two corners loaded the builder finds no master for its dummy loads
+# (CTS-0118) and stops, so the tree is balanced without them.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -library $clock_library \
+    -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
+    -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+
+# a placed clock buffer on a net of its own
+proc clock_buffer {name x y input} {
+    global block_db sram_clock_buffer
+    set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $sram_clock_buffer] $name]
+    set net [odb::dbNet_create $block_db ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# The sram tree is one root beside the tag arrays, a driver for each bank
+# channel and one for the tags, and a leaf buffer beside each macro's clock
+# pins. The root starts on the clock net and is moved to its feed below.
+set core [$block_db getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set channels {}
+foreach region [$block_db getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    dict set channels [$region getName] [list [$box xMin] [$box xMax]]
+}
+set macros {}
+foreach iterm $sram_pins {
+    set box [$iterm getBBox]
+    dict lappend macros [[$iterm getInst] getName] $iterm
+    set pin_x([[$iterm getInst] getName]) [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y([[$iterm getInst] getName]) [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set branches {}
+set step [ord::microns_to_dbu 1.0]
+dict for {macro pins} $macros {
+    set branch tags
+    set x [expr {$pin_x($macro) + $step}]
+    dict for {channel edges} $channels {
+        lassign $edges left right
+        if {$pin_x($macro) > $left - $step && $pin_x($macro) < $right + $step} {
+            set branch $channel
+            set x [expr {min(max($pin_x($macro), $left + $step), $right - $step)}]
+        }
+    }
+    dict lappend branches $branch [list $macro $x $pin_y($macro)]
+    if {$branch eq "tags"} {
+        set root_x $x
+    }
+}
+set root_net [clock_buffer sram_clock_root $root_x $middle_y $clock_net]
+dict for {branch leaves} $branches {
+    set x [tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 1}]]
+    set y [tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]]
+    set branch_net [clock_buffer sram_clock_$branch [expr {$x / [llength $leaves]}] \
+        [expr {$y / [llength $leaves]}] $root_net]
+    foreach leaf $leaves {
+        lassign $leaf macro x y
+        set leaf_net [clock_buffer sram_clock_[regsub -all {[^A-Za-z0-9]+} $macro _] $x $y $branch_net]
+        foreach iterm [dict get $macros $macro] {
+            $iterm connect $leaf_net
+        }
+    }
+}
+set root [$block_db findInst sram_clock_root]
+
+# nets of the ungated tree, each with the net that feeds it
+set parent_of [dict create [$clock_net getName] ""]
+set leaves {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getInst] eq $root} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|INV)} [$master getName]]} {
+            set output [[$iterm getInst] getFirstOutput]
+            if {[$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+                dict set parent_of [[$output getNet] getName] [$net getName]
+            }
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            incr registers
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$registers && $driver ne "NULL"} {
+        lappend leaves [list [$net getName] {*}[[$driver getInst] getLocation]]
+    }
+}
+
+# The root is fed from the net, on the path to the leaf nearest to it, that
+# brings the srams closest to the mean arrival of the flops at the slow corner.
+lassign [$root getLocation] x y
+set nearest ""
+foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+    }
+}
+set feeds {}
+for {set net $nearest} {$net ne ""} {set net [dict get $parent_of $net]} {
+    set feeds [linsert $feeds 0 $net]
+}
+
+proc slow_arrival {net_name} {
+    set driver [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0.0
+    }
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set flop_times {}
+set sram_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+    if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+        lappend sram_times [sta::time_sta_ui [dict get $corners slow]]
+    } else {
+        lappend flop_times [sta::time_sta_ui [dict get $corners slow]]
+    }
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+set sram_mean [expr {[tcl::mathop::+ {*}$sram_times] / [llength $sram_times]}]
+set feed [lindex $feeds 0]
+set best_error [expr {abs($sram_mean - $flop_mean)}]
+foreach net $feeds {
+    set error [expr {abs([slow_arrival $net] + $sram_mean - $flop_mean)}]
+    if {$error < $best_error} {
+        set feed $net
+        set best_error $error
+    }
+}
+puts [format "sram tree %.1f ps below the clock pin, flops %.1f ps; root fed from %s" $sram_mean $flop_mean $feed]
+[$root findITerm A] disconnect
+[$root findITerm A] connect [$block_db findNet $feed]
+global_connect
+
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source flow/lib/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# A buffer that joins a channel's group may have to cross a macro column to
+# reach a legal row.
+set legal_reach {2000 520}
+source flow/lib/groups.tcl
+detailed_placement -max_displacement $legal_reach
+estimate_parasitics -placement
+report_clock_arrivals $reports/cts_clock_before_repair.txt
+report_corner_slacks $reports/cts_slack_before_repair.txt
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent $repair_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
+
+# Under case analysis the scan inputs are untimed in the functional mode, so
+# the chains get a hold pass of their own with scan_en held high.
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
+set_case_analysis 0 [get_ports scan_en]
+
+source flow/lib/groups.tcl
+detailed_placement -max_displacement $legal_reach
+optimize_mirroring
+check_placement -verbose
+global_connect
+set cells_legal 1
+source flow/lib/checks.tcl
+
+write_db $out/4_cts.odb
+
+estimate_parasitics -placement
+report_clock_arrivals $reports/cts_clock.txt
+report_corner_slacks $reports/cts_slack.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.txt
+report_design_area

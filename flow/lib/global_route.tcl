@@ -1,0 +1,66 @@
+set ::clock_tree_built 1
+set input 4_cts.odb
+source flow/lib/open.tcl
+source flow/$block/clock.tcl
+source flow/lib/report_clock.tcl
+set reports $out/reports
+set_propagated_clock [all_clocks]
+
+# The kit has no antenna rules, so no diodes are inserted. Over the srams only
+# M5 and M6 are free, and the results of both channels cross column D on M6.
+# With 0.15 on every layer the route had not converged after 50 rounds, nor
+# after 20 with 0.10 on M5, so M5 is derated by 0.05 and M6 not at all.
+set_global_routing_layer_adjustment M2-M4 0.15
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6 0.0
+pin_access
+utl::teeFileBegin $reports/grt_route.txt
+global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+utl::teeFileEnd
+
+# Two rounds of repair on global route parasitics, each legalized and routed
+# afresh. An incremental route after legalization took over 25 minutes, as it
+# gave up the clock nets' spacing rules one at a time, while a whole route
+# takes three. Nets that legalization moves can come back long (a 67 um net
+# took 50 fF and cost 145 ps), hence the second round. A repeater that joins
+# a channel's group may have to cross a macro column to reach a legal row.
+set legal_reach {2000 520}
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    report_corner_slacks $reports/grt_slack_before_repair_$round.txt
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent $repair_buffer_percent
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
+    set_case_analysis 0 [get_ports scan_en]
+    source flow/lib/groups.tcl
+    detailed_placement -max_displacement $legal_reach
+    global_route -congestion_report_file $reports/grt_congestion_$round.rpt
+}
+check_placement -verbose
+global_connect
+
+write_db $out/5_1_grt.odb
+
+estimate_parasitics -global_routing
+report_clock_arrivals $reports/grt_clock.txt
+report_corner_slacks $reports/grt_slack.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/grt_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/grt_hold_paths.txt
+report_design_area
+
+# Every route stops on overflow, so the first route's table stands for the
+# stage.
+if {![regexp {Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} [exec cat $reports/grt_route.txt] \
+        -> usage horizontal vertical overflow]} {
+    error "no congestion table in the global route"
+}
+set summary [open $reports/grt_summary.txt w]
+puts $summary "global route usage $usage%, overflow $overflow (horizontal $horizontal, vertical $vertical)"
+puts -nonewline $summary [exec cat $reports/grt_slack.txt]
+close $summary
