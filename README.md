@@ -15,8 +15,9 @@ gather buffer, the link registers and the AHB-Lite register block.
 
 The design is **not signed off**. The RTL, its testbench and the protocol
 models are complete and pass, and both levels are synthesized at full size
-and placed at 1.111 ns at the slow corner. Clock trees, routing, the hand-off
-views and the sign-off run at each level are the next work.
+and placed at 1.111 ns at the slow corner. The quadrant has a clock tree, and
+its routing, the top's clock trunk and routing, the hand-off views and the
+sign-off run at each level are the next work.
 
 ## Targets and results
 
@@ -29,8 +30,8 @@ SRAM views, so they are estimates. Every figure names the run that made it
 | core clock, setup at SS | 1.111 ns | quadrant placed WNS +57.5 ps, top placed WNS +7.2 ps (estimates, ideal clocks) | placement runs, `runs/runs.rst` |
 | hold at FF | closed | -4.9 ps quadrant, -1.3 ps top before the clock tree (hold repair follows the tree) | placement runs |
 | fabric clock | 500 MHz | constrained, not yet timed after placement | |
-| clock insertion delay | at most 600 ps | not yet measured (no clock tree) | |
-| clock skew across both levels | at most 100 ps | not yet measured | |
+| clock insertion delay | at most 600 ps | quadrant alone 183 to 236 ps at SS (300 ps share); top trunk not built | quadrant clock tree stage, commit 7e20f1a |
+| clock skew across both levels | at most 100 ps | 83 ps inside the quadrant over flops and SRAMs at SS; across levels not measured | quadrant clock tree stage |
 | load latency | at most 7 cycles, identical in every quadrant | 6 cycles in quadrants 0 to 3 | `signoff run --only bench`, workload run |
 | load bandwidth | 64 bytes per cycle | 64.0 | workload run |
 | store throughput | 1 per cycle at every gather depth | 1.000 at depths 1, 2, 3 and 4 | `scripts/gather_depths.py` |
