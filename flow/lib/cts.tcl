@@ -187,8 +187,7 @@ report_corner_slacks $reports/cts_slack_before_repair.txt
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent $repair_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
 
-# Under case analysis the scan inputs are untimed in the functional mode, so
-# the chains get a hold pass of their own with scan_en held high.
+# hold in the shift mode
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
