@@ -19,6 +19,19 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "sram clock pins taken off the tree: [llength $sram_pins]"
 
+# The few flops of each bank channel stretched the register tree across the
+# columns, and its routed nets came out twice as slow as estimated. They are
+# clocked from the sram leaf beside them instead.
+set channel_flops {}
+foreach iterm [$clock_net getITerms] {
+    set group [[$iterm getInst] getGroup]
+    if {$group ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+        $iterm disconnect
+        dict lappend channel_flops [$group getName] $iterm
+    }
+}
+puts "channel flops taken off the tree: [llength [concat {*}[dict values $channel_flops]]]"
+
 # With two corners loaded the builder finds no master for its dummy loads
 # (CTS-0118) and stops, so the tree is balanced without them.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -library $clock_library \
@@ -78,12 +91,32 @@ dict for {branch leaves} $branches {
     set y [tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]]
     set branch_net [clock_buffer sram_clock_$branch [expr {$x / [llength $leaves]}] \
         [expr {$y / [llength $leaves]}] $root_net]
+    set leaf_nets {}
     foreach leaf $leaves {
         lassign $leaf macro x y
         set leaf_net [clock_buffer sram_clock_[regsub -all {[^A-Za-z0-9]+} $macro _] $x $y $branch_net]
         foreach iterm [dict get $macros $macro] {
             $iterm connect $leaf_net
         }
+        lappend leaf_nets [list $leaf_net $x $y]
+    }
+
+    # channel flops on the nearest leaf of their channel
+    if {![dict exists $channel_flops $branch]} {
+        continue
+    }
+    foreach iterm [dict get $channel_flops $branch] {
+        lassign [[$iterm getInst] getLocation] flop_x flop_y
+        set nearest ""
+        foreach leaf $leaf_nets {
+            lassign $leaf leaf_net x y
+            set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $leaf_net
+                set nearest_distance $distance
+            }
+        }
+        $iterm connect $nearest
     }
 }
 set root [$block_db findInst sram_clock_root]
