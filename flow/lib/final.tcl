@@ -5,8 +5,9 @@ source flow/lib/report_clock.tcl
 set reports $out/reports
 set block_db [ord::get_db_block]
 
-# Plain fillers only: decaps added after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, since decaps added after routing can break spacing to
+# wires. Each flavor fills beside its own cells.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

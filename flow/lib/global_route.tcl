@@ -13,17 +13,26 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2-M4 0.15
 set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.0
+
+# The tree's root nets carry a double-spacing rule, which the router gives up
+# one net at a time when it meets congestion, routing the block again each
+# time. An incremental route spent over 25 minutes so, and the rule is taken
+# off before routing.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 pin_access
 utl::teeFileBegin $reports/grt_route.txt
 global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 utl::teeFileEnd
 
 # Two rounds of repair on global route parasitics, each legalized and routed
-# afresh. An incremental route after legalization took over 25 minutes, as it
-# gave up the clock nets' spacing rules one at a time, while a whole route
-# takes three. Nets that legalization moves can come back long (a 67 um net
-# took 50 fF and cost 145 ps), hence the second round. A repeater that joins
-# a channel's group may have to cross a macro column to reach a legal row.
+# again. Nets that the first legalization moved can come back long from the
+# router (a 67 um net took 50 fF and cost 145 ps), hence the second round. A
+# repeater that joins a channel's group may have to cross a macro column to
+# reach a legal row.
 set legal_reach {2000 520}
 foreach round {1 2} {
     estimate_parasitics -global_routing
@@ -37,8 +46,25 @@ foreach round {1 2} {
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
     set_case_analysis 0 [get_ports scan_en]
     source flow/lib/groups.tcl
+
+    # Only the cells that repair added or resized move. Left free,
+    # legalization also moved clock buffers and flops, and the clock nets that
+    # it touched were routed again with detours of up to 150 ps.
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output [$inst getFirstOutput]
+        set clock_cell [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+        if {[$inst getPlacementStatus] eq "PLACED" && ([[$inst getMaster] isSequential] || $clock_cell)} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    global_route -start_incremental
     detailed_placement -max_displacement $legal_reach
-    global_route -congestion_report_file $reports/grt_congestion_$round.rpt
+    global_route -end_incremental -congestion_report_file $reports/grt_congestion_$round.rpt
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
 }
 check_placement -verbose
 global_connect
