@@ -15,6 +15,14 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# Scan flops are swapped in after the floorplan and stitched by location after
+# global placement, so the RTL and the synthesized netlist have neither.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["flow/l1d_quad/l1d_quad.sdc"]
