@@ -19,6 +19,14 @@ set synchronizer_stages {}
 # placement
 set place_density 0.62
 
-# Global routing keeps 15% of M2 to M4 and 10% of M5 in reserve, and none of
-# M6, which is the only horizontal layer over the srams.
-set route_layer_adjustments {M2-M4 0.15 M5 0.10 M6 0.0}
+# The port registers of about 1,050 pins sit in the strip along the spine
+# edge, and their hold buffers join them after the tree. Filled to 55 to 73%
+# there, the strip kept 1,951 router markers after nine rounds, so global
+# placement fills it to at most 45%.
+set place_density_limits {{87.0 0 99.144 140.4 45}}
+
+# Over the srams only M5 and M6 are free, and the results of both channels
+# cross column D on M6. With 15% of every layer in reserve the route had not
+# converged after 50 rounds, nor after 20 with 10% of M5, so M5 keeps 5% and
+# M6 none.
+set route_layer_adjustments {M2-M4 0.15 M5 0.05 M6 0.0}

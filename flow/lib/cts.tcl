@@ -38,6 +38,63 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -libr
     -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 
+# The builder balances the ungated registers against the gated trees with a
+# chain of delay buffers, and left them about 7 ps after the mean at the fast
+# corner, where the inputs, whose registers are mostly ungated, see only 20 ps
+# of minimum delay. Buffers come off the end of the chain while those
+# registers arrive after the mean of all flops.
+set chain {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    while {[string match delaybuf_* [$inst getName]]} {
+        lappend chain $inst
+        set loads [lsearch -all -inline -not [[[$inst getFirstOutput] getNet] getITerms] [$inst getFirstOutput]]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+    }
+    if {[llength $chain]} {
+        break
+    }
+}
+foreach inst [lreverse $chain] {
+    set ungated {}
+    set nets [list [[$inst getFirstOutput] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+                lappend nets [[[$iterm getInst] getFirstOutput] getNet]
+            } elseif {[$master isSequential]} {
+                dict set ungated [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set all_times {}
+    set ungated_times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set time [sta::time_sta_ui [dict get $corners fast]]
+        lappend all_times $time
+        if {[dict exists $ungated [get_full_name [$pin instance]]]} {
+            lappend ungated_times $time
+        }
+    }
+    set offset [expr {[tcl::mathop::+ {*}$ungated_times] / [llength $ungated_times]
+        - [tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+    puts [format "ungated registers %.1f ps after the mean at the fast corner" $offset]
+    if {$offset <= 0} {
+        break
+    }
+    remove_buffers [$inst getName]
+}
+
 # a placed clock buffer on a net of its own
 proc clock_buffer {name x y input} {
     global block_db sram_clock_buffer
@@ -218,12 +275,7 @@ report_corner_slacks $reports/cts_slack_before_repair.txt
 
 # setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent $repair_buffer_percent
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
-
-# hold in the shift mode
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $hold_margin $repair_buffer_percent
 
 source flow/lib/groups.tcl
 detailed_placement -max_displacement $legal_reach

@@ -6,20 +6,29 @@ source flow/lib/report_clock.tcl
 set reports $out/reports
 set_propagated_clock [all_clocks]
 
-# The kit has no antenna rules, so no diodes are inserted. Over the srams only
-# M5 and M6 are free, and the results of both channels cross column D on M6.
-# With 0.15 on every layer the route had not converged after 50 rounds, nor
-# after 20 with 0.10 on M5, so M5 is derated by 0.05 and M6 not at all.
-set_global_routing_layer_adjustment M2-M4 0.15
-set_global_routing_layer_adjustment M5 0.05
-set_global_routing_layer_adjustment M6 0.0
+# The kit has no antenna rules, so no diodes are inserted.
+foreach {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # The tree's root nets carry a double-spacing rule, which the router gives up
 # one net at a time when it meets congestion, routing the block again each
 # time. An incremental route spent over 25 minutes so, and the rule is taken
-# off before routing.
+# off before routing, except on the nets that the block's clock settings keep.
+if {![info exists kept_rule_nets]} {
+    set kept_rule_nets {}
+}
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    set kept 0
+    foreach pattern $kept_rule_nets {
+        if {[string match $pattern [$net getName]]} {
+            set kept 1
+        }
+    }
+    if {!$kept} {
         $net setNonDefaultRule NULL
     }
 }
@@ -41,10 +50,7 @@ foreach round {1 2} {
     repair_design
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent $repair_buffer_percent
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
-    set_case_analysis 1 [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
-    set_case_analysis 0 [get_ports scan_en]
+    repair_hold $hold_margin $repair_buffer_percent
     source flow/lib/groups.tcl
 
     # Only the cells that repair added or resized move. Left free,

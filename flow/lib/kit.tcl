@@ -30,6 +30,10 @@ proc kit_libs {flavor corner} {
 # rtl wrapper.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
 
+# Hold repair alone may use the delay cells, which the list above bars. One
+# HB4xp67 takes the place of three to five BUFx2 behind an input register.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
