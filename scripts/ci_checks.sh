@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# runs the landing checks in order and prints one summary line
+# runs one list of checks in order and prints one summary line
+# usage: scripts/ci_checks.sh [landing|signoff]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-logs=build/test
+list=${1:-landing}
+logs=build/test/$list
 mkdir -p "$logs"
 passed=0
 failed=0
@@ -25,24 +27,44 @@ step() {
     fi
 }
 
-# specification's checks on the sources
-step signoff_function 60 signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage
-step signoff_quad_function 20 signoff run signoff/l1d_quad.toml --only lock,design
+landing() {
+    # specification's checks on the sources
+    step signoff_function 60 signoff run signoff/l1d.toml --only lock,design,bench,mutants,coverage
+    step signoff_quad_function 20 signoff run signoff/l1d_quad.toml --only lock,design
 
-# project's own checks on the sources
-step gather_depths 20 scripts/gather_depths.py
-step four_state 10 make four-state
-step four_state_selftest 10 make four-state-selftest
+    # project's own checks on the sources
+    step gather_depths 20 scripts/gather_depths.py
+    step four_state 10 make four-state
+    step four_state_selftest 10 make four-state-selftest
 
-# partition through global placement
-step quad_place 60 make quad-global-place
-step quad_floorplan_targets 5 make quad-check-floorplan
-step quad_early 20 signoff run signoff/l1d_quad.toml --early build/l1d_quad/3_global_place.odb
-step quad_scan_shift 20 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/3_place.odb
+    # partition through global placement
+    step quad_place 60 make quad-global-place
+    step quad_floorplan_targets 5 make quad-check-floorplan
+    step quad_early 20 signoff run signoff/l1d_quad.toml --early build/l1d_quad/3_global_place.odb
+    step quad_scan_shift 20 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/3_place.odb
 
-# top level from its netlist
-step top_synth 30 make top-synth
-step top_early 20 signoff run signoff/l1d.toml --early build/l1d/1_synth.v
+    # top level from its netlist
+    step top_synth 30 make top-synth
+    step top_early 20 signoff run signoff/l1d.toml --early build/l1d/1_synth.v
+}
+
+# Whole sign-off after make has built both levels to GDS with their views. The
+# quadrant runs first, because the top's check of the levels reads its report.
+signoff() {
+    step signoff_quad 240 signoff run signoff/l1d_quad.toml
+    step signoff_top 480 signoff run signoff/l1d.toml
+    step flat_timing 60 make flat-timing
+    step scan_shift_quad 30 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/6_final.odb
+    step scan_shift_top 60 make scan-shift-top
+    step four_state 10 make four-state
+    step targets 30 make targets
+}
+
+case $list in
+    landing) landing ;;
+    signoff) signoff ;;
+    *) echo "unknown list $list"; exit 2 ;;
+esac
 
 echo "${failures[*]:+failed: ${failures[*]}}"
 echo "$passed passed, $failed failed"
