@@ -82,7 +82,44 @@ flat-timing-estimate:
 	FLAT_TOP_NETLIST=$(ESTIMATE)/l1d.v FLAT_TOP_SPEF_SS=$(ESTIMATE)/l1d_slow.spef FLAT_TOP_SPEF_FF=$(ESTIMATE)/l1d_fast.spef \
 		scripts/flat_timing.sh $(ESTIMATE)/timing
 
-# Each script must fail its bad input from tests/cases.
+# targets that sign-off does not measure
+QUAD_PLACED ?= $(BUILD)/l1d_quad/3_place.odb
+QUAD_FINAL ?= $(BUILD)/l1d_quad/6_final.odb
+TOP_PLACED ?= $(BUILD)/l1d/3_place.odb
+TOP_FINAL ?= $(BUILD)/l1d/6_final.odb
+IR_QUAD_REPORT ?= $(BUILD)/signoff/l1d_quad/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/l1d/report.json
+ODB_SCRIPT = $(OPENROAD) -no_init -no_splash -exit
+
+.PHONY: targets utilization channels slvt ir-sum
+targets:
+	@status=0; \
+	for target in utilization channels slvt ir-sum; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+utilization:
+	@status=0; \
+	BLOCK=l1d_quad PLACED_DB=$(QUAD_PLACED) FINAL_DB=$(QUAD_FINAL) $(ODB_SCRIPT) scripts/utilization.tcl || status=1; \
+	BLOCK=l1d PLACED_DB=$(TOP_PLACED) FINAL_DB=$(TOP_FINAL) $(ODB_SCRIPT) scripts/utilization.tcl || status=1; \
+	exit $$status
+
+channels:
+	@CHANNEL_DB=$(TOP_FINAL) $(ODB_SCRIPT) scripts/channels.tcl
+
+slvt:
+	@status=0; \
+	BLOCK=l1d_quad VT_DB=$(QUAD_FINAL) $(ODB_SCRIPT) scripts/vt_share.tcl || status=1; \
+	BLOCK=l1d VT_DB=$(TOP_FINAL) $(ODB_SCRIPT) scripts/vt_share.tcl || status=1; \
+	exit $$status
+
+ir-sum:
+	@scripts/ir_sum.py $(IR_QUAD_REPORT) $(IR_TOP_REPORT)
+
+# Each script must pass its good input and fail its bad one from tests/cases.
+# The drop sum needs nothing built, utilization and SLVT share the placed
+# quadrant, channels the placed top, and flat timing the routed levels.
 SELFTEST := $(CHECKS)/selftest
 
 # $(1) case name, $(2) command, $(3) line that the failure must print
@@ -94,6 +131,47 @@ else \
   echo "selftest $(1): FAIL, status $$status without the line '$(3)'"; exit 1; \
 fi
 endef
+
+# $(1) case under tests/cases, $(2) good database
+define damage
+@GOOD_ODB=$(2) BAD_ODB=$(SELFTEST)/$(1).odb $(ODB_SCRIPT) tests/cases/$(1).tcl > $(SELFTEST)/$(1).log 2>&1 \
+	|| { tail -n 20 $(SELFTEST)/$(1).log; exit 1; }
+endef
+
+.PHONY: checks-selftest checks-selftest-ci ir-sum-selftest utilization-selftest slvt-selftest
+.PHONY: channels-selftest
+checks-selftest: checks-selftest-ci channels-selftest flat-timing-selftest
+checks-selftest-ci: ir-sum-selftest utilization-selftest slvt-selftest
+
+ir-sum-selftest:
+	@mkdir -p $(SELFTEST)
+	scripts/ir_sum.py tests/cases/ir_quad_report.json tests/cases/ir_top_report.json
+	$(call expect_failure,ir_top_over_limit,\
+		scripts/ir_sum.py tests/cases/ir_quad_report.json tests/cases/ir_top_over_limit.json,^FAIL ir VDD:)
+	$(call expect_failure,ir_top_missing_rail,\
+		scripts/ir_sum.py tests/cases/ir_quad_report.json tests/cases/ir_top_missing_rail.json,no drop for VSS)
+
+utilization-selftest:
+	@mkdir -p $(SELFTEST)
+	BLOCK=l1d_quad PLACED_DB=$(QUAD_PLACED) FINAL_DB=$(QUAD_PLACED) $(ODB_SCRIPT) scripts/utilization.tcl
+	$(call damage,utilization_blockage,$(QUAD_PLACED))
+	$(call expect_failure,utilization_blockage,\
+		BLOCK=l1d_quad PLACED_DB=$(SELFTEST)/utilization_blockage.odb FINAL_DB=$(QUAD_PLACED) \
+		$(ODB_SCRIPT) scripts/utilization.tcl,^FAIL utilization l1d_quad: [0-9.]*% at placement)
+
+slvt-selftest:
+	@mkdir -p $(SELFTEST)
+	BLOCK=l1d_quad VT_DB=$(QUAD_PLACED) $(ODB_SCRIPT) scripts/vt_share.tcl
+	$(call damage,vt_share_swap,$(QUAD_PLACED))
+	$(call expect_failure,vt_share_swap,\
+		BLOCK=l1d_quad VT_DB=$(SELFTEST)/vt_share_swap.odb $(ODB_SCRIPT) scripts/vt_share.tcl,^FAIL slvt l1d_quad: [0-9.]*%)
+
+channels-selftest:
+	@mkdir -p $(SELFTEST)
+	CHANNEL_DB=$(TOP_PLACED) $(ODB_SCRIPT) scripts/channels.tcl
+	$(call damage,channel_moved,$(TOP_PLACED))
+	$(call expect_failure,channel_moved,\
+		CHANNEL_DB=$(SELFTEST)/channel_moved.odb $(ODB_SCRIPT) scripts/channels.tcl,^FAIL channels: [0-9.]* um between u_quad1 and u_quad0)
 
 # One session each, on the quadrant's routed netlist and SPEF and the top's
 # given by FLAT_TOP_NETLIST and FLAT_TOP_SPEF_SS.

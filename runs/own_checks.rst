@@ -2,8 +2,9 @@ The project's own checks on bad inputs
 ======================================
 
 Each check that the project writes was run once on an input made to fail it.
-The bad inputs are kept in ``tests/cases/``, and the last two checks run their
-bad inputs again from make.
+The bad inputs are kept in ``tests/cases/``. All but the floorplan check and
+the gather depth script run their bad inputs again from make, as listed under
+Self-tests.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +34,35 @@ bad inputs again from make.
      - the cut chain is reported by the netlist trace and by the simulation,
        the held one by the simulation alone (``chain 0 FAIL, 144 of 316 bits
        differ``)
+   * - ``make utilization`` (``scripts/utilization.tcl``)
+     - ``tests/cases/utilization_blockage.tcl``: a hard placement blockage
+       over the lower four fifths of the placed quadrant's core
+     - ``FAIL utilization l1d_quad: 127.0% at placement (18109 cells, 2078 of
+       1636 um2 free)``, exit status 1
+   * - ``make slvt`` (``scripts/vt_share.tcl``)
+     - ``tests/cases/vt_share_swap.tcl``: every other LVT logic cell of the
+       placed quadrant swapped for its SLVT twin
+     - ``FAIL slvt l1d_quad: 50.0% of 14863 cells (7432 SLVT, limit 32%)``,
+       exit status 1
+   * - ``make channels`` (``scripts/channels.tcl``)
+     - ``tests/cases/channel_moved.tcl``: ``u_quad1`` of the placed top moved
+       6 um down
+     - ``FAIL channels: 14.02 um between u_quad1 and u_quad0`` (limit 12 um),
+       exit status 1
+   * - ``make ir-sum`` (``scripts/ir_sum.py``)
+     - ``tests/cases/ir_top_over_limit.json`` (a top drop of 2.30% on VDD) and
+       ``tests/cases/ir_top_missing_rail.json`` (no VSS item), each with
+       ``tests/cases/ir_quad_report.json``
+     - ``FAIL ir VDD: 0.81% in l1d_quad + 2.30% in l1d = 3.11% (limit 3%)``
+       and ``FAIL ir: ... no drop for VSS``, exit status 1
+   * - ``make flat-timing`` (``scripts/flat_timing.sh`` and
+       ``scripts/flat_timing.tcl``)
+     - ``tests/cases/flat_missing_quadrant.awk`` (the instance ``u_quad2``
+       removed from the top netlist) and ``tests/cases/flat_dropped_net.awk``
+       (the first net's parasitics removed from the quadrant's SPEF)
+     - ``FAIL func_SS inputs: messages while reading: 1, first: u_quad2 is not
+       linked to the quadrant's netlist`` and ``FAIL func_SS annotation: 46
+       loaded drivers unannotated (4 in the quadrants)``, exit status 1
 
 The floorplan check was run with the damaged copy of the quadrant placed by
 ``make quad-place`` at commit f06ff71:
@@ -47,3 +77,59 @@ The floorplan check was run with the damaged copy of the quadrant placed by
 
 The Murphi models hold three earlier drafts of the protocol's rules, which
 ``make model`` runs and requires to fail (Protocol model checks).
+
+Self-tests
+----------
+
+Each self-test runs its script on a good input, which must pass, and then on
+each bad input, which must fail with the line named in ``mk/checks.mk``. The
+damaged databases are written from the current build into
+``build/checks/selftest/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - target
+     - input it needs
+     - time
+   * - ``make ir-sum-selftest``
+     - none beyond ``tests/cases/``
+     - under 1 s
+   * - ``make utilization-selftest``
+     - the placed quadrant (``build/l1d_quad/3_place.odb``)
+     - about 2 s
+   * - ``make slvt-selftest``
+     - the placed quadrant
+     - about 2 s
+   * - ``make channels-selftest``
+     - the placed top (``build/l1d/3_place.odb``)
+     - about 3 s
+   * - ``make flat-timing-selftest``
+     - the routed quadrant and the top's netlist and SPEF (``FLAT_*``
+       variables)
+     - about 2 min
+   * - ``make four-state-selftest``
+     - the sources
+     - about 2 s
+   * - ``make scan-shift-selftest``
+     - a stitched database (``DB``)
+     - about 4 min
+
+``make checks-selftest-ci`` runs the first three, which need nothing that CI
+does not build, in about 5 s. ``make checks-selftest`` adds the channel and
+flat timing self-tests, which need the placed top and the routed levels and so
+stay outside CI.
+
+The flat timing self-test was run on the top's placed database with estimated
+wires (``make flat-timing-estimate``) and the quadrant's first routed netlist
+and SPEF. Its good baseline fails there, so each bad case is held to its own
+line: the missing instance stops the session at the inputs check, and the
+dropped net must show as unannotated inside the quadrants, where the baseline
+has none (``46 loaded drivers unannotated (4 in the quadrants)`` against 42
+and 0).
+
+The load latency target is judged by sign-off, from the testbench's latency
+figures for each quadrant and the goals in the top's configuration, and the
+testbench fails a run in which the latency of a quadrant varies. No script of
+the project repeats it.
