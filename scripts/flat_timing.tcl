@@ -37,6 +37,11 @@ proc ps {seconds} {
 
 try {
     sta::set_thread_count $::env(THREADS)
+    foreach input [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_QUAD_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_QUAD_SPEF)] {
+        if {![file isfile $input]} {
+            error "missing input $input"
+        }
+    }
     source flow/lib/kit.tcl
     suppress_msg 1212 1140
 
@@ -66,12 +71,6 @@ try {
     }
 
     # both levels, linked and annotated
-    set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_QUAD_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_QUAD_SPEF)]
-    foreach input $inputs {
-        if {![file isfile $input]} {
-            error "missing input $input"
-        }
-    }
     log_begin $out/read.log
     set read_failed [catch {
         read_verilog $::env(FLAT_TOP_NETLIST)
