@@ -1,20 +1,27 @@
-# The core clock enters at the top-right corner. Its trunk runs left along the
-# top strip on M6 and down the spine on M7, both at double width and spacing,
-# with a tap beside each quadrant's clock pin and one for each register group
-# of the spine. Each quadrant tap is delayed so that the quadrant's internal
-# latency, taken from its timing model, plus the trunk to its pin equals the
-# latency of the spine's own registers. hclk gets a plain tree from its pin.
-# This step is not built yet; the lines below list the taps it will serve.
+# trunk cells
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set trunk_reach 70.0
 
-set block_db [ord::get_db_block]
-set clock_pin [$block_db findBTerm clk]
-lassign [[$clock_pin getBBox] xMin] clock_x
-puts "clk pin at x [ord::dbu_to_microns $clock_x]"
-foreach inst [$block_db getInsts] {
-    if {[[$inst getMaster] getName] ne "l1d_quad"} {
-        continue
-    }
-    set box [[$inst findITerm clk] getBBox]
-    puts [format "tap %s at %.2f %.2f" [$inst getName] \
-        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-}
+# tree cells below the taps
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
+
+# sink clusters
+set sink_cluster_size 20
+set sink_cluster_diameter 30
+
+# A quadrant model written before its clock tree has no clock tree path. The
+# taps are then balanced against this latency at the slow corner, the middle
+# of the quadrant's tree as built.
+set quad_clock_latency 135.0
+
+# The trunk keeps its double width and spacing through routing.
+set kept_rule_nets {clock_trunk_*}
+
+# margins for repair after the tree
+set setup_margin 10
+set hold_margin 6
+set repair_buffer_percent 30

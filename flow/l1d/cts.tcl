@@ -1,0 +1,376 @@
+set input 3_place.odb
+source flow/lib/open.tcl
+source flow/$block/clock.tcl
+source flow/lib/report_clock.tcl
+set reports $out/reports
+file mkdir $reports
+set block_db [ord::get_db_block]
+set micron [$block_db getDbUnitsPerMicron]
+set clock_net [[$block_db findBTerm clk] getNet]
+
+# spine, channel and top strip between the quadrants
+set die [$block_db getDieArea]
+set core [$block_db getCoreArea]
+set quads {}
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] eq "l1d_quad"} {
+        lappend quads $inst
+    }
+}
+set middle_x [expr {[$die xMax] / 2}]
+set middle_y [expr {[$die yMax] / 2}]
+set spine_left [tcl::mathfunc::max {*}[lmap inst $quads {
+    expr {[[$inst getBBox] xMax] < $middle_x ? [[$inst getBBox] xMax] : 0}}]]
+set spine_right [tcl::mathfunc::min {*}[lmap inst $quads {
+    expr {[[$inst getBBox] xMin] > $middle_x ? [[$inst getBBox] xMin] : [$die xMax]}}]]
+set channel_bottom [tcl::mathfunc::max {*}[lmap inst $quads {
+    expr {[[$inst getBBox] yMax] < $middle_y ? [[$inst getBBox] yMax] : 0}}]]
+set channel_top [tcl::mathfunc::min {*}[lmap inst $quads {
+    expr {[[$inst getBBox] yMin] > $middle_y ? [[$inst getBBox] yMin] : [$die yMax]}}]]
+set spine_x [expr {($spine_left + $spine_right) / 2}]
+set channel_y [expr {($channel_bottom + $channel_top) / 2}]
+set quad_top [tcl::mathfunc::max {*}[lmap inst $quads {[$inst getBBox] yMax}]]
+set strip_y [expr {($quad_top + [$core yMax]) / 2}]
+
+# Every sink leaves the clock net and joins a group of its row, above or
+# below the channel: the quadrant clock pins, the plain registers, the narrow
+# clock gates, and each wide gate alone. A wide gate has a tree below it, whose
+# depth varies from gate to gate.
+set wide_gate_registers 100
+set wide_gates 0
+set groups {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set inst [$iterm getInst]
+    set row [expr {[lindex [$inst getLocation] 1] > $channel_y ? "upper" : "lower"}]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set kind quads
+    } elseif {[string match ICG* [$master getName]]} {
+        set kind narrow_gates
+        if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > $wide_gate_registers} {
+            set kind gate_[incr wide_gates]
+        }
+    } else {
+        set kind registers
+    }
+    dict lappend groups "$row $kind" $iterm
+    $iterm disconnect
+}
+foreach row {upper lower} {
+    if {![dict exists $groups "$row quads"] || [llength [dict get $groups "$row quads"]] != 2} {
+        error "clock: the $row row does not have two quadrant clock pins"
+    }
+}
+dict for {group iterms} $groups {
+    puts "$group: [llength $iterms]"
+}
+
+# a placed buffer on a clock net of its own
+proc clock_buffer {name master x y input} {
+    set block_db [ord::get_db_block]
+    set buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block_db ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# The trunk runs from the corner pin left along the top strip and down the
+# spine to the channel, with a repeater at most trunk_reach apart. From the
+# channel it splits up and down to a tap level with each row's quadrant clock
+# pins, so both rows see the same trunk.
+set pin_box [[$block_db findBTerm clk] getBBox]
+set start_x [expr {[$pin_box xMin] - 4 * $micron}]
+set run [expr {$start_x - $spine_x}]
+set length [expr {$run + $strip_y - $channel_y}]
+set stages [expr {int(ceil(double($length) / ($trunk_reach * $micron)))}]
+set net $clock_net
+for {set stage 0} {$stage <= $stages} {incr stage} {
+    set distance [expr {$length * $stage / $stages}]
+    if {$distance <= $run} {
+        set net [clock_buffer clock_trunk_$stage $trunk_buffer [expr {$start_x - $distance}] $strip_y $net]
+    } else {
+        set net [clock_buffer clock_trunk_$stage $trunk_buffer $spine_x [expr {$strip_y - $distance + $run}] $net]
+    }
+}
+set trunk_end $net
+
+# row taps level with the quadrant clock pins
+set row_net {}
+foreach row {upper lower} {
+    set box [[lindex [dict get $groups "$row quads"] 0] getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set row_net $row [clock_buffer clock_trunk_$row $trunk_buffer $spine_x $pin_y $trunk_end]
+}
+
+# Each group hangs on a tap at its centre, fed from its row's tap through a
+# chain of delay buffers, empty at first and tuned once the trees exist.
+set taps {}
+set chains {}
+dict for {group iterms} $groups {
+    lassign $group row kind
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set name clock_tap_${row}_$kind
+    set net [clock_buffer $name $tap_buffer [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}] \
+        [dict get $row_net $row]]
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    dict set taps $group [$block_db findInst $name]
+    dict set chains $group {}
+}
+
+# one delay buffer more at the head of a group's chain, or one fewer
+set delay_count 0
+proc lengthen_chain {group} {
+    global chains taps delay_buffer delay_count block_db
+    set head [lindex [concat [dict get $chains $group] [list [dict get $taps $group]]] 0]
+    lassign [$head getLocation] x y
+    incr delay_count
+    set name clock_delay_$delay_count
+    set feed [[$head findITerm A] getNet]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect [clock_buffer $name $delay_buffer $x $y $feed]
+    dict set chains $group [linsert [dict get $chains $group] 0 [$block_db findInst $name]]
+}
+proc shorten_chain {group} {
+    global chains
+    set head [lindex [dict get $chains $group] 0]
+    set feed [[$head findITerm A] getNet]
+    set net [[$head findITerm Y] getNet]
+    set next [lindex [lsearch -all -inline -not [$net getITerms] [$head findITerm Y]] 0]
+    $next disconnect
+    $next connect $feed
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $net
+    dict set chains $group [lrange [dict get $chains $group] 1 end]
+}
+
+# Trees below the register taps, the clock gates' outputs and hclk. The gates
+# hang on their taps directly.
+set tree_nets [list [[[$block_db findBTerm hclk] getNet] getName]]
+dict for {group tap} $taps {
+    if {[lindex $group 1] eq "registers"} {
+        lappend tree_nets [[[$tap findITerm Y] getNet] getName]
+    }
+}
+foreach inst [$block_db getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -library $clock_library -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
+    -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+source flow/lib/groups.tcl
+detailed_placement
+
+# registers of each group, through its gates and buffers
+proc group_registers {tap} {
+    set found {}
+    set nets [list [[$tap findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            } else {
+                lappend found [$inst getName]
+            }
+        }
+    }
+    return $found
+}
+set members {}
+dict for {group tap} $taps {
+    dict set members $group [group_registers $tap]
+}
+
+# shortest and longest clock tree path of the quadrant's model at a corner,
+# empty for a model with an ideal clock
+proc model_paths {corner} {
+    set file [open $::env(BUILD)/l1d_quad/views/l1d_quad_$corner.lib]
+    set text [read $file]
+    close $file
+    set paths {}
+    set pattern {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+    foreach type {min max} {
+        if {[regexp [format $pattern $type] $text -> value]} {
+            lappend paths $value
+        }
+    }
+    return $paths
+}
+set paths [model_paths slow]
+if {[llength $paths] == 2} {
+    set quad_clock_latency [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+}
+puts [format "quadrant clock latency %.1f ps at the slow corner" $quad_clock_latency]
+
+# clock arrival at every register and quadrant clock pin, by corner
+proc arrivals {} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set found {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        dict set found [[sta::sta_to_db_inst [$pin instance]] getName] $corners
+    }
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == l1d_quad"] -filter "name == clk"] {
+        dict set found [[sta::sta_to_db_inst [$pin instance]] getName] \
+            [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]
+    }
+    return $found
+}
+proc group_means {} {
+    global members
+    set arrival [arrivals]
+    set means {}
+    dict for {group names} $members {
+        set times [lmap name $names {sta::time_sta_ui [dict get $arrival $name slow]}]
+        dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+# The quadrant pins must lead the spine's registers by the quadrant's own
+# latency. Where a spine group cannot be that late, the quadrants are delayed
+# instead. The target is set once, and each chain then moves toward it by
+# whole buffers, the same number for both quadrant rows.
+set means [group_means]
+set spine_latest 0.0
+set quad_latest 0.0
+dict for {group mean} $means {
+    if {[lindex $group 1] eq "quads"} {
+        set quad_latest [expr {max($quad_latest, $mean)}]
+    } else {
+        set spine_latest [expr {max($spine_latest, $mean)}]
+    }
+}
+set target [expr {max($quad_latest + $quad_clock_latency, $spine_latest)}]
+set step 24.0
+foreach round {1 2 3 4} {
+    set quad_times {}
+    dict for {group mean} $means {
+        if {[lindex $group 1] eq "quads"} {
+            lappend quad_times $mean
+        }
+    }
+    set quad_mean [expr {[tcl::mathop::+ {*}$quad_times] / [llength $quad_times]}]
+    set changed 0
+    dict for {group mean} $means {
+        if {[lindex $group 1] eq "quads"} {
+            set count [expr {round(($target - $quad_clock_latency - $quad_mean) / $step)}]
+        } else {
+            set count [expr {round(($target - $mean) / $step)}]
+        }
+        puts [format "round %d %-20s mean %.1f target %.1f chain %d %+d" $round $group $mean $target \
+            [llength [dict get $chains $group]] $count]
+        for {} {$count > 0} {incr count -1} {
+            lengthen_chain $group
+            set changed 1
+        }
+        for {} {$count < 0 && [llength [dict get $chains $group]]} {incr count} {
+            shorten_chain $group
+            set changed 1
+        }
+    }
+    if {!$changed} {
+        break
+    }
+    detailed_placement
+    set means [group_means]
+}
+
+# trunk at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [$block_db getNets] {
+    foreach pattern $kept_rule_nets {
+        if {[string match $pattern [$net getName]]} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+        }
+    }
+}
+
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source flow/lib/constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals $reports/cts_clock_before_repair.txt
+report_corner_slacks $reports/cts_slack_before_repair.txt
+
+# setup, then hold at both corners and in both modes
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent $repair_buffer_percent
+repair_hold $hold_margin $repair_buffer_percent
+
+source flow/lib/groups.tcl
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+set cells_legal 1
+source flow/lib/checks.tcl
+
+write_db $out/4_cts.odb
+
+estimate_parasitics -placement
+report_clock_arrivals $reports/cts_clock.txt
+report_corner_slacks $reports/cts_slack.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.txt
+report_design_area
+
+# Both levels at each corner, the quadrant's registers taken from its pin
+# arrival and its model's clock tree paths.
+set arrival [arrivals]
+set report [open $reports/cts_levels.txt w]
+foreach corner {slow fast} {
+    set paths [model_paths $corner]
+    set quad_times {}
+    set spine_times {}
+    dict for {name corners} $arrival {
+        set time [sta::time_sta_ui [dict get $corners $corner]]
+        if {[string match u_quad* $name]} {
+            lappend quad_times $time
+        } else {
+            lappend spine_times $time
+        }
+    }
+    set spine_mean [expr {[tcl::mathop::+ {*}$spine_times] / [llength $spine_times]}]
+    puts $report [format "%s spine registers: %d, min %.1f mean %.1f max %.1f ps" $corner [llength $spine_times] \
+        [tcl::mathfunc::min {*}$spine_times] $spine_mean [tcl::mathfunc::max {*}$spine_times]]
+    puts $report [format "%s quadrant clock pins: min %.1f max %.1f ps" $corner \
+        [tcl::mathfunc::min {*}$quad_times] [tcl::mathfunc::max {*}$quad_times]]
+    if {[llength $paths] != 2} {
+        puts $report "$corner quadrant model has no clock tree path"
+        continue
+    }
+    set earliest [expr {min([tcl::mathfunc::min {*}$spine_times], [tcl::mathfunc::min {*}$quad_times] + [lindex $paths 0])}]
+    set latest [expr {max([tcl::mathfunc::max {*}$spine_times], [tcl::mathfunc::max {*}$quad_times] + [lindex $paths 1])}]
+    puts $report [format "%s quadrant registers by the model: %.1f to %.1f ps" $corner \
+        [expr {[tcl::mathfunc::min {*}$quad_times] + [lindex $paths 0]}] \
+        [expr {[tcl::mathfunc::max {*}$quad_times] + [lindex $paths 1]}]]
+    puts $report [format "%s both levels: %.1f to %.1f ps, skew %.1f ps" $corner $earliest $latest \
+        [expr {$latest - $earliest}]]
+}
+close $report
+puts [exec cat $reports/cts_levels.txt]
