@@ -18,8 +18,8 @@ How the run is made
 * ``build/l1d/6_final.v`` and ``build/l1d_quad/6_final.v``, linked as ``l1d``,
 * ``build/l1d/6_final.spef`` for the top and ``build/l1d_quad/6_final.spef``
   once under each quadrant's instance path,
-* ``flow/l1d/l1d.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or ``shift``, and
-  all clocks propagated.
+* ``flow/l1d/l1d.sdc`` with ``SIGNOFF_MODE``, ``SIGNOFF_CORNER`` and
+  ``SIGNOFF_ROLE`` set as sign-off sets them, and all clocks propagated.
 
 The kit has one set of extraction rules, so the SS and FF sessions read the
 same SPEF files. The make variables ``FLAT_TOP_SPEF_SS``, ``FLAT_TOP_SPEF_FF``,
@@ -86,8 +86,8 @@ annotation check reported them:
 
 ::
 
-   FAIL func_SS annotation: 42 loaded drivers unannotated, 1 partially, first: hclk
-   FAIL func_SS insertion: max 1655.3 ps at u_write_through_queue.tail_data[9]_reg/CLK, 11859 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   FAIL func_SS annotation: 42 loaded drivers unannotated (0 in the quadrants), 1 partially, first: hclk
+   FAIL func_SS insertion: min 762.8, mean 1206.7, max 1655.3 ps at u_write_through_queue.tail_data[9]_reg/CLK, 11859 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
 
 Final run
 ---------

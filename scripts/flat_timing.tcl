@@ -149,6 +149,8 @@ try {
 
     # constraints of the mode, clocks propagated
     set ::env(SIGNOFF_MODE) $mode
+    set ::env(SIGNOFF_CORNER) $corner
+    set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast} $corner]
     set ::clock_tree_built 1
     read_sdc flow/l1d/l1d.sdc
     set_propagated_clock [all_clocks]
@@ -238,8 +240,9 @@ try {
         set earliest [lindex $latencies 0]
         set latest [lindex $latencies end]
         set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 0}]] / [llength $latencies]}]
         result insertion [expr {[lindex $latest 0] <= 600e-12 && [llength $unclocked] == 0}] \
-            "max [ps [lindex $latest 0]] ps at [lindex $latest 2], $sinks (limit 600 ps)"
+            "min [ps [lindex $earliest 0]], mean [ps $mean], max [ps [lindex $latest 0]] ps at [lindex $latest 2], $sinks (limit 600 ps)"
         result skew [expr {$skew <= 100e-12 && [llength $unclocked] == 0}] \
             "[ps $skew] ps, [ps [lindex $earliest 0]] to [ps [lindex $latest 0]] ps (limit 100 ps)"
     }
