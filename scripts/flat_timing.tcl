@@ -202,20 +202,24 @@ try {
     set latencies [lsort -real -index 0 $latencies]
     set clock_report [open $out/clock.rpt w]
     puts $clock_report "core clock clk, rising edge, latest arrival from the clk pin"
-    puts $clock_report [format "%-8s %8s %10s %10s %10s" sinks count "min ps" "mean ps" "max ps"]
-    foreach kind {flop macro all} {
-        set times {}
-        foreach entry $latencies {
-            if {$kind eq "all" || [lindex $entry 1] eq $kind} {
-                lappend times [lindex $entry 0]
+    puts $clock_report [format "%-8s %-8s %8s %10s %10s %10s" level sinks count "min ps" "mean ps" "max ps"]
+    foreach level {all l1d u_quad0 u_quad1 u_quad2 u_quad3} {
+        foreach kind {flop macro all} {
+            set times {}
+            foreach entry $latencies {
+                set inside [regexp {^(u_quad[0-3])/} [lindex $entry 2] -> owner]
+                if {!$inside} {
+                    set owner l1d
+                }
+                if {($kind eq "all" || [lindex $entry 1] eq $kind) && ($level eq "all" || $owner eq $level)} {
+                    lappend times [lindex $entry 0]
+                }
             }
-        }
-        if {[llength $times]} {
-            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            puts $clock_report [format "%-8s %8d %10s %10s %10s" $kind [llength $times] \
-                [ps [lindex $times 0]] [ps $mean] [ps [lindex $times end]]]
-        } else {
-            puts $clock_report [format "%-8s %8d" $kind 0]
+            if {[llength $times]} {
+                set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+                puts $clock_report [format "%-8s %-8s %8d %10s %10s %10s" $level $kind [llength $times] \
+                    [ps [lindex $times 0]] [ps $mean] [ps [lindex $times end]]]
+            }
         }
     }
     puts $clock_report "\nearliest sinks"
