@@ -49,7 +49,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_quad0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=loads",
+      "+test=stores",
+      "+test=fills",
+      "+test=poison",
+      "+test=repair",
+      "+test=parity",
+      "+test=array",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
