@@ -42,6 +42,7 @@ landing() {
     step quad_floorplan_targets 5 make quad-check-floorplan
     step quad_early 20 signoff run signoff/l1d_quad.toml --early build/l1d_quad/3_global_place.odb
     step quad_scan_shift 20 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/3_place.odb
+    step target_scripts_selftest 10 make checks-selftest-ci
 
     # top level from its netlist
     step top_synth 30 make top-synth
