@@ -71,7 +71,7 @@ flat-timing:
 # Development run before the top is routed: the top's wires are estimated
 # from its placement and it has no clock tree, so the figures only show that
 # the levels link and annotate.
-ESTIMATE := $(CHECKS)/flat_timing_estimate
+ESTIMATE ?= $(CHECKS)/flat_timing_estimate
 ESTIMATE_DB ?= $(BUILD)/l1d/3_place.odb
 flat-timing-estimate:
 	@mkdir -p $(ESTIMATE)
