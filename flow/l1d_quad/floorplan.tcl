@@ -40,10 +40,13 @@ foreach inst [$block_db getInsts] {
         -orientation [dict get $column_orient $column] -exact
 }
 
-# tag arrays against column D at mid height, pins toward the logic region
+# Tag arrays against column D at mid height, pins toward the logic region.
+# The lowest pin of the upper array is 0.048 um above its edge, so the arrays
+# are kept apart by the same gap as the data rows. Abutted, the wire to that
+# pin was the last marker left to the router.
 set tag_height 21.6
 set tag_x [expr {$column_x(D) + $data_width}]
-set tag_y0 [on_grid [expr {($core_bottom + $core_top) / 2 - $tag_height}] 0.048]
+set tag_y0 [on_grid [expr {($core_bottom + $core_top - $row_gap) / 2 - $tag_height}] 0.048]
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_128x64"} {
         continue
@@ -51,7 +54,7 @@ foreach inst [$block_db getInsts] {
     if {![regexp {u_copy([01])} [$inst getName] -> copy]} {
         error "tag array [$inst getName] has no copy in its name"
     }
-    place_macro -macro_name [$inst getName] -location [list $tag_x [expr {$tag_y0 + $copy * $tag_height}]] \
+    place_macro -macro_name [$inst getName] -location [list $tag_x [expr {$tag_y0 + $copy * ($tag_height + $row_gap)}]] \
         -orientation MY -exact
 }
 
