@@ -383,10 +383,24 @@ Clocking
 ========
 
 The ``clk`` pin sits at the top-right corner, where the core's clock spine
-drops in. A trunk at double width and spacing runs left along the top strip
-on M6 and down the spine on M7, with a tap beside each quadrant's clock pin
-(the middle of its spine edge) and one for each register group of the
-spine. Inside the quadrant the SRAM clock pins join the register tree.
+drops in. A buffered trunk at double width and spacing runs left along the
+top strip and down the spine to the horizontal channel, and splits there
+into a tap level beside each quadrant row. Each quadrant clock pin (the
+middle of its spine edge), the spine's ungated registers, the narrow clock
+gates and each wide clock gate hang on taps of their own, and the tree
+builder grows the leaves below the taps only. The spine's taps are delayed
+by chains of buffers so that the spine's registers arrive as late as the
+quadrant's registers behind their own tree, whose latency is read from the
+quadrant's timing model.
+
+Inside the quadrant the register tree is grown from the clock pin. The 34
+SRAM clock pins (two on each data array, one on each tag array), 25 fF
+each, get a tree of their own (a root, a driver for
+each channel and for the tag arrays, and a leaf buffer for each macro). It
+is fed from the register tree's net whose arrival brings the mean SRAM
+arrival closest to the mean flop arrival. The 24 ungated flops of the bank
+channels are clocked from the SRAM leaf beside them, so the register tree
+stays in the logic region.
 
 .. list-table::
    :header-rows: 1
@@ -408,10 +422,9 @@ spine. Inside the quadrant the SRAM clock pins join the register tree.
      - 100 ps
      - Every flop and macro of ``clk``
 
-The top tree is balanced against each quadrant's internal clock latency
-read from its timing model, so that the spine's port registers and the
-quadrant's port registers see the same arrival. Hold between them is closed
-with the minimum port delays below. ``hclk`` gets a plain tree from its pin
+Balanced so, the spine's port registers and the quadrant's port registers
+see the same arrival, and hold between them is closed with the minimum port
+delays below. ``hclk`` gets a plain tree from its pin
 beside the AHB-Lite pins. Wide data registers are clock gated with the kit's
 ICG cell behind ``l1d_clock_gate``, whose test enable is ``scan_en``.
 
