@@ -298,8 +298,10 @@ foreach round {1 2 3 4} {
     set means [group_means]
 }
 
-# trunk at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk is at double width and spacing on M6 and M7. On the lower layers,
+# where it meets the buffer pins, double width broke the rectangle-only rule
+# at every bend.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net [$block_db getNets] {
     foreach pattern $kept_rule_nets {
         if {[string match $pattern [$net getName]]} {
