@@ -1,28 +1,6 @@
 TOP_FILES := $(call design_files,design.json)
 $(eval $(call block_flow,top,l1d,$(TOP_FILES),l1d_quad))
 
-# Quadrant views for the top: the abstract from the floorplan, which fixes the
-# pins and the outline, and one timing model a corner from the placed block.
-QUAD_VIEWS := $(BUILD)/l1d_quad/views
-QUAD_MODELS := $(QUAD_VIEWS)/l1d_quad_slow.lib $(QUAD_VIEWS)/l1d_quad_typical.lib $(QUAD_VIEWS)/l1d_quad_fast.lib
-
-.PHONY: quad-views quad-abstract quad-models
-quad-views: quad-abstract quad-models
-quad-abstract: $(QUAD_VIEWS)/l1d_quad.lef
-quad-models: $(QUAD_MODELS)
-
-$(BUILD)/l1d_quad/stamps/abstract: FORCE $(BUILD)/l1d_quad/2_floorplan.odb
-	$(call stamp,$(BUILD)/l1d_quad/2_floorplan.odb flow/l1d/quad_views.tcl flow/lib/kit.tcl)
-$(QUAD_VIEWS)/l1d_quad.lef: $(BUILD)/l1d_quad/stamps/abstract
-	$(call run_stage,l1d_quad,abstract,VIEW_SOURCE=$(BUILD)/l1d_quad/2_floorplan.odb VIEW_DIR=$(QUAD_VIEWS) \
-		VIEW_CORNER=none $(OPENROAD) -no_init -no_splash -exit flow/l1d/quad_views.tcl)
-
-$(BUILD)/l1d_quad/stamps/models: FORCE $(BUILD)/l1d_quad/3_place.odb
-	$(call stamp,$(BUILD)/l1d_quad/3_place.odb flow/l1d/quad_views.tcl flow/lib/kit.tcl $(l1d_quad_SETUP))
-$(QUAD_VIEWS)/l1d_quad_%.lib: $(BUILD)/l1d_quad/stamps/models
-	$(call run_stage,l1d_quad,model_$*,VIEW_SOURCE=$(BUILD)/l1d_quad/3_place.odb VIEW_DIR=$(QUAD_VIEWS) \
-		VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/l1d/quad_views.tcl)
-
 # the top is floorplanned from the abstract and timed with the models
 $(BUILD)/l1d/stamps/floorplan: $(QUAD_VIEWS)/l1d_quad.lef $(QUAD_MODELS)
 
@@ -43,3 +21,21 @@ top-image: $(BUILD)/l1d/3_place.odb
 top-route-trial: $(BUILD)/l1d/3_place.odb
 	$(call run_stage,l1d,route_trial,$(OPENROAD) -no_init -no_splash -exit flow/l1d/route_trial.tcl)
 	@cat $(BUILD)/l1d/reports/route_trial_regions.txt
+
+# Stages after placement. The top builds its clock trunk in a stage of its
+# own, and its GDS takes in the quadrant's. The stream settings are private,
+# so that a quadrant stream run on the way does not inherit them.
+l1d_CTS_SCRIPT := flow/l1d/cts.tcl
+$(eval $(call back_flow,top,l1d))
+
+$(BUILD)/l1d/6_final.gds: private export STREAM_LEFS = $(QUAD_VIEWS)/l1d_quad.lef
+$(BUILD)/l1d/6_final.gds: private export STREAM_GDS = $(BUILD)/l1d_quad/6_final.gds
+$(BUILD)/l1d/stamps/quad_gds: FORCE $(BUILD)/l1d_quad/6_final.gds
+	$(call stamp,$(BUILD)/l1d_quad/6_final.gds $(QUAD_VIEWS)/l1d_quad.lef)
+$(BUILD)/l1d/6_final.gds: $(BUILD)/l1d/stamps/quad_gds
+
+# picture of the routed top for the documents
+.PHONY: top-route-image
+top-route-image: $(BUILD)/l1d/6_final.odb
+	$(call run_stage,l1d,route_image,QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=$< \
+		IMAGE_FILE=$(CURDIR)/doc/images/l1d_route.png $(OPENROAD) -no_init -no_splash -gui -exit flow/lib/route_image.tcl)

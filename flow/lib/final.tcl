@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input 5_route.odb
+set input 5_repair.odb
 source flow/lib/open.tcl
 source flow/lib/report_clock.tcl
 set reports $out/reports
@@ -33,6 +33,7 @@ if {$unfilled > 0.001} {
 # router's patches.
 write_db $out/6_final.odb
 write_def $out/6_final.def
+write_verilog $out/6_final.v
 
 # One set of extraction rules serves the kit, read once for each corner.
 set_propagated_clock [all_clocks]

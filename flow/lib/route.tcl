@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set input 5_1_grt.odb
 source flow/lib/open.tcl
 set reports $out/reports
+file delete $reports/route_drc.rpt
 set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/logs/route_maze.log \
