@@ -176,7 +176,13 @@ try {
     }
 
     # insertion delay of the core clock at every flop and sram clock pin
-    set flops [all_registers -clock clk -clock_pins]
+    # all_registers counts the srams too, with one clock pin each
+    set flops {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $sram_names} {
+            lappend flops $pin
+        }
+    }
     set macros {}
     foreach sram $sram_names {
         foreach instance [get_cells -hierarchical -quiet -filter "ref_name == $sram"] {
