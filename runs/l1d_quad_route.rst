@@ -193,3 +193,73 @@ the insertion limit, and the port registers stay within the 55.5 ps that the
 port budgets allow at both corners. The views for the top (``make
 quad-views``) give a clock tree path of 131 to 246 ps at the slow corner, 97
 to 191 ps at the typical one and 77 to 161 ps at the fast one.
+
+Sign-off
+--------
+
+``signoff run signoff/l1d_quad.toml --record`` on this database gave SIGNOFF
+FAIL, with 25 checks passed and two failed:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 59 s
+           fail slew/func/SS: 13 pins over; worst _10988_/B 0.4548 ns (at most 0.32), _11720_/B 0.4538 ns (at most 0.32)
+   FAIL  clocks       8 of 10 items passed, 391 s
+           fail slew/func/TT: 152.26 ps (at most 60), align_data[352]_reg/CLK; 49 of 2001 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first route
+     - this route
+   * - router markers, DRC markers beyond a stock block's
+     - 1,201, 86
+     - 0, 0
+   * - LVS shorts
+     - 72
+     - 0
+   * - setup WNS, SS (ps)
+     - -312
+     - +25.3 (``rst_n`` to ``align_offset[8]_reg``)
+   * - hold WNS, FF (ps)
+     - -113
+     - +6.1
+   * - port registers from the mean clock arrival, SS (ps)
+     - 163
+     - 40.8 (limit 55.5)
+   * - clock pin slew at TT (ps)
+     - 328, 33 pins over 60
+     - 152, 49 pins over 60
+   * - pins over 320 ps of slew, SS
+     - 1,116
+     - 13
+   * - power (mW), static drop
+     - 145, 0.81%
+     - 144.9, 0.43%
+
+The clock slew misses are the sinks of five leaf nets of the gated trees
+(``align_clk[1]``, ``res_clk[0]`` and ``res_clk[1]``). Each BUFx8 leaf drives
+16 to 20 flops over 19 to 30 fF of wire, and the far half of a leaf sees up
+to 152 ps while the near half sees 66 ps, with 40 ps at the buffer's output.
+The wire, not the buffer, sets the slew. These leaves span 65 to 94 um of
+height (``clknet_leaf_0_res_clk[0]`` runs from y = 23 to 117 um along the
+result registers), although the sink clusters are at most 30 um across. A
+tree built again with 20 um clusters gave the gated trees nearly the same number of
+clusters (13 for 256 flops, since the cluster size of 20 binds first), so it
+was stopped after the tree. The flow's own reports do not check clock slew at
+the typical corner, which is why the miss was first seen at sign-off.
+
+Open
+----
+
+* Clock pin slew at the typical corner: 49 pins over 60 ps (152 ps). The
+  long leaves of the gated trees need splitting after the tree, with a
+  buffer for each group of sinks more than about 20 um from the leaf buffer,
+  or a smaller cluster size for the gated trees, and a check of clock slew at
+  the typical corner in the clock tree stage.
+* Slew: 13 pins over 320 ps at the slow corner, behind BUFx2 repeaters added
+  by the first repair round. Barring BUFx2 from post-route repair, or a third
+  round, should clear them. Neither was run, since the top had already been
+  built on these views.
+* The SRAM views are typical only, so every slack is an estimate.
