@@ -72,24 +72,96 @@ line, or a session that ends without all seven lines, fails the run.
 Insertion and skew are taken from the late, derated arrivals, so they include
 the 5% cell and net derate of the constraints.
 
-Development run
----------------
+Runs
+----
 
-Before the top was routed, ``make flat-timing-estimate`` ran the same sessions
-on the top's placed database (``build/l1d/3_place.odb``), with its wires
-estimated from placement, and on the quadrant's first routed netlist and SPEF.
-The top had no clock tree yet, so its timing and clock figures say nothing
-about the design. The run showed that both levels link and that the
-quadrants' parasitics annotate every loaded net inside them. The estimate
-leaves the top's clock-gate outputs and ``hclk`` without parasitics, and the
-annotation check reported them:
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 12 12 12 12
 
-::
+   * - top
+     - quadrant
+     - setup SS (ps)
+     - hold FF (ps)
+     - insertion SS (ps)
+     - skew SS (ps)
+   * - ``3_place.odb``, wires estimated, no tree
+     - first route (1,191 markers)
+     - -1,257.6
+     - -543.8
+     - 1,655.3
+     - 892.5
+   * - ``5_1_grt.odb`` after the tree, wires estimated
+     - routed, first repair round
+     - +4.8
+     - -18.2
+     - 403.4
+     - 111.6
+   * - ``6_final``, extracted
+     - ``6_final``, extracted
+     - -24.9
+     - +6.0
+     - 568.5
+     - 119.3
 
-   FAIL func_SS annotation: 42 loaded drivers unannotated (0 in the quadrants), 1 partially, first: hclk
-   FAIL func_SS insertion: min 762.8, mean 1206.7, max 1655.3 ps at u_write_through_queue.tail_data[9]_reg/CLK, 11859 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+The first two rows are trials. Their top wires come from a placement
+estimate, which gives the top's clock nets no parasitics, so their clock
+figures are low and the annotation check failed in every session. The first
+row also rests on the first routed quadrant and a top without a clock tree.
 
 Final run
 ---------
 
-The run on both routed levels has not been made yet.
+``make flat-timing`` was run on ``build/l1d/6_final.v`` and ``.spef`` and on
+``build/l1d_quad/6_final.v`` and ``.spef``, as built for the sign-off runs.
+Both levels link, every loaded net of both levels is annotated, and no
+endpoint is unconstrained in either mode. Three of the 28 checks fail:
+
+::
+
+   FAIL func_SS setup: WNS -24.9 ps, TNS -79.0 ps, 15 failing endpoints (limit 0 ps)
+   FAIL func_SS skew: 119.3 ps, 449.2 to 568.5 ps (limit 100 ps)
+   FAIL shift_SS skew: 119.3 ps, 449.2 to 568.5 ps (limit 100 ps)
+   PASS func_FF hold: WNS 6.0 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS insertion: min 449.2, mean 518.7, max 568.5 ps at u_quad2/res_data[422]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_FF skew: 88.1 ps, 285.9 to 374.0 ps (limit 100 ps)
+
+Fourteen of the 15 failing setup endpoints are input registers of the lower
+quadrants (``u_quad1`` and ``u_quad3``) in cycle 1, and the fifteenth is the
+enable of the reload link's beat clock gate (-6.5 ps). The worst runs from the reload link's beat address through the victim choice to
+``u_quad3/wr_select_q_reg``. Two buffers after ``beat_addr[8]`` take 182 ps,
+and the quadrant's hold cell at the pin (``u_quad3/hold4599``, HB4xp67) takes
+159 ps. The next worst are ``u_store_queue.queue_valid[0]`` to
+``wr_data_q[165]_reg`` of ``u_quad1`` and ``u_quad3`` (-8.9 ps). The top's own
+run, which times the quadrants by their model, does not show these paths as
+failing.
+
+The skew lies inside the quadrants. By level at SS, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - earliest
+     - latest
+   * - top flops
+     - 3,783
+     - 477.0
+     - 555.3
+   * - quadrant SRAM clock pins
+     - 136
+     - 449.2
+     - 509.6
+   * - quadrant flops
+     - 8,004
+     - 495.1
+     - 568.5
+
+The earliest sinks are the tag arrays' clock pins and the latest the result
+registers (``res_data[4xx]``) in every quadrant. Each quadrant alone spans
+about 117 ps, and the top's flops fall inside that span, so the miss comes from
+the quadrant's own tree. At FF the whole span is 88.1 ps.
+
+Not checked here: the hclk domain's insertion and skew, which have no limit in
+the specification, and the typical corner.

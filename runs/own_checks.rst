@@ -61,8 +61,9 @@ Self-tests.
        removed from the top netlist) and ``tests/cases/flat_dropped_net.awk``
        (the first net's parasitics removed from the quadrant's SPEF)
      - ``FAIL func_SS inputs: messages while reading: 1, first: u_quad2 is not
-       linked to the quadrant's netlist`` and ``FAIL func_SS annotation: 46
-       loaded drivers unannotated (4 in the quadrants)``, exit status 1
+       linked to the quadrant's netlist`` and ``FAIL func_SS annotation: 4
+       loaded drivers unannotated (4 in the quadrants), 0 partially, first:
+       u_quad0/_15688_/Y``, exit status 1
 
 The floorplan check was run with the damaged copy of the quadrant placed by
 ``make quad-place`` at commit f06ff71:
@@ -121,13 +122,50 @@ does not build, in about 5 s. ``make checks-selftest`` adds the channel and
 flat timing self-tests, which need the placed top and the routed levels and so
 stay outside CI.
 
-The flat timing self-test was run on the top's placed database with estimated
-wires (``make flat-timing-estimate``) and the quadrant's first routed netlist
-and SPEF. Its good baseline fails there, so each bad case is held to its own
-line: the missing instance stops the session at the inputs check, and the
-dropped net must show as unannotated inside the quadrants, where the baseline
-has none (``46 loaded drivers unannotated (4 in the quadrants)`` against 42
-and 0).
+``make checks-selftest`` was run on the final databases of both levels, where
+every self-test passed in 1 min 21 s. The flat timing self-test's good
+baseline there annotates every loaded net, and the dropped net leaves its
+driver unannotated in each of the four quadrants. On the earlier trial, with
+the top's wires estimated from placement, the baseline itself failed the
+annotation check (42 drivers, none in the quadrants), which is why the case is
+held to the drivers inside the quadrants.
+
+Target figures
+--------------
+
+``make targets`` on the final databases of both levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - target
+     - ``l1d_quad``
+     - ``l1d``
+     - limit
+   * - utilization at placement
+     - 28.1% (2,078 of 7,404 um2)
+     - 12.3% (2,906 of 23,672 um2)
+     - at most 54%
+   * - utilization at final
+     - 30.1%
+     - 13.5%
+     - reported
+   * - SLVT share at final
+     - 0.2% (34 of 16,088 cells)
+     - 0.1% (31 of 21,582 cells)
+     - at most 32%
+   * - plain channels
+     - measured at the top
+     - 8.02 um on both sides, spine 55.3 um
+     - at most 12 um
+
+Utilization here is the standard-cell area, taps included and fill left out,
+over the rows, which are the core less the macros, their halos and hard
+blockages. The 54% of the floorplan derivation counts the macros as well, and
+that figure is held by ``scripts/check_floorplan.tcl``. The drop sum
+(``make ir-sum``) needs the top's sign-off report, which did not exist when
+these figures were taken.
 
 The load latency target is judged by sign-off, from the testbench's latency
 figures for each quadrant and the goals in the top's configuration, and the
