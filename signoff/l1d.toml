@@ -29,6 +29,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# AHB-Lite: SEQ and NONSEQ start the same single transfer, so only htrans[1]
+# is read.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the register block takes SEQ and NONSEQ alike, so htrans[0] is not read"
+
+# Crossings between clk and hclk. Both directions carry one request and its
+# acknowledge as levels through two-flop synchronizers; the held request and
+# the response word are captured only once the synchronized level has arrived.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg", "u_fabric_reset.stage1_reg", "u_fabric_reset.stage2_reg"]
+modes = ["func"]
+reason = "each reset pin reaches only its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_reg", "u_regs_core.acknowledge_reg", "u_regs_core.acknowledge_phase_reg", "u_regs_core.core_ready_reg", "u_regs.way_disable_mask[*]_reg"]
+reason = "request and acknowledge levels with the acknowledge's phase, the core's ready flag and the static way-disable mask, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_command[*]_reg", "u_regs.request_phase_reg", "u_regs.request_wdata[*]_reg", "u_regs.request_way[*]_reg", "u_regs.request_tag_reg", "u_regs.request_set[*]_reg", "u_regs.request_bank[*]_reg"]
+reason = "the request's fields are held from before the request is raised until its acknowledge has been seen, and the core reads them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_core.response_data[*]_reg"]
+reason = "the response word is held from before the acknowledge is raised until the next request, and the fabric reads it only behind the synchronized acknowledge"
+
 [[mode]]
 name = "func"
 sdc = ["flow/l1d/l1d.sdc"]
