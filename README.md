@@ -11,39 +11,60 @@ quadrant holds sixteen 128x64 data arrays and two copies of the tag array,
 72 SRAMs in all. The spine holds the port registers, the slot logic, the
 gather buffer, the link registers and the AHB-Lite register block.
 
-![placed top level with the four quadrants as abstracts](doc/images/l1d_place.png)
+![routed top level with the four quadrants](doc/images/l1d_route.png)
 
-The design is **not signed off**. The RTL, its testbench and the protocol
-models are complete and pass, and both levels are synthesized at full size
-and placed at 1.111 ns at the slow corner. The quadrant has a clock tree, and
-its routing, the top's clock trunk and routing, the hand-off views and the
-sign-off run at each level are the next work.
+The design is **not signed off**. Both levels are routed to GDS with their
+hand-off views, and the whole sign-off has run at each level. The quadrant
+misses the clock pin slew limit on 49 pins and the slew limit on 13 pins.
+The top misses IR drop, clock pin slew on 12 pins, slew on 12 pins and two
+DRC markers on its clock trunk, and flat timing across both levels misses
+setup at SS by 24.9 ps and skew by 19 ps. Each miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Slacks before the clock tree use ideal clocks and rest on the typical-only
-SRAM views, so they are estimates. Every figure names the run that made it
-(records in `runs/`, table in `runs/runs.rst`).
+All slacks rest on the typical-only SRAM views, so they are estimates.
+Figures come from the whole sign-off run of each level (`signoff run
+signoff/l1d_quad.toml`, `signoff run signoff/l1d.toml`) and from `make
+flat-timing` and `make targets`, all on the databases that make built from
+commit 9bbc4ae (records in `runs/`, table in `runs/runs.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns | quadrant placed WNS +57.5 ps, top placed WNS +7.2 ps (estimates, ideal clocks) | placement runs, `runs/runs.rst` |
-| hold at FF | closed | -4.9 ps quadrant, -1.3 ps top before the clock tree (hold repair follows the tree) | placement runs |
-| fabric clock | 500 MHz | constrained, not yet timed after placement | |
-| clock insertion delay | at most 600 ps | quadrant alone 183 to 236 ps at SS (300 ps share); top trunk not built | quadrant clock tree stage, commit 7e20f1a |
-| clock skew across both levels | at most 100 ps | 83 ps inside the quadrant over flops and SRAMs at SS; across levels not measured | quadrant clock tree stage |
-| load latency | at most 7 cycles, identical in every quadrant | 6 cycles in quadrants 0 to 3 | `signoff run --only bench`, workload run |
+| core clock, setup at SS | 1.111 ns | quadrant +25.3 ps, top +3.3 ps with the quadrant models; flat across both levels -24.9 ps on 15 endpoints | sign-off of each level, flat timing |
+| hold at FF | closed | quadrant +6.1 ps, top +6.2 ps, flat +6.0 ps | sign-off of each level, flat timing |
+| fabric clock | 500 MHz | met in the top's sign-off (part of its +3.3 ps setup and +6.2 ps hold) | top sign-off |
+| clock insertion delay | at most 600 ps | 568.5 ps at SS, 374.0 ps at FF, corner pin to every flop and SRAM | flat timing |
+| clock skew across both levels | at most 100 ps | 119.3 ps at SS (about 117 ps inside each quadrant), 88.1 ps at FF | flat timing |
+| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 40.8 ps, top 28.9 ps | sign-off of each level |
+| load latency | at most 7 cycles, identical in every quadrant | 6 cycles in quadrants 0 to 3 | workload run, bench of each level |
 | load bandwidth | 64 bytes per cycle | 64.0 | workload run |
 | store throughput | 1 per cycle at every gather depth | 1.000 at depths 1, 2, 3 and 4 | `scripts/gather_depths.py` |
 | gather buffer depth | 1 to 4, set by trial synthesis | 1 (top 15,739 cells at depth 1, 16,495 at 2, 17,380 at 3, 17,816 at 4) | trial synthesis, Design Specification |
-| cells | quadrant about 22,000, top about 14,000 | quadrant 14,277 synthesized, 14,808 placed; top 15,666 synthesized | `make quad-synth`, `make top-synth` |
-| starting utilization | 54% | quadrant 53.7% | `make quad-check-floorplan` |
-| channels between quadrants | at most 12 um | 8.0 um horizontal channel | top floorplan |
-| layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set in the flow, quadrant checked | `make quad-check-floorplan` |
-| SLVT share | at most 32% of cells | 0% at placement at both levels | placement runs |
-| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.51% on VDD, 0.50% on VSS (placement estimate, 3 mW per SRAM) | quadrant placement |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.2% of branches | `signoff run --only coverage`, commit 8707e70 |
-| mutants | 85% of 30, 70% of 20 in control logic | caught 28 of 30 (93.3%) and 19 of 20 (95%) | `signoff run --only mutants`, commit 5916964 |
+| cells | quadrant about 22,000, top about 14,000 | quadrant 14,259 synthesized, 16,088 placed; top 21,582 placed; 65,070 at both levels | sign-off of each level |
+| starting utilization | 54% | quadrant 54.9% with its SRAMs (30.1% of the rows outside them); top 73.0% with the quadrants (13.5% of the spine's rows) | sign-off of each level, `make utilization` |
+| channels between quadrants | at most 12 um | 8.02 um between the stacked quadrants, spine 55.3 um | `make channels` |
+| layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set, checked by sign-off's routing check | sign-off of each level |
+| SLVT share | at most 32% of cells | quadrant 0.2%, top 0.1% | `make slvt` |
+| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.42% on VDD, 0.43% on VSS; top 3.38% and 2.97%; sum 3.80% and 3.40%, with the SRAMs at the kit view's 7.7 mW each | sign-off of each level, `make ir-sum` |
+| DRC, LVS | no class of error beyond a stock block's | quadrant clean; top 2 markers of M6.W.3 on the clock trunk; LVS by trace passes at both levels | sign-off of each level |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.2% of branches (top bench) | top sign-off |
+| mutants | 85% of 30, 70% of 20 in control logic | top 100% and 100%; quadrant 93.3% and 80% | sign-off of each level |
+| power | reported | quadrant 144.9 mW, top 588.0 mW with the quadrants, typical corner, workload run | sign-off of each level |
+
+## RTL freeze
+
+The RTL is frozen at commit cc057a4, the last change to `rtl/`. From here on
+an RTL change needs a reason from a report, a review row or a failing test.
+Areas at freeze, from `make quad-place` and `make top-place`:
+
+| level | synthesized cells | standard-cell area (um2) | macro area (um2) | die (um) | utilization at placement |
+|---|---|---|---|---|---|
+| `l1d_quad` | 14,277 | 1,757.9 synthesized, 2,068.8 placed with scan, taps and repair | 5,216.6 (16 data arrays, 2 tag arrays) | 100.224 x 140.400 | 53.7% with the SRAMs |
+| `l1d` | 15,666 | 2,163.5 synthesized, 2,890.5 placed | 56,285.8 (four quadrants) | 255.744 x 321.030 | 72.6% with the quadrants |
+
+The top's outline follows from the quadrants and the spine, whose width is
+set by the 256-bit result wires, not by its cells.
 
 ## Building and testing
 
@@ -61,30 +82,56 @@ It runs the sign-off groups that need only the sources (lock, design, bench,
 mutants, coverage), the gather depth script, the four-state simulation and its
 self-test, the quadrant flow through placement with its floorplan and scan
 target check, the early sign-off run on the placed quadrant, the scan shift
-flush of the placed quadrant, and the top's synthesis with its early
-sign-off run. It ends with a line `N passed, N failed`.
+flush of the placed quadrant, the self-tests of the target scripts, and the
+top's synthesis with its early sign-off run. It ends with a line
+`N passed, N failed`.
 
-Other targets:
+`make signoff` builds both levels from synthesis to GDS with their hand-off
+views, then runs the whole sign-off of the quadrant and of the top, flat
+timing, the scan shift flush of both routed levels, the four-state
+simulation and the target scripts. It has not yet run as one command, and
+its stages took about three hours in all on 8 threads when run one by one.
 
 | target | result |
 |---|---|
-| `make quad-place`, `make top-place` | synthesis, floorplan, scan, placement of each level under `build/` |
-| `make quad-views` | the quadrant abstract and its timing model at each corner, for the top |
+| `make quad-place`, `make top-place` | synthesis, floorplan, scan and placement of each level under `build/` |
+| `make quad-gds`, `make top-gds` | clock tree, global and detailed route, post-route repair, final database and GDS (the top's GDS holds the quadrant's) |
+| `make quad-views`, `make top-views` | hand-off views of each level: abstract LEF, Liberty at the slow, typical and fast corners (one session each, written without the port driver), SDC, netlist `6_final.v`, SPEF `6_final.spef` and GDS |
+| `make flat-timing` | setup, hold, insertion and skew across both levels with each level's SPEF, at SS and FF in both modes |
+| `make targets` | utilization, channel widths, SLVT share and the sum of both levels' IR drops |
+| `make scan-shift BLOCK=... DB=...`, `make scan-shift-top` | scan shift flush of one level, or of the flattened routed top with its quadrants (40 chains) |
+| `make four-state` | four-state simulation of the RTL after reset |
 | `make model` | the Murphi models of the links and the slot pipeline, outside CI |
-| `make four-state`, `make scan-shift BLOCK=... DB=...` | the project's own simulations |
 
 ## Open items
 
-- Clock trees, routing, GDS, the hand-off views (LEF, Liberty, netlist, SPEF,
-  SDC) and `make signoff` do not exist yet, so no `signoff run` has covered
-  timing, layout, power, IR drop, DRC or LVS.
+Every miss of the last whole run stands in `signoff/pending`. The causes
+known so far:
+
+- Setup across both levels (flat timing, -24.9 ps at SS) fails on paths from
+  the spine into the input registers of the lower quadrants. They pass
+  through the HB4xp67 hold cells that the quadrant puts behind its inputs,
+  whose minimum input delay is only 20 ps, and the quadrant captures 39 ps
+  before the spine launches. The top's own run, with the quadrant's timing
+  model, shows +3.3 ps on them.
+- Skew across both levels (119.3 ps at SS) is mostly the quadrant's own
+  spread, from its tag SRAM clock pins (449 ps) to its result registers
+  (568 ps).
+- The top's IR drop counts each SRAM at 7.7 mW, the typical-only kit view's
+  figure on the workload, against the 3 mW that the specification states.
+  The top's grid over the quadrants is not yet sized for either.
+- Clock pin slew at the typical corner fails on long leaves of gated trees at
+  both levels, and slew on 13 quadrant and 12 top nets. An ECO stage on the
+  routed databases is the next work.
+- The clock trunk's double-width M6 wire breaks M6.W.3 at two places.
 - The way-disable mask is also cleared by a fabric reset asserted within
   about four `hclk` cycles after a core reset ends, because the fabric sees
   the core reset through a synchronizer with a hold time (Interface
   Specification, section Resets).
-- Three mutants survive: two make tag copy 0 read in idle cycles, one
-  inverts a term that is never true. The analysis that none changes an
-  output rests on reading the RTL, not on a proof.
+- Mutant survivors: none at the top; the quadrant's own bench leaves six
+  (a forwarding bit, the fill's row-ready term, the tag's held-valid term, a
+  port-1 bank select and two data read enables), four of them in control
+  logic.
 - The four-state simulation is X-optimistic in RTL and starts checking at the
   release of reset.
 
