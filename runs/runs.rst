@@ -4,7 +4,10 @@ Runs
 Every run is at the slow corner at 1.111 ns. Slacks before the clock tree use
 ideal clocks, and all of them rest on the typical-only SRAM views, so they are
 estimates. Area is standard cells with taps. Overflow is from a global route
-estimate at placement.
+estimate at placement, or from the global route itself after the clock tree.
+Slacks after routing are sign-off's, with extracted parasitics, and a top's
+own slack times each quadrant by its timing model. Hold is the worst of the
+slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +72,53 @@ estimate at placement.
      - not routed
      - 2,890
      - Top level placement trial
+   * - first route, hold buffers along the spine edge
+     - ``l1d_quad``
+     - detailed route stopped after 5 rounds, GDS, whole sign-off
+     - -311.9
+     - -8,479
+     - -113.0
+     - 0
+     - 1,191 router markers, 86 DRC
+     - 2,181
+     - Quadrant clock tree and first route
+   * - spine-edge strip held to 45%, HB4xp67 hold cells, tag arrays apart
+     - ``l1d_quad``
+     - GDS, whole sign-off
+     - +25.3
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 2,136
+     - Quadrant route
+   * - trunk at double width on every layer, scratch quadrant model
+     - ``l1d``
+     - detailed route stopped after 19 rounds
+     - +10.4 at global route
+     - 0
+     - +6.1 at global route
+     - 0
+     - 9 to 34 router markers
+     - not recorded
+     - Top level clock trunk and route
+   * - trunk rule on M6 and M7 only, routed quadrant models
+     - ``l1d``
+     - GDS, whole sign-off
+     - +3.3
+     - 0
+     - +6.2
+     - 0
+     - 0 router markers, 2 DRC (M6.W.3)
+     - 3,089
+     - Top level clock trunk and route
+   * - both routed levels with their SPEF
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - -24.9
+     - -79.0
+     - +6.0
+     - not applicable
+     - not applicable
+     - not applicable
+     - Flat timing across both levels
