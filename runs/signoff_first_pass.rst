@@ -1,0 +1,86 @@
+Whole sign-off of both levels
+=============================
+
+Both levels were built by make from commit 9bbc4ae to GDS and hand-off views
+(Quadrant route, Top level clock trunk and route) and given to the whole
+sign-off, the quadrant first, since the top's check of the levels reads the
+quadrant's report. Both runs wrote their main figures to ``runs/signoff.csv``
+with ``--record``. All slacks rest on the typical-only SRAM views, so they are
+estimates.
+
+::
+
+   signoff run signoff/l1d_quad.toml --record
+   SIGNOFF FAIL l1d_quad (not signed off): 25 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+   signoff run signoff/l1d.toml --record
+   SIGNOFF FAIL l1d (not signed off): 22 passed; failed: structure, crossings, ir, drc, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, fault
+
+The quadrant's run took 7 minutes and the top's 20, most of it the top's DRC
+deck (1,194 s).
+
+Failing items
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - level
+     - item
+     - figure
+   * - ``l1d_quad``
+     - clocks slew/func/TT
+     - 152.26 ps (at most 60), align_data[352]_reg/CLK; 49 of 2001 pins over
+   * - ``l1d_quad``
+     - electrical slew/func/SS
+     - 13 pins over; worst _10988_/B 0.4548 ns (at most 0.32)
+   * - ``l1d``
+     - structure unread_input
+     - ahb_htrans[0]
+   * - ``l1d``
+     - crossings unlisted/func
+     - 776 crossings with no [[crossing]] entry
+   * - ``l1d``
+     - ir drop/VDD, drop/VSS
+     - 3.3784 % (at most 2), 23.6 mV at u_quad1; 2.9729 %, 20.8 mV
+   * - ``l1d``
+     - drc rule/M6.W.3
+     - 2 markers at (126.56, 229.58) and (126.76, 229.58)
+   * - ``l1d``
+     - clocks slew/func/TT
+     - 133.16 ps (at most 60), quad_rst_n[1]_reg/CLK; 12 of 3988 pins over
+   * - ``l1d``
+     - electrical slew/func/SS
+     - 12 pins over; worst _20540_/Y 0.3521 ns (at most 0.32)
+   * - ``l1d``
+     - levels l1d_quad
+     - the quadrant's report says FAIL
+
+The shift mode fails the same clock and slew items. Everything else passed
+at both levels, among it setup (+25.3 ps in the quadrant, +3.3 ps at the top
+with the quadrant's models), hold (+6.1 and +6.2 ps), port skew (40.8 and
+28.9 ps against 55.5), routing with no marker, LVS by trace, gatesim,
+equivalence with the scan ports listed as inserted, and the quadrant's IR
+drop (0.43% against 1%).
+
+What followed
+-------------
+
+The top's unread ``ahb_htrans[0]`` and its 776 crossings were listed in
+``signoff/l1d.toml`` with their reasons. The crossings are the two reset pins
+into their synchronizers, the request and acknowledge levels, the core's
+ready flag and the way-disable mask through two-flop synchronizers, and the
+held request fields and response word, which are read only behind those
+levels. On the same routed top, ``--only structure,crossings`` then passed:
+
+::
+
+   pass reset/rst_n: 4 crossings
+   pass synchroniser/u_regs.request_reg: 12 crossings
+   pass qualified/u_regs.request_command[*]_reg: 680 crossings
+   pass qualified/u_regs_core.response_data[*]_reg: 80 crossings
+
+The other misses stand in ``signoff/pending`` with their causes. The whole
+runs were not repeated with the new entries and the pending list, so both
+verdicts above are still FAIL rather than OPEN.
