@@ -137,7 +137,8 @@ First review
        straps and trunk at 70% use.
      - Track budget in the Design Specification (section Top level). The
        top's global route report, overflow by layer and by spine band
-       (``make top-route-trial``), and later the routing run of the top.
+       (``make top-route-trial``). The routed top (Top level clock trunk and
+       route): global route with no overflow, detailed route with no marker.
    * - B2
      - 940 bottom pins spread along 230 um send about 410 wires across each
        side of the spine, against 291 M4 and M6 tracks in an 8 um strip.
@@ -148,7 +149,8 @@ First review
        load-store unit's order, and the strips are 16 um high. The die is
        about 255 x 321 um.
      - Pin placement and target check in CI. The top's global route report
-       (``make top-route-trial``), and later the routing run of the top.
+       (``make top-route-trial``). The routed top: global route with no
+       overflow, detailed route with no marker.
    * - B3
      - The SRAMs alone draw 216 mW, 2.6 W/mm² over the die and 6 W/mm²
        over the data columns. With feed points 50 um apart the top's 2%
@@ -157,8 +159,10 @@ First review
      - The top is fed at points on the M9 straps of each rail 35 um apart,
        and the grid is derived from the power density.
      - ``signoff`` IR check at both levels and the script that adds the two
-       levels' drops per rail against 3%, from the routed databases of
-       both levels, which have not run yet.
+       levels' drops per rail against 3% (``make ir-sum``). On the routed
+       build the quadrant drops 0.43% and the top 3.38% on VDD and 2.97% on
+       VSS, so the finding stands. Sign-off counts each SRAM at 7.7 mW, the
+       kit view's figure on the workload.
 
 Second review
 =============
@@ -230,5 +234,6 @@ Second review
        backpressure, ``+test=workload`` at 1.0 stores per cycle, and the
        placed top (``make top-place``), where every path from ``wt_ready``
        ends in the write-through queue with at least 288 ps of slack at the
-       slow corner (an estimate with ideal clocks). The routed top's timing
-       run will close the row.
+       slow corner (an estimate with ideal clocks). The routed top's
+       sign-off meets setup at the slow corner, +3.3 ps worst over all
+       paths.
