@@ -207,7 +207,9 @@ points on its M9 straps, as by the core's bumps, about 35 um apart for each
 rail in both directions. The feed points are listed by ``make top-bumps``
 in ``flow/l1d/power_sources.toml``. The static IR drop is budgeted at 3% per
 rail within the block, 1% inside the quadrants and 2% at the top, with each
-SRAM drawing 3 mW. The drop from the chip's bumps to the block's M9 is
+SRAM drawing 3 mW. Sign-off computes the SRAMs' power from the kit's view on
+the workload, about 7.7 mW each, so its drop is higher than the budget's
+basis. The drop from the chip's bumps to the block's M9 is
 outside this budget.
 
 Views
@@ -220,25 +222,33 @@ Views
    * - View
      - File under ``build/``
      - Built by
-   * - Quadrant abstract
-     - ``l1d_quad/views/l1d_quad.lef``
-     - ``make quad-abstract``
-   * - Quadrant timing models, slow, typical and fast
-     - ``l1d_quad/views/l1d_quad_{slow,typical,fast}.lib``
-     - ``make quad-models``
-   * - Quadrant and top netlists after synthesis
-     - ``l1d_quad/1_synth.v``, ``l1d/1_synth.v``
-     - ``make quad-synth``, ``make top-synth``
-   * - Placed quadrant and top
-     - ``l1d_quad/3_place.odb``, ``l1d/3_place.odb``
-     - ``make quad-place``, ``make top-place``
+   * - Abstract (LEF)
+     - ``l1d/views/l1d.lef``, ``l1d_quad/views/l1d_quad.lef``
+     - ``make top-views``, ``make quad-views``
+   * - Timing models, slow, typical and fast
+     - ``l1d/views/l1d_{slow,typical,fast}.lib``,
+       ``l1d_quad/views/l1d_quad_{slow,typical,fast}.lib``
+     - ``make top-views``, ``make quad-views``
+   * - Constraints as written with the views
+     - ``l1d/views/l1d.sdc``, ``l1d_quad/views/l1d_quad.sdc``
+     - ``make top-views``, ``make quad-views``
+   * - GDS (the top's holds the quadrant's)
+     - ``l1d/6_final.gds``, ``l1d_quad/6_final.gds``
+     - ``make top-gds``, ``make quad-gds``
+   * - Routed netlist and SPEF
+     - ``l1d/6_final.v``, ``l1d/6_final.spef``, and the same under
+       ``l1d_quad/``
+     - ``make top-final``, ``make quad-final``
+   * - Flat timing reports across both levels
+     - ``flat_timing/``
+     - ``make flat-timing``
    * - Constraints by mode
      - ``flow/l1d/l1d.sdc``, ``flow/l1d_quad/l1d_quad.sdc`` in the
        repository
      -
 
-The quadrant views are taken from the furthest stage built so far, and the
-timing models need placed cells. The routed views that chip integration
-needs (GDS, the block's LEF and Liberty, the final netlist and SPEF) come
-from the routing and sign-off stages, which ``make`` does not build yet.
-The flat timing reports across both levels will come from the same stages.
+Each timing model is written in an OpenROAD session of its own, from the
+routed database with its SPEF and from the constraints without their port
+driver, so that no arc counts the driver. The kit has one set of extraction
+rules, so one SPEF serves the slow and the fast corner. Every view rests on
+the typical-only SRAM views.
