@@ -9,9 +9,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_library asap7sc7p5t_INVBUF_LVT_SS_nldm_211120
 
-# sink clusters
+# sink clusters and the longest clock wire without a repeater
 set sink_cluster_size 20
 set sink_cluster_diameter 30
+set clock_wire_length 40
 
 # A quadrant model written before its clock tree has no clock tree path. The
 # taps are then balanced against this latency at the slow corner, the middle
@@ -22,6 +23,7 @@ set quad_clock_latency 135.0
 set kept_rule_nets {clock_trunk_*}
 
 # margins for repair after the tree
+set slew_margin 20
 set setup_margin 10
 set hold_margin 6
 set repair_buffer_percent 30

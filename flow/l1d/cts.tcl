@@ -174,6 +174,42 @@ foreach inst [$block_db getInsts] {
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -library $clock_library -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_cluster_diameter -repair_clock_nets -dont_use_dummy_load
+
+# The tree builder left leaf nets of up to 118 um out to a few outlying
+# registers, whose clock pins then saw 133 ps of slew at the typical corner
+# (60 allowed). Sinks farther than clock_wire_length from their leaf buffer
+# get a buffer of their own beside them, fed from the leaf buffer's input so
+# that they keep their latency.
+set far_count 0
+foreach net [$block_db getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        if {[$iterm getIoType] eq "INPUT"
+                && abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > $clock_wire_length * $micron} {
+            lappend far $iterm
+            incr x $sink_x
+            incr y $sink_y
+        }
+    }
+    if {[llength $far]} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+        set far_net [clock_buffer clock_far_[incr far_count] [lindex $clock_buffers 0] \
+            [expr {$x / [llength $far]}] [expr {$y / [llength $far]}] $feed]
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+    }
+}
+puts "buffers for outlying clock sinks: $far_count"
 source flow/lib/groups.tcl
 detailed_placement
 
@@ -298,10 +334,11 @@ foreach round {1 2 3 4} {
     set means [group_means]
 }
 
-# The trunk is at double width and spacing on M6 and M7. On the lower layers,
-# where it meets the buffer pins, double width broke the rectangle-only rule
-# at every bend.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The trunk is at triple width and double spacing on M6 and M7. The deck
+# forbids even multiples of the minimum width there (M6.W.3, M7.W.3), and on
+# the lower layers, where the trunk meets the buffer pins, a wider wire broke
+# the rectangle-only rule at every bend.
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 foreach net [$block_db getNets] {
     foreach pattern $kept_rule_nets {
         if {[string match $pattern [$net getName]]} {
@@ -317,6 +354,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals $reports/cts_clock_before_repair.txt
 report_corner_slacks $reports/cts_slack_before_repair.txt
+
+# The nets from the spine to all four quadrants came out of extraction up to
+# 10% slower than estimated here (352 ps of slew against 320), so design
+# repair keeps a margin.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 
 # setup, then hold at both corners and in both modes
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent $repair_buffer_percent
