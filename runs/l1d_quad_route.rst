@@ -254,10 +254,13 @@ Open
 ----
 
 * Clock pin slew at the typical corner: 49 pins over 60 ps (152 ps). The
-  long leaves of the gated trees need splitting after the tree, with a
-  buffer for each group of sinks more than about 20 um from the leaf buffer,
-  or a smaller cluster size for the gated trees, and a check of clock slew at
-  the typical corner in the clock tree stage.
+  long leaves of the gated trees need splitting in the clock tree stage,
+  before hold repair, or a smaller cluster size for the gated trees, and that
+  stage needs a check of clock slew at the typical corner. A trial that split
+  them in the repair stage instead, with a BUFx8 at the centroid of the sinks
+  more than 30 um from the leaf buffer (seven leaves), moved those flops'
+  clocks so far that the next round started from -107 ps of setup at the
+  slow corner and -212 ps of hold at the fast one, and it was stopped.
 * Slew: 13 pins over 320 ps at the slow corner, behind BUFx2 repeaters added
   by the first repair round. Barring BUFx2 from post-route repair, or a third
   round, should clear them. Neither was run, since the top had already been
