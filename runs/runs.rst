@@ -82,6 +82,16 @@ slow and fast corners.
      - 1,191 router markers, 86 DRC
      - 2,181
      - Quadrant clock tree and first route
+   * - spine-edge strip held to 45%, HB4xp67 hold cells, tag arrays abutted
+     - ``l1d_quad``
+     - detailed route stopped at round 58 with 1 marker
+     - +25.6 at global route
+     - 0
+     - +6.1 at global route
+     - 0
+     - 1 router marker
+     - not recorded
+     - Quadrant route
    * - spine-edge strip held to 45%, HB4xp67 hold cells, tag arrays apart
      - ``l1d_quad``
      - GDS, whole sign-off
