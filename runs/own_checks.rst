@@ -163,9 +163,18 @@ Target figures
 Utilization here is the standard-cell area, taps included and fill left out,
 over the rows, which are the core less the macros, their halos and hard
 blockages. The 54% of the floorplan derivation counts the macros as well, and
-that figure is held by ``scripts/check_floorplan.tcl``. The drop sum
-(``make ir-sum``) needs the top's sign-off report, which did not exist when
-these figures were taken.
+that figure is held by ``scripts/check_floorplan.tcl``.
+
+The drop sum was run with ``scripts/ir_sum.py`` on the reports of the whole
+sign-off runs of both final levels, and it fails on both rails:
+
+::
+
+   FAIL ir VDD: 0.42% in l1d_quad + 3.38% in l1d = 3.80% (limit 3%)
+   FAIL ir VSS: 0.43% in l1d_quad + 2.97% in l1d = 3.40% (limit 3%)
+
+The top alone is over its 2% share, at ``u_quad1`` on both rails, while the
+quadrant stays well under its 1%.
 
 The load latency target is judged by sign-off, from the testbench's latency
 figures for each quadrant and the goals in the top's configuration, and the
