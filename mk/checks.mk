@@ -68,9 +68,9 @@ flat-timing:
 	FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
 		scripts/flat_timing.sh $(BUILD)/flat_timing
 
-# Development run before the top is routed: the top's wires are estimated
-# from its placement and it has no clock tree, so the figures only show that
-# the levels link and annotate.
+# Trial run before the top is routed. The top's wires are estimated from its
+# placement, which leaves its clock nets without parasitics, so the clock
+# figures are low and the annotation check fails.
 ESTIMATE ?= $(CHECKS)/flat_timing_estimate
 ESTIMATE_DB ?= $(BUILD)/l1d/3_place.odb
 flat-timing-estimate:

@@ -1,5 +1,5 @@
-# Stands in for the top's routed netlist and SPEF while the top is only
-# placed: wires are estimated from placement, the clock net has no tree yet.
+# Stands in for the top's routed netlist and SPEF before the top is routed.
+# The wires are estimated from placement, and clock nets get no parasitics.
 set input [file tail $::env(ESTIMATE_DB)]
 source flow/lib/open.tcl
 
