@@ -84,3 +84,19 @@ levels. On the same routed top, ``--only structure,crossings`` then passed:
 The other misses stand in ``signoff/pending`` with their causes. The whole
 runs were not repeated with the new entries and the pending list, so both
 verdicts above are still FAIL rather than OPEN.
+
+Scan shift on the routed netlists
+---------------------------------
+
+The scan shift flush ran on the routed quadrant (``make scan-shift
+BLOCK=l1d_quad DB=build/l1d_quad/6_final.odb``) and on one flat netlist of
+the routed top with the routed quadrant under each ``u_quadN``, the recipe of
+``make scan-shift-top`` run by hand on the same files. Every chain passed:
+
+::
+
+   SCAN-SHIFT PASS: 8 chains, 566 shift cycles
+   SCAN-SHIFT PASS: 40 chains, 1140 shift cycles
+
+The top's flush took about 18 minutes, most of it Verilator's build of the
+17 MB flat netlist.
