@@ -95,58 +95,123 @@ on M2 to M5 near the buffer pins, and it was stopped after 19 rounds:
    bbox = (128.0970, 229.0560) - (128.1400, 229.0800) on Layer M4
    bbox = (129.1680, 235.3440) - (129.2040, 235.3680) on Layer M5
 
-The rule now covers M6 and M7 only. The top's route then converged in eight
-rounds (21.8 minutes on 8 threads, 17.4 GB at its peak), and both repair
-rounds rerouted clean:
+With the rule on M6 and M7 only, the first build of the top converged in
+eight rounds (21.8 minutes on 8 threads, 17.4 GB at its peak), and both
+repair rounds rerouted clean. Its whole sign-off run then found the double
+width itself illegal on those layers, since the deck forbids even multiples
+of the minimum width there:
 
 ::
 
-   [INFO DRT-0199]   Number of violations = 7179.
-   [INFO DRT-0199]   Number of violations = 1132.
-   [INFO DRT-0199]   Number of violations = 724.
-   [INFO DRT-0199]   Number of violations = 23.
+   FAIL  drc          3 of 4 items passed, 1194 s
+           fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer
+           multiple of its minimum width' at (126.56, 229.58) in l1d
+
+The trunk is now at triple width and double spacing on M6 and M7. The second
+build routed clean in five rounds (16.3 minutes):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 7204.
+   [INFO DRT-0199]   Number of violations = 1185.
+   [INFO DRT-0199]   Number of violations = 695.
+   [INFO DRT-0199]   Number of violations = 24.
    [INFO DRT-0199]   Number of violations = 0.
+
+Slews
+-----
+
+The first sign-off run also failed on slew:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 128 s
+           fail slew/func/SS: 12 pins over; worst _20540_/Y 0.3521 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed, 386 s
+           fail slew/func/TT: 133.16 ps (at most 60), quad_rst_n[1]_reg/CLK; 12 of 3988 pins over
+
+The clock pins sat on two leaf nets of 97 and 118 um, where the tree builder
+had clustered a few registers far from the rest of their group. The clock
+stage now gives every sink farther than 40 um from its leaf buffer a buffer
+of its own beside it, fed from the leaf buffer's input so that its latency
+stays put (10 buffers). The worst register clock slew at the slow corner fell
+from 92.2 to 47.8 ps, and hclk's skew from 42.5 to 11.5 ps.
+
+The data pins are the drivers of spine nets of about 300 um to all four
+quadrants (load address and size bits, the write bus tag). The repair rounds
+after routing report them but insert nothing on them. Design repair after the
+tree now keeps 20% slew margin, which added 50 buffers, but 13 pins are still
+over the limit after routing (worst 349 ps at an input buffer of the load
+port).
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - setup SS (ps)
+     - first build, setup SS (ps)
      - hold FF (ps)
-     - overflow or markers
+     - second build, setup SS (ps)
+     - hold FF (ps)
    * - clock tree, before repair
      - -100.5
      - -52.9
-     -
+     - not kept
+     - not kept
    * - clock tree
      - +4.1
      - +5.6
-     -
-   * - global route
+     - +4.6
+     - +5.5
+   * - global route (0 overflow)
      - +10.4
      - +6.1
-     - 0 overflow, 27.5% usage
+     - +10.2
+     - +6.1
    * - detailed route, extracted
      - -27.5
      - -1.7
-     - 0 markers
-   * - first repair (67 cells, 79 nets rerouted)
+     - -7.2
+     - -3.1
+   * - first repair round
      - +10.5
      - +6.2
-     - 0 markers
+     - +12.9
+     - +4.1
    * - final
      - +10.5
      - +6.2
-     - 0 markers
+     - +12.9
+     - +6.1
 
-The final top has 59,493 um2 of cells and macros (73% of the core), 688 mm
-of signal wire and 248,702 vias. Its GDS merges the quadrant's.
+The second build has 59,485 um2 of cells and macros (73% of the core), 689
+mm of signal wire and 249,045 vias. Its GDS merges the quadrant's. At the
+slow corner the spine's registers are clocked 440 to 525 ps after the pin and
+the quadrant pins 282 to 285 ps, which puts the quadrant's registers at 414
+to 531 ps by its model.
+
+Sign-off
+--------
+
+The first build's whole run ended:
+
+::
+
+   SIGNOFF FAIL l1d (not signed off): 22 passed; failed: structure, crossings,
+   ir, drc, clocks, electrical, levels
+
+Structure and crossings needed entries in the configuration, which now
+exist. The static drop was 3.38% on VDD and 2.97% on VSS against the top's 2%,
+worst inside u_quad1, with each quadrant at its own run's 144.9 mW. The top's
+grid is sized for the 3 mW per SRAM that the plan assumed, and the quadrant
+draws about 2.6 times that from its SRAMs' typical view. Levels fails while
+the quadrant's own run fails.
 
 Open
 ----
 
-Twelve nets of the spine exceed the 320 ps slew limit after the final
-extraction (worst 352 ps), although the second repair round, on its own
-extraction, found none. Hold between the spine and the quadrant port
-registers is closed only against the quadrant's fast model here. Flat timing
-across both levels, with each level's SPEF, has not yet run on these files.
+The drop at the top, the 13 long spine nets over the slew limit and the skew
+across both levels (117 ps, set by the quadrant's own tree) are open. Hold
+between the spine and the quadrant port registers is closed only against the
+quadrant's fast model here, and flat timing on the first build put 14 input
+registers of the lower quadrants 24.9 ps short of setup, because they are
+clocked 39 ps before the spine registers that launch into them.
