@@ -97,17 +97,26 @@ Runs
      - -18.2
      - 403.4
      - 111.6
-   * - ``6_final``, extracted
+   * - first final top, extracted
      - ``6_final``, extracted
      - -24.9
      - +6.0
      - 568.5
      - 119.3
+   * - ``6_final``, extracted
+     - ``6_final``, extracted
+     - -25.3
+     - -2.3
+     - 573.2
+     - 120.1
 
 The first two rows are trials. Their top wires come from a placement
 estimate, which gives the top's clock nets no parasitics, so their clock
 figures are low and the annotation check failed in every session. The first
 row also rests on the first routed quadrant and a top without a clock tree.
+
+The third row is the first final top, which the top's second route then
+replaced.
 
 Final run
 ---------
@@ -115,26 +124,28 @@ Final run
 ``make flat-timing`` was run on ``build/l1d/6_final.v`` and ``.spef`` and on
 ``build/l1d_quad/6_final.v`` and ``.spef``, as built for the sign-off runs.
 Both levels link, every loaded net of both levels is annotated, and no
-endpoint is unconstrained in either mode. Three of the 28 checks fail:
+endpoint is unconstrained in either mode. Five of the 28 checks fail:
 
 ::
 
-   FAIL func_SS setup: WNS -24.9 ps, TNS -79.0 ps, 15 failing endpoints (limit 0 ps)
-   FAIL func_SS skew: 119.3 ps, 449.2 to 568.5 ps (limit 100 ps)
-   FAIL shift_SS skew: 119.3 ps, 449.2 to 568.5 ps (limit 100 ps)
-   PASS func_FF hold: WNS 6.0 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
-   PASS func_SS insertion: min 449.2, mean 518.7, max 568.5 ps at u_quad2/res_data[422]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
-   PASS func_FF skew: 88.1 ps, 285.9 to 374.0 ps (limit 100 ps)
+   FAIL func_SS setup: WNS -25.3 ps, TNS -123.8 ps, 16 failing endpoints (limit 0 ps)
+   FAIL func_FF hold: WNS -2.3 ps, TNS -2.3 ps, 1 failing endpoints (limit 0 ps)
+   FAIL shift_FF hold: WNS -2.3 ps, TNS -2.3 ps, 1 failing endpoints (limit 0 ps)
+   FAIL func_SS skew: 120.1 ps, 453.2 to 573.2 ps (limit 100 ps)
+   FAIL shift_SS skew: 120.1 ps, 453.2 to 573.2 ps (limit 100 ps)
+   PASS func_SS insertion: min 453.2, mean 522.8, max 573.2 ps at u_quad2/res_data[422]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_FF skew: 88.0 ps, 289.2 to 377.2 ps (limit 100 ps)
 
-Fourteen of the 15 failing setup endpoints are input registers of the lower
-quadrants (``u_quad1`` and ``u_quad3``) in cycle 1, and the fifteenth is the
-enable of the reload link's beat clock gate (-6.5 ps). The worst runs from the reload link's beat address through the victim choice to
-``u_quad3/wr_select_q_reg``. Two buffers after ``beat_addr[8]`` take 182 ps,
-and the quadrant's hold cell at the pin (``u_quad3/hold4599``, HB4xp67) takes
-159 ps. The next worst are ``u_store_queue.queue_valid[0]`` to
-``wr_data_q[165]_reg`` of ``u_quad1`` and ``u_quad3`` (-8.9 ps). The top's own
-run, which times the quadrants by their model, does not show these paths as
-failing.
+The setup misses are inputs of the lower quadrants in cycle 1, as on the first
+final top. The worst runs from the reload link's beat address through the
+victim choice to ``u_quad3/wr_select_q_reg`` (-25.3 ps). On the first final
+top, two buffers after ``beat_addr[8]`` took 182 ps of that path and the
+quadrant's hold cell at the pin (``u_quad3/hold4599``, HB4xp67) 159 ps. The
+next worst run from ``u_store_queue.queue_valid[0]`` to ``wr_data_q[20]_reg``
+of ``u_quad3`` and ``u_quad1`` (-20.2 and -18.8 ps). The top's own run, which
+times the quadrants by their model, does not show these paths as failing. The
+hold miss at FF is the input ``ld0_addr[3]`` into
+``g_load[0].u_load_port.addr[3]_reg``.
 
 The skew lies inside the quadrants. By level at SS, in ps:
 
@@ -147,21 +158,21 @@ The skew lies inside the quadrants. By level at SS, in ps:
      - latest
    * - top flops
      - 3,783
-     - 477.0
-     - 555.3
+     - 470.0
+     - 558.3
    * - quadrant SRAM clock pins
      - 136
-     - 449.2
-     - 509.6
+     - 453.2
+     - 514.3
    * - quadrant flops
      - 8,004
-     - 495.1
-     - 568.5
+     - 499.0
+     - 573.2
 
 The earliest sinks are the tag arrays' clock pins and the latest the result
 registers (``res_data[4xx]``) in every quadrant. Each quadrant alone spans
 about 117 ps, and the top's flops fall inside that span, so the miss comes from
-the quadrant's own tree. At FF the whole span is 88.1 ps.
+the quadrant's own tree. At FF the whole span is 88.0 ps.
 
 Not checked here: the hclk domain's insertion and skew, which have no limit in
 the specification, and the typical corner.
