@@ -136,8 +136,8 @@ endpoint is unconstrained in either mode. Five of the 28 checks fail:
    PASS func_SS insertion: min 453.2, mean 522.8, max 573.2 ps at u_quad2/res_data[422]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
    PASS func_FF skew: 88.0 ps, 289.2 to 377.2 ps (limit 100 ps)
 
-The setup misses are inputs of the lower quadrants in cycle 1, as on the first
-final top. The worst runs from the reload link's beat address through the
+The worst setup misses are inputs of the lower quadrants in cycle 1, as on
+the first final top. The worst runs from the reload link's beat address through the
 victim choice to ``u_quad3/wr_select_q_reg`` (-25.3 ps). On the first final
 top, two buffers after ``beat_addr[8]`` took 182 ps of that path and the
 quadrant's hold cell at the pin (``u_quad3/hold4599``, HB4xp67) 159 ps. The

@@ -153,7 +153,7 @@ Target figures
      - reported
    * - SLVT share at final
      - 0.2% (34 of 16,088 cells)
-     - 0.1% (31 of 21,582 cells)
+     - 0.1% (18 of 21,467 cells)
      - at most 32%
    * - plain channels
      - measured at the top
@@ -166,7 +166,8 @@ blockages. The 54% of the floorplan derivation counts the macros as well, and
 that figure is held by ``scripts/check_floorplan.tcl``.
 
 The drop sum was run with ``scripts/ir_sum.py`` on the reports of the whole
-sign-off runs of both final levels, and it fails on both rails:
+sign-off runs of the final quadrant and the first final top, and it fails on
+both rails:
 
 ::
 
