@@ -166,8 +166,8 @@ blockages. The 54% of the floorplan derivation counts the macros as well, and
 that figure is held by ``scripts/check_floorplan.tcl``.
 
 The drop sum was run with ``scripts/ir_sum.py`` on the reports of the whole
-sign-off runs of the final quadrant and the first final top, and it fails on
-both rails:
+sign-off runs of both final levels, and it fails on both rails. The first
+final top gave the same figures.
 
 ::
 
