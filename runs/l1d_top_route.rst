@@ -200,7 +200,18 @@ The first build's whole run ended:
    ir, drc, clocks, electrical, levels
 
 Structure and crossings needed entries in the configuration, which now
-exist. The static drop was 3.38% on VDD and 2.97% on VSS against the top's 2%,
+exist. The second build's whole run ended:
+
+::
+
+   SIGNOFF FAIL l1d (not signed off): 23 passed; failed: drc, slack, clocks;
+   open: ir, electrical, levels
+
+Drc and clocks fail there only on pending rows under which nothing fails any
+more (M6.W.3 and clock pin slew). Slack misses hold at five load-port inputs,
+worst ld0_addr[3] into g_load[0].u_load_port.addr[3]_reg by 9.8 ps at the
+fast corner and 2.5 ps at the typical one, where the flow's final timing,
+with both corners in one session, gave +6.1 ps. Setup meets by 1.9 ps. The static drop was 3.38% on VDD and 2.97% on VSS against the top's 2%,
 worst inside u_quad1, with each quadrant at its own run's 144.9 mW. The top's
 grid is sized for the 3 mW per SRAM that the plan assumed, and the quadrant
 draws about 2.6 times that from its SRAMs' typical view. Levels fails while
@@ -209,8 +220,10 @@ the quadrant's own run fails.
 Open
 ----
 
-The drop at the top, the 13 long spine nets over the slew limit and the skew
-across both levels (117 ps, set by the quadrant's own tree) are open. Hold
+The drop at the top, the hold of five load-port inputs in sign-off, the 13
+long spine nets over the slew limit and the skew across both levels (117 ps,
+set by the quadrant's own tree) are open. Flat timing has not yet run on the
+second build. Hold
 between the spine and the quadrant port registers is closed only against the
 quadrant's fast model here, and flat timing on the first build put 14 input
 registers of the lower quadrants 24.9 ps short of setup, because they are
