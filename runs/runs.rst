@@ -122,12 +122,32 @@ slow and fast corners.
      - 0 router markers, 2 DRC (M6.W.3)
      - 3,089
      - Top level clock trunk and route
-   * - both routed levels with their SPEF
+   * - trunk at triple width, outlying clock sinks buffered, 20% slew margin
+     - ``l1d``
+     - GDS, whole sign-off
+     - +1.9
+     - 0
+     - -9.8
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,081
+     - Top level clock trunk and route
+   * - both routed levels with their SPEF, first top build
      - ``l1d`` with ``l1d_quad``
      - flat timing at SS and FF
      - -24.9
      - -79.0
      - +6.0
+     - not applicable
+     - not applicable
+     - not applicable
+     - Flat timing across both levels
+   * - both routed levels with their SPEF, second top build
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - -25.3
+     - -123.8
+     - -2.3
      - not applicable
      - not applicable
      - not applicable

@@ -85,6 +85,25 @@ The other misses stand in ``signoff/pending`` with their causes. The whole
 runs were not repeated with the new entries and the pending list, so both
 verdicts above are still FAIL rather than OPEN.
 
+Second top build
+----------------
+
+The top was built once more from its clock tree with the trunk at triple
+width, a buffer beside outlying clock sinks and 20% slew margin in the
+repair after the tree (Top level clock trunk and route), and given the
+whole sign-off again, with the entries above and the pending list:
+
+::
+
+   SIGNOFF FAIL l1d (not signed off): 23 passed; failed: drc, slack, clocks; open: ir, electrical, levels
+
+drc and clocks failed only because their pending rows (M6.W.3 at the trunk,
+clock pin slew) no longer had anything under them, and the rows were
+removed. The worst clock pin slew at the typical corner is now 43.8 ps.
+slack fails on hold at FF, -9.8 ps from ``ld0_addr[3]`` to
+``g_load[0].u_load_port.addr[3]_reg`` on 5 of 9,805 endpoints, where the
+first build had +6.2 ps. That miss is listed now. Setup is +1.9 ps.
+
 Scan shift on the routed netlists
 ---------------------------------
 
