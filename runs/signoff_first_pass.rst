@@ -103,11 +103,13 @@ slack fails on hold at FF, -9.8 ps from ``ld0_addr[3]`` to
 first build had +6.2 ps. That miss is listed now. Setup is +1.9 ps.
 
 The quadrant's whole run was repeated on the same files with the pending
-list, without ``--record``, and its figures matched the recorded ones:
+list, without ``--record``, and its figures matched the recorded ones. The
+top's second build was then run whole once more in the same way:
 
 ::
 
    SIGNOFF OPEN l1d_quad (not signed off): 26 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN l1d (not signed off): 26 passed; open: ir, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
 
 Scan shift on the routed netlists
 ---------------------------------
