@@ -87,3 +87,7 @@ max = 7
 figure = "load_latency_spread_cycles"
 value = "max(bench_load_latency_q0_cycles, bench_load_latency_q1_cycles, bench_load_latency_q2_cycles, bench_load_latency_q3_cycles) - min(bench_load_latency_q0_cycles, bench_load_latency_q1_cycles, bench_load_latency_q2_cycles, bench_load_latency_q3_cycles)"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 82200

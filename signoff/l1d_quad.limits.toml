@@ -9,9 +9,8 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power.macro_mw]
-fakeregfile_128x64 = 3.0
-fakeram7_128x64 = 3.0
+# No macro_mw: the command adds it to each SRAM's own power from the kit view,
+# which on the workload is already above the 3 mW per SRAM of the specification.
 
 [[timing.clock]]
 name = ["clk"]
@@ -24,3 +23,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 14100
