@@ -161,8 +161,10 @@ First review
      - ``signoff`` IR check at both levels and the script that adds the two
        levels' drops per rail against 3% (``make ir-sum``). On the routed
        build the quadrant drops 0.43% and the top 3.38% on VDD and 2.97% on
-       VSS, so the finding stands. Sign-off counts each SRAM at 7.7 mW, the
-       kit view's figure on the workload.
+       VSS, so the finding stands. That run counted each SRAM at 7.7 mW, its
+       kit view's figure on the workload plus 3 mW. The specification's
+       limits now count the kit view's figure alone (about 4.7 mW), which
+       is still above the 3 mW of the budget's basis.
 
 Second review
 =============
