@@ -642,6 +642,7 @@ module l1d #(
   l1d_regs u_regs (
     .hclk               (hclk),
     .fabric_rst_n       (fabric_rst_n),
+    .core_reset_pin_n   (rst_n),
     .hsel               (ahb_hsel),
     .haddr              (ahb_haddr),
     .htrans             (ahb_htrans),

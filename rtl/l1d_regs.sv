@@ -1,6 +1,7 @@
 module l1d_regs (
   input  logic        hclk,
   input  logic        fabric_rst_n,
+  input  logic        core_reset_pin_n,
 
   // ahb-lite slave
   input  logic        hsel,
@@ -249,10 +250,33 @@ module l1d_regs (
     end
   end
 
-  // way disable mask
-  // only a reset of both domains clears the mask, because repair has to survive a fabric reset
+  // both domains in reset
+  // the mask clears only at the fourth hclk edge in a row with both resets seen, because rst_n seen
+  // through its synchronizer stays low for up to three edges after it rises, and a fabric reset alone
+  // that starts then must keep the repair
+  logic       core_reset_seen_n;
+  logic       both_in_reset;
+  logic [2:0] both_reset_edges;
+
+  l1d_reset_sync u_core_reset_sync (
+    .clk        (hclk),
+    .rst_n      (core_reset_pin_n),
+    .sync_rst_n (core_reset_seen_n)
+  );
+
+  assign both_in_reset = !fabric_rst_n && !core_reset_seen_n;
+
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n && !core_ready_sync) begin
+    if (!both_in_reset) begin
+      both_reset_edges <= 3'b000;
+    end else begin
+      both_reset_edges <= {both_reset_edges[1:0], 1'b1};
+    end
+  end
+
+  // way disable mask
+  always_ff @(posedge hclk) begin
+    if (both_in_reset && both_reset_edges == 3'b111) begin
       way_disable_mask <= 8'd0;
     end else if (write_pending && access_word == WAY_DISABLE) begin
       way_disable_mask <= hwdata[7:0];

@@ -2204,11 +2204,65 @@ module l1d_tb;
     hresetn = 1'b1;
   endtask
 
+  // A core reset, and a fabric reset placed against its release, returning the cycles from the release
+  // to the end of the walk. A delay of 0 or more asserts hresetn that many hclk cycles after rst_n rises.
+  // A delay of -2 or -3 asserts it first and releases rst_n after 1 or 2 more hclk edges, so that both
+  // resets are seen together at 3 or 4 edges.
+  function automatic int fabric_edges_before_release(int delay);
+    return -1 - delay;
+  endfunction
+
+  task automatic core_reset_walk(int delay, bit clears, output int walk);
+    int released;
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    if (delay < -1) begin
+      @(posedge hclk);
+      #0.3;
+      hresetn = 1'b0;
+      model.fabric_reset(0);
+      repeat (fabric_edges_before_release(delay)) @(posedge hclk);
+      #0.3;
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = cycle;
+    if (delay == 0) begin
+      hresetn = 1'b0;
+      model.fabric_reset(0);
+    end
+    if (delay > 0) begin
+      repeat (delay) @(posedge hclk);
+      #0.3;
+      hresetn = 1'b0;
+      model.fabric_reset(0);
+    end
+    if (delay != -1) begin
+      array_data_known = 1;
+      array_data_tag = 0;
+    end
+    if (clears)
+      model.fabric_reset(1);
+    if (delay != -1) begin
+      repeat (4) @(posedge hclk);
+      #0.3;
+      hresetn = 1'b1;
+    end
+    while (!rl_ready && cycle - released < 1000)
+      @(negedge clk);
+    walk = cycle - released;
+    wait_walk();
+    repeat (3) @(posedge hclk);
+  endtask
+
   task automatic run_fabric_reset();
     bit [31:0] value;
     bit [63:0] word;
     bit error;
-    watchdog_cycles = 9000;
+    int walk_control;
+    int walk;
+    watchdog_cycles = 12000;
     change_way_disable(8'h04);
     pool.delete();
     for (int index = 0; index < 12; index++)
@@ -2279,6 +2333,26 @@ module l1d_tb;
     read_register(ARRAY_DATA_HI, value);
     array_read(0, 3, 1, 111, word);
     array_read(1, 6, 0, 111, word);
+
+    // a fabric reset that starts as a core reset ends, or one to five hclk cycles later, keeps the mask
+    change_way_disable(8'h20);
+    core_reset_walk(-1, 0, walk_control);
+    for (int delay = 5; delay >= 0; delay--) begin
+      core_reset_walk(delay, 0, walk);
+      if (walk != walk_control)
+        fail($sformatf("fabric reset %0d hclk cycles after the core reset: walk of %0d cycles, expected %0d", delay,
+                       walk, walk_control));
+      read_register(WAY_DISABLE, value);
+    end
+
+    // both resets seen at three hclk edges keep the mask, at four clear it
+    core_reset_walk(-2, 0, walk);
+    if (walk != walk_control)
+      fail($sformatf("both resets at three hclk edges: walk of %0d cycles, expected %0d", walk, walk_control));
+    read_register(WAY_DISABLE, value);
+    core_reset_walk(-3, 1, walk);
+    read_register(WAY_DISABLE, value);
+    change_way_disable(8'h81);
 
     // a reset of both domains clears the mask
     @(negedge clk);
