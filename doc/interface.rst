@@ -1152,7 +1152,8 @@ Fabric reset alone
 * A pending transfer is aborted with no response, and ``ahb_hreadyout`` is
   high from the first ``hclk`` edge of the reset.
 * ARRAY_SELECT, ARRAY_DATA_LO and ARRAY_DATA_HI are reset. WAY_DISABLE keeps
-  its value, and no walk starts.
+  its value, and no walk starts. This holds however close the fabric reset
+  comes to the end of a core reset (see Both resets).
 * A core-domain access that the core had already taken is still carried out
   in the core (an array write lands and a clear takes effect), but it is not
   answered and its read data is discarded. An access that the core had not
@@ -1162,13 +1163,21 @@ Fabric reset alone
 Both resets
 -----------
 
-WAY_DISABLE is cleared at an ``hclk`` edge at which the fabric domain is in
-reset and STATUS[0] reads 0. Holding ``rst_n`` and ``hresetn`` low together
-for at least four ``hclk`` cycles always clears it, and the walk after the
-core reset then leaves every way enabled. Because STATUS[0] lags the core
-reset, a fabric reset asserted within about four ``hclk`` cycles after
-``rst_n`` is released also clears the mask, which then restarts or repeats
-the walk.
+The register block brings ``rst_n`` into the ``hclk`` domain through a
+reset synchronizer of its own, which behaves like the other two.
+WAY_DISABLE is cleared at the fourth consecutive ``hclk`` edge at which this
+synchronizer and the fabric domain's synchronizer are both in reset.
+Holding ``rst_n`` and ``hresetn`` low together for at least three ``hclk``
+cycles (6 ns) always clears it. A shorter overlap may leave it unchanged.
+
+A fabric reset alone never clears WAY_DISABLE, even when ``hresetn`` falls
+in the same instant as ``rst_n`` rises. The synchronized core reset reads
+low at no more than three ``hclk`` edges after ``rst_n`` rises, one short
+of the four that a clear needs.
+
+When the mask is cleared before ``rst_n`` rises, the walk after the core
+reset leaves every way enabled. When ``rst_n`` rises first, the cleared mask
+can reach the core domain during that walk, which then restarts.
 
 First transfer after a reset
 ----------------------------
@@ -1198,3 +1207,37 @@ later.
      - An address phase sampled at the third ``hclk`` edge after ``hresetn``
        rises is served normally. Address phases sampled at the first and
        second edges are ignored.
+
+Reset tests
+-----------
+
+Each case runs in the testbench ``l1d_tb`` of the top, with the checks of
+the reference model on every port throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Bench run
+   * - Core reset alone in mixed traffic, between the beats of a fill, in
+       the cycle a first beat is offered, with stores held in the cache and
+       with a core register access pending
+     - ``test=core_reset``
+   * - Every port in the first ``clk`` cycle after a core reset, and loads at
+       the first to fourth edges after the release
+     - ``test=core_reset``
+   * - Fabric reset alone in mixed traffic with a core register access
+       pending, and during an array read held by a walk
+     - ``test=fabric_reset``
+   * - AHB-Lite transfer at the first address phase served after a fabric
+       reset
+     - ``test=fabric_reset``
+   * - Fabric reset asserted 0 to 5 ``hclk`` cycles after ``rst_n`` rises,
+       with way 5 disabled, which must keep the mask and leave the walk at
+       the length of a core reset alone
+     - ``test=fabric_reset``
+   * - Both resets seen together at three ``hclk`` edges (mask kept) and at
+       four edges (mask cleared), and held low together for four ``hclk``
+       cycles (mask cleared)
+     - ``test=fabric_reset``
