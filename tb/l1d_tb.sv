@@ -259,13 +259,15 @@ module l1d_tb;
   endfunction
 
   // store data differs from memory at every enabled byte, so a merge is never ambiguous
+  bit store_invert;
+
   function automatic bit [255:0] store_data(bit [37:0] address, bit [31:0] enables);
     bit [255:0] current;
     bit [255:0] value;
     current = model.current_half(address);
     for (int index = 0; index < 32; index++) begin
       bit [7:0] change;
-      change = 8'(random32());
+      change = store_invert ? 8'hFF : 8'(random32());
       if (change == 8'h00)
         change = 8'hA5;
       value[8*index +: 8] = enables[index] ? current[8*index +: 8] ^ change : 8'(random32());
@@ -1388,6 +1390,24 @@ module l1d_tb;
       wait_cycles(20);
     end
 
+    // every bit of both halves of every way inverted twice, with loads of the half in the cycles around each
+    // store, so that forwarding of each bit is seen rising and falling
+    store_invert = 1;
+    for (int round = 0; round < 32; round++) begin
+      bit [36:0] line;
+      bit half;
+      line = test_line(9, round % 8);
+      half = 1'(round / 8 % 2);
+      at = cycle + 2;
+      plan_store(at, {line, half}, '1);
+      for (int step = 0; step < 6; step++) begin
+        plan_load(at + step, 0, address_of(line, {half, 5'h0}), 3'd5);
+        plan_load(at + step, 1, address_of(line, {half, 5'h0}), 3'd5);
+      end
+      wait_cycles(14);
+    end
+    store_invert = 0;
+
     // loads of the half lines of stores that wait for a gather buffer entry
     wt_ready_percent = 0;
     at = cycle + 2;
@@ -2443,6 +2463,7 @@ module l1d_tb;
     random_loads = 0;
     random_stores = 0;
     random_reloads = 0;
+    store_invert = 0;
     load_percent = 0;
     store_percent = 0;
     reload_percent = 0;
