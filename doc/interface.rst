@@ -367,7 +367,9 @@ each lookup port (p = 0, 1).
      - in
      - 1
      - A load lookup on port p in this slot. Never asserted with a replayed
-       load.
+       load. When both ports touch one bank in different rows, port 0 reads
+       that bank and port 1's data is undefined. The spine replays port 1 in
+       that case.
    * - ``rdp_set``
      - in
      - 7
@@ -391,7 +393,8 @@ each lookup port (p = 0, 1).
    * - ``wr_valid``
      - in
      - 1
-     - A write-bus operation in this slot.
+     - A write-bus operation in this slot. While it is low the other
+       ``wr_`` inputs are ignored, whatever they hold.
    * - ``wr_kind``
      - in
      - 3
