@@ -42,9 +42,9 @@ reason = "the register block takes SEQ and NONSEQ alike, so htrans[0] is not rea
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
-to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg", "u_fabric_reset.stage1_reg", "u_fabric_reset.stage2_reg"]
+to = ["u_core_reset.stage1_reg", "u_core_reset.stage2_reg", "u_fabric_reset.stage1_reg", "u_fabric_reset.stage2_reg", "u_regs.u_core_reset_sync.stage1_reg", "u_regs.u_core_reset_sync.stage2_reg"]
 modes = ["func"]
-reason = "each reset pin reaches only its own domain's reset synchronizer"
+reason = "each reset pin reaches only reset synchronizers: rst_n its core synchronizer and a second one on hclk that tells the register block when both domains are in reset, hresetn the fabric synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

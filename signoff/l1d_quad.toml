@@ -49,3 +49,10 @@ output_ns = [0.0, 7.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# The spine never drives some port combinations that the quadrant's port rules
+# still define, so a direct bench of the quadrant checks those rules.
+[[extra_bench]]
+top = "l1d_quad_tb"
+files = ["tb/l1d_quad_tb.sv"]
+plusargs = ["+test=ports"]
