@@ -1891,6 +1891,42 @@ module l1d_tb;
     plan_load(cycle + 2, 1, address_of(line, 6'h0), 3'd5);
     wait_cycles(10);
     check_parity_counts();
+
+    // count reads back to back, each taken while the previous acknowledge is still seen high
+    for (int quadrant = 0; quadrant < 4; quadrant += 2)
+      pipelined_count_reads(quadrant);
+  endtask
+
+  // two reads with no idle cycle between them, driven here at falling hclk edges while no other transfer is
+  // pending; the edge that ends the first also samples the second address phase
+  task automatic pipelined_count_reads(int quadrant);
+    bit [31:0] value [2];
+    bit error [2];
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_haddr = 12'(PARITY_COUNT0 + 4 * quadrant);
+    @(negedge hclk);
+    ahb_haddr = 12'(PARITY_COUNT0 + 4 * (quadrant + 1));
+    for (int index = 0; index < 2; index++) begin
+      int waits;
+      waits = 0;
+      while (ahb_hreadyout !== 1'b1 && waits < 1000) begin
+        @(negedge hclk);
+        waits++;
+      end
+      value[index] = ahb_hrdata;
+      error[index] = ahb_hresp === 1'b1;
+      @(negedge hclk);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+    end
+    for (int index = 0; index < 2; index++)
+      if (error[index] || !model.parity_count_ok(quadrant + index, int'(value[index][15:0])))
+        fail($sformatf("back-to-back read of PARITY_COUNT%0d: %s %0d, expected %0d", quadrant + index,
+                       error[index] ? "ERROR" : "OKAY", value[index][15:0], model.parity_sure[quadrant + index]));
   endtask
 
   // direct array access, in traffic and against an open fill
