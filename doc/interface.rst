@@ -1233,8 +1233,9 @@ the reference model on every port throughout.
    * - Fabric reset alone in mixed traffic with a core register access
        pending, and during an array read held by a walk
      - ``test=fabric_reset``
-   * - AHB-Lite transfer at the first address phase served after a fabric
-       reset
+   * - AHB-Lite address phases at the first and second ``hclk`` edges after
+       a fabric reset (ignored), and a transfer at the first address phase
+       served
      - ``test=fabric_reset``
    * - Fabric reset asserted 0 to 5 ``hclk`` cycles after ``rst_n`` rises,
        with way 5 disabled, which must keep the mask and leave the walk at

@@ -2356,6 +2356,28 @@ module l1d_tb;
     read_register(ARRAY_DATA_LO, value);
     check_parity_counts();
     read_register(STATUS, value);
+
+    // address phases at the first and second hclk edges after hresetn rises are ignored, driven here at
+    // falling edges while no other transfer is pending
+    fabric_reset_pulse(3);
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_haddr = ARRAY_SELECT;
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      @(negedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("AHB write at hclk edge %0d after hresetn rises: hreadyout %b hresp %b", edge_index,
+                       ahb_hreadyout, ahb_hresp));
+      ahb_hwdata = 32'h0000_0040 + 32'(edge_index);
+      ahb_haddr = ARRAY_DATA_LO;
+      ahb_hsel = edge_index == 1;
+      ahb_htrans = edge_index == 1 ? 2'b10 : 2'b00;
+    end
+    read_register(ARRAY_SELECT, value);
+    read_register(ARRAY_DATA_LO, value);
     wait_cycles(300);
     random_loads = 0;
     random_stores = 0;
