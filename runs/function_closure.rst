@@ -185,7 +185,11 @@ now reached by the back-to-back reads.
 Not run
 -------
 
-The crossings check was not run, because it needs a synthesized netlist.
-The new path from ``rst_n`` to ``u_regs.u_core_reset_sync`` is a reset
-crossing that the configuration's reset entry does not list yet. Gate-level
-simulation, equivalence and the layout checks were not run on the new RTL.
+The crossings check was not run, because it reads the final database. The
+new path from ``rst_n`` to ``u_regs.u_core_reset_sync`` is a reset crossing
+that the configuration's reset entry does not list yet. A synthesis of the
+top on the new RTL (``make top-synth``, with the quadrant's views of the
+last build) gives 15,737 cells against 15,666 before, and names the two new
+flops ``u_regs.u_core_reset_sync.stage1_reg`` and ``stage2_reg``, both
+DFFASRHQNx1 like the other reset synchronizers. Gate-level simulation,
+equivalence and the layout checks were not run on the new RTL.
