@@ -191,5 +191,8 @@ that the configuration's reset entry does not list yet. A synthesis of the
 top on the new RTL (``make top-synth``, with the quadrant's views of the
 last build) gives 15,737 cells against 15,666 before, and names the two new
 flops ``u_regs.u_core_reset_sync.stage1_reg`` and ``stage2_reg``, both
-DFFASRHQNx1 like the other reset synchronizers. Gate-level simulation,
-equivalence and the layout checks were not run on the new RTL.
+DFFASRHQNx1 like the other reset synchronizers. On that netlist,
+``signoff run signoff/l1d.toml --only gatesim --out build/so_gates`` passes
+all twelve runs from three random starts and from all ones, and errs only
+on the final netlist, which does not exist yet. Equivalence and the layout
+checks were not run on the new RTL.
