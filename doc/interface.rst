@@ -1178,9 +1178,10 @@ in the same instant as ``rst_n`` rises. The synchronized core reset reads
 low at no more than three ``hclk`` edges after ``rst_n`` rises, one short
 of the four that a clear needs.
 
-When the mask is cleared before ``rst_n`` rises, the walk after the core
-reset leaves every way enabled. When ``rst_n`` rises first, the cleared mask
-can reach the core domain during that walk, which then restarts.
+When the clear comes at least two ``clk`` cycles before ``rst_n`` rises,
+the walk after the core reset leaves every way enabled. Otherwise the
+cleared mask can reach the core domain during that walk, which then
+restarts.
 
 First transfer after a reset
 ----------------------------
