@@ -1178,9 +1178,10 @@ in the same instant as ``rst_n`` rises. The synchronized core reset reads
 low at no more than three ``hclk`` edges after ``rst_n`` rises, one short
 of the four that a clear needs.
 
-When the mask is cleared before ``rst_n`` rises, the walk after the core
-reset leaves every way enabled. When ``rst_n`` rises first, the cleared mask
-can reach the core domain during that walk, which then restarts.
+When the clear comes at least two ``clk`` cycles before ``rst_n`` rises,
+the walk after the core reset leaves every way enabled. Otherwise the
+cleared mask can reach the core domain during that walk, which then
+restarts.
 
 First transfer after a reset
 ----------------------------
@@ -1233,8 +1234,9 @@ the reference model on every port throughout.
    * - Fabric reset alone in mixed traffic with a core register access
        pending, and during an array read held by a walk
      - ``test=fabric_reset``
-   * - AHB-Lite transfer at the first address phase served after a fabric
-       reset
+   * - AHB-Lite address phases at the first and second ``hclk`` edges after
+       a fabric reset (ignored), and a transfer at the first address phase
+       served
      - ``test=fabric_reset``
    * - Fabric reset asserted 0 to 5 ``hclk`` cycles after ``rst_n`` rises,
        with way 5 disabled, which must keep the mask and leave the walk at
