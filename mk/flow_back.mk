@@ -4,11 +4,12 @@ KLAYOUT ?= klayout
 # a block with a clock tree script of its own names it in $(2)_CTS_SCRIPT
 define back_flow
 $(2)_CTS_SCRIPT ?= flow/lib/cts.tcl
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-repair $(1)-final $(1)-gds $(1)-views $(1)-abstract $(1)-models
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-repair $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-abstract $(1)-models
 $(1)-cts: $$($(2)_DIR)/4_cts.odb
 $(1)-global-route: $$($(2)_DIR)/5_1_grt.odb
 $(1)-route: $$($(2)_DIR)/5_route.odb
 $(1)-repair: $$($(2)_DIR)/5_repair.odb
+$(1)-eco: $$($(2)_DIR)/5_eco.odb
 $(1)-final: $$($(2)_DIR)/6_final.odb
 $(1)-gds: $$($(2)_DIR)/6_final.gds
 $(1)-views: $(1)-abstract $(1)-models $$($(2)_DIR)/views/$(2).sdc $$($(2)_DIR)/6_final.gds
@@ -36,7 +37,7 @@ $$($(2)_DIR)/5_route.odb: $$($(2)_DIR)/stamps/route
 	@cat $$($(2)_DIR)/reports/route_summary.txt
 
 $$($(2)_DIR)/stamps/repair: FORCE $$($(2)_DIR)/5_route.odb
-	$$(call stamp,$$($(2)_DIR)/5_route.odb flow/lib/extract.tcl flow/lib/route_repair.tcl flow/lib/groups.tcl \
+	$$(call stamp,$$($(2)_DIR)/5_route.odb flow/lib/extract.tcl flow/lib/route_repair.tcl flow/lib/incremental.tcl flow/lib/groups.tcl \
 		$(OPEN_LIB) $$($(2)_SETUP) flow/$(2)/clock.tcl $$(wildcard $$($(2)_VIEWS)))
 $$($(2)_DIR)/5_repair.odb: $$($(2)_DIR)/stamps/repair
 	$$(call run_stage,$(2),extract_route,EXTRACT_INPUT=5_route.odb $(OPENROAD) -no_init -no_splash -exit flow/lib/extract.tcl)
@@ -48,8 +49,18 @@ $$($(2)_DIR)/5_repair.odb: $$($(2)_DIR)/stamps/repair
 		$(OPENROAD) -no_init -no_splash -exit flow/lib/route_repair.tcl)
 	@cat $$($(2)_DIR)/reports/5_repair/repair_summary.txt
 
-$$($(2)_DIR)/stamps/final: FORCE $$($(2)_DIR)/5_repair.odb
-	$$(call stamp,$$($(2)_DIR)/5_repair.odb flow/lib/final.tcl flow/lib/report_clock.tcl $(OPEN_LIB) \
+# Last fixes on the routed block, with the edits in the block's own
+# flow/BLOCK/eco.tcl. A block without one passes through unchanged.
+$$($(2)_DIR)/stamps/eco: FORCE $$($(2)_DIR)/5_repair.odb
+	$$(call stamp,$$($(2)_DIR)/5_repair.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/incremental.tcl \
+		flow/lib/groups.tcl $(OPEN_LIB) $$($(2)_SETUP) $$(wildcard flow/$(2)/eco.tcl) $$(wildcard $$($(2)_VIEWS)))
+$$($(2)_DIR)/5_eco.odb: $$($(2)_DIR)/stamps/eco
+	$$(call run_stage,$(2),extract_eco,EXTRACT_INPUT=5_repair.odb $(OPENROAD) -no_init -no_splash -exit flow/lib/extract.tcl)
+	$$(call run_stage,$(2),eco,$(OPENROAD) -no_init -no_splash -exit flow/lib/eco.tcl)
+	@cat $$($(2)_DIR)/reports/5_eco/eco_summary.txt
+
+$$($(2)_DIR)/stamps/final: FORCE $$($(2)_DIR)/5_eco.odb
+	$$(call stamp,$$($(2)_DIR)/5_eco.odb flow/lib/final.tcl flow/lib/report_clock.tcl $(OPEN_LIB) \
 		$$($(2)_SETUP) $$(wildcard $$($(2)_VIEWS)))
 $$($(2)_DIR)/6_final.odb: $$($(2)_DIR)/stamps/final
 	$$(call run_stage,$(2),final,$(OPENROAD) -no_init -no_splash -exit flow/lib/final.tcl)

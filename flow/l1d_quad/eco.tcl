@@ -1,14 +1,15 @@
-# An ECO starts from the routed database of the frozen block and leaves its
-# rtl and scripts as they are.
-set eco_input 5_route.odb
-
-# cells that an ECO may add or swap in; SLVT stays under the specification's 32%
-set eco_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set eco_slvt_limit 32
-
-# Hold inside the block reads a few picoseconds worse in flat timing than alone.
-set eco_hold_margin 6
+# margins left for flat timing, where hold inside the block reads a few
+# picoseconds worse than alone
 set eco_setup_margin 10
+set eco_hold_margin 6
+set eco_buffer_percent 2
 
-# cells may move this far when the ECO is legalized
-set eco_max_displacement {50 10}
+# A BUFx2 on a long routed wire breaks the slew limit, so the ECO repeats with
+# stronger buffers only.
+set_dont_use {BUFx2_ASAP7_75t_*}
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent $eco_buffer_percent
+repair_hold $eco_hold_margin $eco_buffer_percent
+unset_dont_use {BUFx2_ASAP7_75t_*}

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input 5_repair.odb
+set input 5_eco.odb
 source flow/lib/open.tcl
 source flow/lib/report_clock.tcl
 set reports $out/reports

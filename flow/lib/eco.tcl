@@ -1,0 +1,29 @@
+set ::clock_tree_built 1
+set input 5_repair.odb
+source flow/lib/open.tcl
+source flow/lib/report_clock.tcl
+source flow/lib/incremental.tcl
+set reports $out/reports/5_eco
+file mkdir $reports
+set_propagated_clock [all_clocks]
+
+# parasitics of the repaired database, extracted in a session of their own
+# with the rules that sign-off uses
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_repair.spef
+}
+report_corner_slacks $reports/eco_slack_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
+
+# A block without edits of its own passes through unchanged.
+edit_start
+if {[file exists flow/$block/eco.tcl]} {
+    source flow/$block/eco.tcl
+}
+lassign [edit_finish $reports/eco_drc.rpt] changed rerouted violations
+write_db $out/5_eco.odb
+
+set summary [open $reports/eco_summary.txt w]
+puts $summary "cells added or resized $changed, nets routed again $rerouted, detailed route violations $violations"
+puts -nonewline $summary [exec cat $reports/eco_slack_before.txt]
+close $summary

@@ -1,0 +1,83 @@
+# Edits on a routed database: new and resized cells are legalized, the rest
+# are held so that their wires stay valid, and every net whose pins changed or
+# that reaches a changed cell is routed again.
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+proc edit_start {} {
+    global edit_masters edit_pins
+    set block_db [ord::get_db_block]
+    set edit_masters {}
+    foreach inst [$block_db getInsts] {
+        dict set edit_masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set edit_pins {}
+    foreach net [$block_db getNets] {
+        dict set edit_pins [$net getName] [net_pins $net]
+    }
+    global_route -start_incremental
+}
+
+# returns cells changed, nets routed again and router violations
+proc edit_finish {drc_report} {
+    global edit_masters edit_pins
+    set block_db [ord::get_db_block]
+    file delete $drc_report
+    source flow/lib/groups.tcl
+
+    set changed {}
+    set held {}
+    foreach inst [$block_db getInsts] {
+        set name [$inst getName]
+        if {![dict exists $edit_masters $name] || [dict get $edit_masters $name] ne [[$inst getMaster] getName]} {
+            dict set changed $name 1
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+
+    # A buffer that joins a channel's group may have to cross a macro column
+    # to reach a legal row.
+    if {[dict size $changed]} {
+        detailed_placement -max_displacement {2000 520}
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    set rerouted 0
+    foreach net [$block_db getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        set touched [expr {![dict exists $edit_pins $name] || [dict get $edit_pins $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed [[$iterm getInst] getName]]} {
+                set touched 1
+            }
+        }
+        if {$touched} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    global_route -end_incremental
+    if {[dict size $changed] || $rerouted} {
+        detailed_route -output_drc $drc_report -verbose 1
+    }
+
+    set violations 0
+    if {[file exists $drc_report]} {
+        set violations [regexp -all -line {^violation type} [exec cat $drc_report]]
+    }
+    if {![design_is_routed]} {
+        error "the block has unrouted nets"
+    }
+    check_placement -verbose
+    global_connect
+    return [list [dict size $changed] $rerouted $violations]
+}
