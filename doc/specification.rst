@@ -402,6 +402,16 @@ arrival closest to the mean flop arrival. The 24 ungated flops of the bank
 channels are clocked from the SRAM leaf beside them, so the register tree
 stays in the logic region.
 
+The tree builder's sink clustering leaves a few leaves whose registers lie
+far apart along the spine edge. A leaf whose registers span more than 40 um
+(half the perimeter of their bounding box) is cut into parts of at most
+that span, and each part gets a leaf buffer of its own from the same net.
+The tag arrays stand beside the root of the SRAM tree, so their branch is
+delayed by buffers until they arrive with the data arrays at the slow
+corner. The quadrant's own skew over every flop and SRAM clock pin is held
+to 75 ps at each corner, which leaves 25 ps of the 100 ps across both
+levels for the spread of the top's taps (about 10 ps) and for extraction.
+
 .. list-table::
    :header-rows: 1
    :widths: 45 20 35
@@ -466,35 +476,174 @@ Top-level ports
 Quadrant port budgets
 ---------------------
 
-Every quadrant port is registered on both sides of the boundary. The
-outside keeps 70% of the period in both directions, because it holds the
-spine's slot logic and up to 300 um of spine wire, and the quadrant keeps
-the rest for a short wire to or from a port register.
+Every quadrant port is registered inside the quadrant, but many spine
+registers launch into a quadrant input through the spine's logic, so the
+arrivals differ widely from port to port. Each input
+therefore has its own budget, taken from the spine's paths in the assembled
+top. The earliest arrival at FF is the spine register's clock-to-output
+plus the channel wire, plus the offset of that register's clock from the
+quadrant's mean, which the top's tree sets. The latest arrival at SS adds
+the spine's logic. Both are counted from the mean clock arrival of the
+quadrant's flops in the same placement, and the worst of the four
+placements is taken, so one set of constraints holds mirrored or not.
+
+The minimum input delay is the earliest arrival less 10 ps, rounded down
+to 5 ps, and never below 20 ps (``scan_in``, which reaches the quadrant at
+12.6 ps, gets 5 ps). The maximum is the latest arrival plus 10 ps, rounded
+up to 10 ps, and never below 70% of the period (778 ps). In ``shift`` every
+maximum is 70% of its period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 28 18 18 18 18
 
-   * - Budget
-     - Figure
-     - Derivation
-   * - Input and output delay, maximum
-     - 778 ps
-     - 0.7 x 1,111 ps
-   * - Left inside the quadrant
-     - 333 ps
-     - 1,111 - 778 ps, less 35 ps uncertainty and the flop's own setup
-       or clock-to-output
-   * - Input delay, minimum
-     - 20 ps
-     - A spine register launching into the pin
-   * - Output delay, minimum
-     - 0 ps
-     - A spine register next to the pin
+   * - Inputs
+     - Earliest at FF (ps)
+     - Latest at SS (ps)
+     - Minimum delay (ps)
+     - Maximum delay (ps)
+   * - ``cfg_way_disable``
+     - 39.6
+     - 469.4
+     - 25
+     - 778
+   * - ``rd0_bank_mask``
+     - 47.9
+     - 377.9
+     - 35
+     - 778
+   * - ``rd0_offset``
+     - 35.4
+     - 363.1
+     - 25
+     - 778
+   * - ``rd0_set``
+     - 26.8
+     - 404.0
+     - 20
+     - 778
+   * - ``rd0_size``
+     - 48.4
+     - 296.3
+     - 35
+     - 778
+   * - ``rd0_tag``
+     - 46.0
+     - 400.7
+     - 35
+     - 778
+   * - ``rd0_valid``
+     - 130.7
+     - 966.5
+     - 120
+     - 980
+   * - ``rd1_bank_mask``
+     - 40.5
+     - 400.8
+     - 30
+     - 778
+   * - ``rd1_offset``
+     - 57.9
+     - 435.8
+     - 45
+     - 778
+   * - ``rd1_set``
+     - 25.5
+     - 390.4
+     - 20
+     - 778
+   * - ``rd1_size``
+     - 79.6
+     - 295.1
+     - 65
+     - 778
+   * - ``rd1_tag``
+     - 61.4
+     - 400.3
+     - 50
+     - 778
+   * - ``rd1_valid``
+     - 105.9
+     - 970.8
+     - 95
+     - 990
+   * - ``rst_n``
+     - 29.5
+     - 347.7
+     - 20
+     - 778
+   * - ``scan_in``
+     - 12.6
+     - 649.3
+     - 5
+     - 778
+   * - ``wr_bank``
+     - 30.0
+     - 335.2
+     - 20
+     - 778
+   * - ``wr_be``
+     - 57.1
+     - 835.1
+     - 45
+     - 850
+   * - ``wr_data``
+     - 37.1
+     - 901.5
+     - 25
+     - 920
+   * - ``wr_half``
+     - 73.5
+     - 641.3
+     - 60
+     - 778
+   * - ``wr_kind``
+     - 46.3
+     - 665.8
+     - 35
+     - 778
+   * - ``wr_poison``
+     - 55.6
+     - 935.5
+     - 45
+     - 950
+   * - ``wr_select``
+     - 37.4
+     - 900.0
+     - 25
+     - 920
+   * - ``wr_set``
+     - 59.3
+     - 764.1
+     - 45
+     - 780
+   * - ``wr_tag``
+     - 48.8
+     - 756.6
+     - 35
+     - 778
+   * - ``wr_valid``
+     - 46.4
+     - 850.5
+     - 35
+     - 870
+   * - ``wr_way``
+     - 48.6
+     - 936.4
+     - 35
+     - 950
 
-The delays are referred to the mean arrival of ``clk``, so one set of
-constraints holds in all four placements, mirrored or not. Flat timing of
-the assembled top with extracted parasitics at both corners confirms it.
+``scan_en`` is held by case analysis in both modes and keeps 20 and
+778 ps. The figures come from flat timing of the top's second build with
+the quadrant it was built on, both with extracted parasitics, and rest on
+the typical-only SRAM views, so they are estimates. The spine's flops
+arrive on average 13.3 ps before the quadrant's at FF and 17.1 ps before
+at SS.
+
+The outputs keep a maximum of 70% of the period and a minimum of 0 ps. In
+the same flat timing the spine needed at most about 320 ps after a data
+output (``res0_data``, ``res1_data``) and about 570 ps after ``scan_out``,
+and its shortest path after an output, counted the same way, was 30 ps.
 
 Power grid and IR drop
 ======================

@@ -19,3 +19,14 @@ set clock_insertion_limit 300
 set setup_margin 10
 set hold_margin 6
 set repair_buffer_percent 30
+
+# longest span of the registers on one clock leaf, in um
+set clock_leaf_span 40
+
+# the tag arrays' clock ahead of the data arrays', in ps
+set sram_tag_lead 0
+
+# A BUFx2 that repair puts on a long routed wire broke the slew limit once
+# extracted, so repair after route uses stronger buffers only.
+set routed_dont_use {BUFx2_ASAP7_75t_*}
+

@@ -27,18 +27,54 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 
 # spine side of every port
-set inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# The spine registers every quadrant port, so the outside keeps 70% of the period
-# in both directions and the quadrant gets the rest.
+# Budgets of each input, from the spine's paths in the assembled top: the
+# earliest arrival at FF less 10 ps and the latest at SS plus 10 ps, over all
+# four placements, counted from the mean clock arrival. No maximum is below
+# 70% of the period, and in shift mode every maximum is 70% of its period.
+# scan_en is held in both modes and keeps the former 20 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget [expr {round(0.7 * $period)}]
-set_input_delay {*}$outside -max $budget $inputs
-set_output_delay {*}$outside -max $budget [all_outputs]
+set input_budgets {
+    cfg_way_disable[*]    25   778
+    rd0_bank_mask[*]      35   778
+    rd0_offset[*]         25   778
+    rd0_set[*]            20   778
+    rd0_size[*]           35   778
+    rd0_tag[*]            35   778
+    rd0_valid            120   980
+    rd1_bank_mask[*]      30   778
+    rd1_offset[*]         45   778
+    rd1_set[*]            20   778
+    rd1_size[*]           65   778
+    rd1_tag[*]            50   778
+    rd1_valid             95   990
+    rst_n                 20   778
+    scan_en               20   778
+    scan_in[*]             5   778
+    wr_bank[*]            20   778
+    wr_be[*]              45   850
+    wr_data[*]            25   920
+    wr_half               60   778
+    wr_kind[*]            35   778
+    wr_poison             45   950
+    wr_select             25   920
+    wr_set[*]             45   780
+    wr_tag[*]             35   778
+    wr_valid              35   870
+    wr_way                35   950
+}
+foreach {ports earliest latest} $input_budgets {
+    if {$mode eq "shift"} {
+        set latest [expr {round(0.7 * $period)}]
+    }
+    set_input_delay {*}$outside -max $latest [get_ports $ports]
+    set_input_delay {*}$outside -min $earliest [get_ports $ports]
+}
 
-# shortest outside path: a spine register launching straight into the pin
-set_input_delay {*}$outside -min 20 $inputs
+# The spine registers every output at once, so the outside keeps 70% of the
+# period and its shortest path is a register next to the pin.
+set_output_delay {*}$outside -max [expr {round(0.7 * $period)}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -95,6 +95,93 @@ foreach inst [lreverse $chain] {
     remove_buffers [$inst getName]
 }
 
+# Sink clustering leaves a few leaves whose registers lie far apart, most of
+# them along the spine edge, and their clock pins then miss the slew limit
+# once routed. Such a leaf is cut, at a clear gap between its registers or
+# else in the middle, until no part spans more than clock_leaf_span, and each
+# further part gets a buffer like the leaf's own, fed from the same net.
+proc sink_span {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc centre {sinks} {
+    set count [llength $sinks]
+    return [list [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / $count}]]
+}
+
+set span_limit [ord::microns_to_dbu $clock_leaf_span]
+set leaf_splits 0
+foreach net [$block_db getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {[llength $sinks] < 2 || [tcl::mathop::+ {*}[sink_span $sinks]] <= $span_limit} {
+        continue
+    }
+
+    set parts {}
+    set pending [list $sinks]
+    while {[llength $pending]} {
+        set part [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lassign [sink_span $part] dx dy
+        if {[llength $part] < 2 || $dx + $dy <= $span_limit} {
+            lappend parts $part
+            continue
+        }
+        set axis [expr {$dx >= $dy ? 1 : 2}]
+        set part [lsort -integer -index $axis $part]
+        set cut [expr {[llength $part] / 2}]
+        set widest 0
+        for {set i 1} {$i < [llength $part]} {incr i} {
+            set gap [expr {[lindex $part $i $axis] - [lindex $part [expr {$i - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set widest_at $i
+            }
+        }
+        if {$widest > $span_limit / 2} {
+            set cut $widest_at
+        }
+        lappend pending [lrange $part 0 [expr {$cut - 1}]] [lrange $part $cut end]
+    }
+
+    set leaf [$driver getInst]
+    set feed [[$leaf findITerm A] getNet]
+    lassign [centre [lindex $parts 0]] x y
+    $leaf setLocation [expr {round($x)}] [expr {round($y)}]
+    foreach part [lrange $parts 1 end] {
+        incr leaf_splits
+        set name clkbuf_split_$leaf_splits
+        set buffer [odb::dbInst_create $block_db [$leaf getMaster] $name]
+        set part_net [odb::dbNet_create $block_db clknet_split_$leaf_splits]
+        $part_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $part_net
+        lassign [centre $part] x y
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        foreach sink $part {
+            [lindex $sink 0] disconnect
+            [lindex $sink 0] connect $part_net
+        }
+    }
+}
+puts "clock leaves added by splitting: $leaf_splits"
+
 # a placed clock buffer on a net of its own
 proc clock_buffer {name x y input} {
     global block_db sram_clock_buffer
@@ -177,6 +264,40 @@ dict for {branch leaves} $branches {
     }
 }
 set root [$block_db findInst sram_clock_root]
+
+# The tag arrays stand beside the root of the sram tree, and their leaves
+# arrived about 45 ps ahead of the data arrays. Buffers go in front of their
+# branch until they arrive with the data arrays at the slow corner, less
+# sram_tag_lead, which is left for the tag compare paths that start there.
+proc sram_arrivals {} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+            set kind [expr {[string match u_tag* [get_full_name [$pin instance]]] ? "tags" : "data"}]
+            dict lappend times $kind [sta::time_sta_ui [dict get $corners slow]]
+        }
+    }
+    return [dict map {kind values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+if {[dict exists $branches tags]} {
+    set tag_branch [$block_db findInst sram_clock_tags]
+    for {set count 1} {$count <= 8} {incr count} {
+        set times [sram_arrivals]
+        set lag [expr {[dict get $times data] - $sram_tag_lead - [dict get $times tags]}]
+        puts [format "tag arrays %.1f ps ahead of the data arrays" [expr {[dict get $times data] - [dict get $times tags]}]]
+        if {$lag <= 0 || ($count > 1 && $lag < ($last_lag - $lag) / 2)} {
+            break
+        }
+        set input [$tag_branch findITerm A]
+        set feed [$input getNet]
+        lassign [$tag_branch getLocation] x y
+        $input disconnect
+        $input connect [clock_buffer sram_tag_delay_$count $x $y $feed]
+        set last_lag $lag
+    }
+}
 
 # nets of the ungated tree, each with the net that feeds it
 set parent_of [dict create [$clock_net getName] ""]

@@ -17,6 +17,9 @@ foreach corner {slow fast} {
 report_corner_slacks $reports/repair_slack_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_electrical_before.txt
 
+if {[info exists routed_dont_use]} {
+    set_dont_use $routed_dont_use
+}
 edit_start
 unset_case_analysis [get_ports scan_en]
 repair_design
