@@ -11,6 +11,47 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent $eco_buffer_percent
+
+# Between the spine's earliest and latest arrivals an input has a narrow
+# window, and a delay cell that hold repair put there can overshoot it at
+# SS, where an HB4xp67 takes about 85 ps. Each delay cell on a failing setup
+# path is stepped down to the next weaker one while its endpoint keeps the
+# hold margin, and put back otherwise.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc hold_slack {pin} {
+    set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set candidates {}
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$end path] pins] {
+            if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] in [lrange $delay_cells 1 end]} {
+                lappend candidates [list [get_full_name [$pin instance]] [get_full_name [$end pin]]]
+                break
+            }
+        }
+    }
+    set stepped 0
+    foreach candidate [lsort -unique $candidates] {
+        lassign $candidate name endpoint
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        replace_cell $cell [lindex $delay_cells [expr {[lsearch $delay_cells $master] - 1}]]
+        if {[hold_slack [get_pins $endpoint]] < $eco_hold_margin} {
+            replace_cell $cell $master
+        } else {
+            incr stepped
+        }
+    }
+    puts "eco setup round $round: $stepped of [llength $candidates] delay cells stepped down"
+    if {$stepped == 0} {
+        break
+    }
+}
 repair_hold $eco_hold_margin $eco_buffer_percent
 unset_dont_use {BUFx2_ASAP7_75t_*}
 
@@ -72,7 +113,7 @@ for {set round 1} {$round <= 6} {incr round} {
             incr swapped
         }
     }
-    puts "eco round $round: [dict size $drivers] drivers over the slew limit, $swapped swapped"
+    puts "eco slew round $round: [dict size $drivers] drivers over the limit, $swapped swapped"
     if {$swapped == 0} {
         break
     }
