@@ -25,14 +25,13 @@ proc edit_finish {drc_report} {
     global edit_masters edit_pins
     set block_db [ord::get_db_block]
     file delete $drc_report
-    source flow/lib/groups.tcl
 
-    set changed {}
+    set edited {}
     set held {}
     foreach inst [$block_db getInsts] {
         set name [$inst getName]
         if {![dict exists $edit_masters $name] || [dict get $edit_masters $name] ne [[$inst getMaster] getName]} {
-            dict set changed $name 1
+            dict set edited $name 1
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
@@ -41,7 +40,8 @@ proc edit_finish {drc_report} {
 
     # A buffer that joins a channel's group may have to cross a macro column
     # to reach a legal row.
-    if {[dict size $changed]} {
+    if {[dict size $edited]} {
+        source flow/lib/groups.tcl
         detailed_placement -max_displacement {2000 520}
     }
     foreach inst $held {
@@ -56,7 +56,7 @@ proc edit_finish {drc_report} {
         set name [$net getName]
         set touched [expr {![dict exists $edit_pins $name] || [dict get $edit_pins $name] ne [net_pins $net]}]
         foreach iterm [$net getITerms] {
-            if {[dict exists $changed [[$iterm getInst] getName]]} {
+            if {[dict exists $edited [[$iterm getInst] getName]]} {
                 set touched 1
             }
         }
@@ -66,7 +66,7 @@ proc edit_finish {drc_report} {
         }
     }
     global_route -end_incremental
-    if {[dict size $changed] || $rerouted} {
+    if {[dict size $edited] || $rerouted} {
         detailed_route -output_drc $drc_report -verbose 1
     }
 
@@ -79,5 +79,5 @@ proc edit_finish {drc_report} {
     }
     check_placement -verbose
     global_connect
-    return [list [dict size $changed] $rerouted $violations]
+    return [list [dict size $edited] $rerouted $violations]
 }
