@@ -11,6 +11,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent $eco_buffer_percent
+repair_hold $eco_hold_margin $eco_buffer_percent
 
 # Between the spine's earliest and latest arrivals an input has a narrow
 # window, and a delay cell that hold repair put there can overshoot it at
@@ -52,7 +53,6 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
-repair_hold $eco_hold_margin $eco_buffer_percent
 unset_dont_use {BUFx2_ASAP7_75t_*}
 
 # The nets that repair_design adds have no parasitics (EST-0027), so a slew
