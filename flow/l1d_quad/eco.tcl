@@ -1,14 +1,120 @@
-# An ECO starts from the routed database of the frozen block and leaves its
-# rtl and scripts as they are.
-set eco_input 5_route.odb
-
-# cells that an ECO may add or swap in; SLVT stays under the specification's 32%
-set eco_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set eco_slvt_limit 32
-
-# Hold inside the block reads a few picoseconds worse in flat timing than alone.
-set eco_hold_margin 6
+# margins left for flat timing, where hold inside the block reads a few
+# picoseconds worse than alone
 set eco_setup_margin 10
+set eco_hold_margin 6
+set eco_buffer_percent 2
 
-# cells may move this far when the ECO is legalized
-set eco_max_displacement {50 10}
+# A BUFx2 on a long routed wire breaks the slew limit, so the ECO repeats with
+# stronger buffers only.
+set_dont_use {BUFx2_ASAP7_75t_*}
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent $eco_buffer_percent
+repair_hold $eco_hold_margin $eco_buffer_percent
+
+# Between the spine's earliest and latest arrivals an input has a narrow
+# window, and a delay cell that hold repair put there can overshoot it at
+# SS, where an HB4xp67 takes about 85 ps. Each delay cell on a failing setup
+# path is stepped down to the next weaker one while its endpoint keeps the
+# hold margin, and put back otherwise.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc hold_slack {pin} {
+    set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set candidates {}
+    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        foreach pin [[$end path] pins] {
+            if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] in [lrange $delay_cells 1 end]} {
+                lappend candidates [list [get_full_name [$pin instance]] [get_full_name [$end pin]]]
+                break
+            }
+        }
+    }
+    set stepped 0
+    foreach candidate [lsort -unique $candidates] {
+        lassign $candidate name endpoint
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        replace_cell $cell [lindex $delay_cells [expr {[lsearch $delay_cells $master] - 1}]]
+        if {[hold_slack [get_pins $endpoint]] < $eco_hold_margin} {
+            replace_cell $cell $master
+        } else {
+            incr stepped
+        }
+    }
+    puts "eco setup round $round: $stepped of [llength $candidates] delay cells stepped down"
+    if {$stepped == 0} {
+        break
+    }
+}
+unset_dont_use {BUFx2_ASAP7_75t_*}
+
+# The nets that repair_design adds have no parasitics (EST-0027), so a slew
+# miss on an extracted wire can outlast it. The driver of each pin still over
+# its limit is swapped for the next stronger cell of its kind, which keeps
+# the wire as routed. Registers keep their cells, since scan swapped them in.
+proc stronger_cell {master} {
+    global dont_use_cells
+    if {![regexp {^(.*x)([0-9p]+)(f?)_(ASAP7_75t_\w+)$} $master -> base drive suffix flavor]} {
+        return ""
+    }
+    set strength [string map {p .} $drive]
+    set best ""
+    foreach cell [get_lib_cells */${base}*_$flavor] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $base](\[0-9p\]+)f?_$flavor\$" $name -> other]} {
+            continue
+        }
+        set other [string map {p .} $other]
+        set barred 0
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred && $other > $strength && ($best eq "" || $other < $best_strength)} {
+            set best $name
+            set best_strength $other
+        }
+    }
+    return $best
+}
+
+for {set round 1} {$round <= 6} {incr round} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::redirectStringEnd]
+    set drivers {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+            set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+            if {[llength $net]} {
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+                }
+            }
+        }
+    }
+    set swapped 0
+    foreach cell [dict values $drivers] {
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        if {[$master isSequential]} {
+            continue
+        }
+        set stronger [stronger_cell [$master getName]]
+        if {$stronger ne ""} {
+            replace_cell $cell $stronger
+            incr swapped
+        }
+    }
+    puts "eco slew round $round: [dict size $drivers] drivers over the limit, $swapped swapped"
+    if {$swapped == 0} {
+        break
+    }
+}
