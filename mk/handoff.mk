@@ -18,3 +18,61 @@ quad-context:
 	done
 	@# the views stamp does not see the context, so the next quad-views writes the models again
 	@rm -f $(BUILD)/l1d_quad/stamps/views
+
+# stand-alone SDC of each level and mode, written on the routed database
+HANDOFF_SDC_DIR := $(BUILD)/handoff/sdc
+HANDOFF_SESSIONS := l1d_quad_func l1d_quad_shift l1d_func l1d_shift
+
+.PHONY: handoff-sdc handoff-check handoff-check-selftest
+handoff-sdc:
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@for session in $(HANDOFF_SESSIONS); do \
+	  block=$${session%_*}; mode=$${session##*_}; \
+	  BLOCK=$$block BLOCK_DIR=$(BUILD)/$$block HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$$session.sdc \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/handoff_sdc.tcl \
+	    > $(HANDOFF_SDC_DIR)/$$session.log 2>&1 || { tail -n 20 $(HANDOFF_SDC_DIR)/$$session.log; exit 1; }; \
+	  tail -n 1 $(HANDOFF_SDC_DIR)/$$session.log; \
+	  cp $(HANDOFF_SDC_DIR)/$$session.sdc $(BUILD)/$$block/views/$$session.sdc; \
+	done
+
+handoff-check:
+	scripts/handoff_check.sh $(BUILD)/handoff/check $(HANDOFF_SDC_DIR)
+
+# Each edit of the quadrant's hand-off SDC must fail the check once.
+HANDOFF_CASE := $(BUILD)/handoff/selftest
+define handoff_edit
+@mkdir -p $(HANDOFF_CASE)/$(1)
+@sed -f tests/cases/$(1).sed $(HANDOFF_SDC_DIR)/l1d_quad_func.sdc > $(HANDOFF_CASE)/$(1)/l1d_quad_func.sdc
+@! cmp -s $(HANDOFF_SDC_DIR)/l1d_quad_func.sdc $(HANDOFF_CASE)/$(1)/l1d_quad_func.sdc \
+	|| { echo "handoff selftest: FAIL, tests/cases/$(1).sed no longer changes the SDC"; exit 1; }
+@scripts/handoff_check.sh $(HANDOFF_CASE)/$(1)/check $(HANDOFF_CASE)/$(1) l1d_quad_func > $(HANDOFF_CASE)/$(1).txt; \
+	status=$$?; cat $(HANDOFF_CASE)/$(1).txt; \
+	failed=$$(grep -c "^FAIL l1d_quad func [SF][SF] $(2):" $(HANDOFF_CASE)/$(1).txt); \
+	if [ $$status -eq 1 ] && [ $$failed -eq 2 ]; then \
+	  echo "handoff selftest: PASS, $(1) fails the $(2) check at both corners"; \
+	else \
+	  echo "handoff selftest: FAIL, $(1) gave status $$status and $$failed failing $(2) lines"; exit 1; \
+	fi
+endef
+
+handoff-check-selftest:
+	@rm -rf $(HANDOFF_CASE)
+	$(call handoff_edit,handoff_sdc_unmatched,matched)
+	$(call handoff_edit,handoff_sdc_unconstrained,constrained)
+	$(call handoff_edit,handoff_sdc_sourced,standalone)
+
+# the quadrant's timing models against flat timing on the worst port paths
+MVF_OUT ?= $(BUILD)/handoff/model_vs_flat
+.PHONY: model-vs-flat model-vs-flat-selftest
+model-vs-flat:
+	FLOW_HOME=$(FLOW_HOME) scripts/model_vs_flat.sh $(MVF_OUT)
+
+# a model 6 ps off on one path must fail the comparison
+model-vs-flat-selftest:
+	@scripts/model_vs_flat.py SS tests/cases/model_vs_flat_model.tsv tests/cases/model_vs_flat_flat.tsv - \
+		> $(BUILD)/handoff/model_vs_flat_selftest.txt; status=$$?; cat $(BUILD)/handoff/model_vs_flat_selftest.txt; \
+	if [ $$status -eq 1 ] && grep -q "^MODEL VS FLAT FAIL: 3 of 4 paths within 5 ps" $(BUILD)/handoff/model_vs_flat_selftest.txt; then \
+	  echo "model-vs-flat selftest: PASS, the 6 ps path was reported"; \
+	else \
+	  echo "model-vs-flat selftest: FAIL, status $$status"; exit 1; \
+	fi
