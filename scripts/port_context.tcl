@@ -23,8 +23,11 @@ set copies [get_cells -filter "ref_name == l1d_quad" *]
 if {[llength $copies] != 4} {
     error "expected 4 copies of l1d_quad, found [llength $copies]"
 }
+# the supply pins of the abstract are left out
 set ports [lsort -dictionary [lmap pin [get_pins -of_objects [lindex $copies 0] -filter "direction == input"] {
-    get_property $pin lib_pin_name
+    set port [get_property $pin lib_pin_name]
+    if {$port in {VDD VSS}} continue
+    set port
 }]]
 # latest slew of the four placements for -max, earliest for -min
 set lines {}
