@@ -69,6 +69,7 @@ model-vs-flat:
 
 # a model 6 ps off on one path must fail the comparison
 model-vs-flat-selftest:
+	@mkdir -p $(BUILD)/handoff
 	@scripts/model_vs_flat.py SS tests/cases/model_vs_flat_model.tsv tests/cases/model_vs_flat_flat.tsv - \
 		> $(BUILD)/handoff/model_vs_flat_selftest.txt; status=$$?; cat $(BUILD)/handoff/model_vs_flat_selftest.txt; \
 	if [ $$status -eq 1 ] && grep -q "^MODEL VS FLAT FAIL: 3 of 4 paths within 5 ps" $(BUILD)/handoff/model_vs_flat_selftest.txt; then \
@@ -76,3 +77,32 @@ model-vs-flat-selftest:
 	else \
 	  echo "model-vs-flat selftest: FAIL, status $$status"; exit 1; \
 	fi
+
+# measured columns of the budgets document
+BUDGETS_SIGNOFF ?= $(BUILD)/signoff
+BUDGETS_OUT ?= $(BUILD)/handoff/budgets
+BUDGETS_RUN ?= the sign-off runs under $(BUDGETS_SIGNOFF) and flat timing of $(BUILD)/l1d and $(BUILD)/l1d_quad
+.PHONY: budgets
+budgets:
+	@mkdir -p $(BUDGETS_OUT)
+	@for corner in SS FF; do \
+	  BUDGETS_CORNER=$$corner BUDGETS_OUTPUT=$(BUDGETS_OUT)/flat_$$corner.tsv \
+	  BUDGETS_TOP_NETLIST=$(BUILD)/l1d/6_final.v BUDGETS_QUAD_NETLIST=$(BUILD)/l1d_quad/6_final.v \
+	  BUDGETS_TOP_SPEF=$(BUILD)/l1d/6_final.spef BUDGETS_QUAD_SPEF=$(BUILD)/l1d_quad/6_final.spef \
+	  THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_init -no_splash -exit scripts/budgets_flat.tcl > $(BUDGETS_OUT)/flat_$$corner.log 2>&1 \
+	    || { tail -n 20 $(BUDGETS_OUT)/flat_$$corner.log; exit 1; }; \
+	done
+	scripts/budgets.py --run "$(BUDGETS_RUN)" \
+		--quad-timing $(BUDGETS_SIGNOFF)/l1d_quad/timing --top-timing $(BUDGETS_SIGNOFF)/l1d/timing \
+		--quad-report $(BUDGETS_SIGNOFF)/l1d_quad/report.json --top-report $(BUDGETS_SIGNOFF)/l1d/report.json \
+		--flat $(BUDGETS_OUT)/flat_SS.tsv $(BUDGETS_OUT)/flat_FF.tsv
+
+# committed excerpts of the last flat timing run
+FLAT_RUN ?= $(BUILD)/flat_timing
+FLAT_RUN_NAME ?= on the routed netlists under $(BUILD)
+.PHONY: flat-excerpts
+flat-excerpts:
+	scripts/flat_excerpts.py $(FLAT_RUN) --name "$(FLAT_RUN_NAME)" --output runs/flat_timing_excerpts.rst \
+		--netlists $(FLAT_TOP_NETLIST) $(FLAT_QUAD_NETLIST) \
+		--spef SS=$(FLAT_TOP_SPEF_SS),$(FLAT_QUAD_SPEF_SS) FF=$(FLAT_TOP_SPEF_FF),$(FLAT_QUAD_SPEF_FF)

@@ -22,8 +22,8 @@ def read(path):
         stop(f"cannot read {path}: {error}")
 
 
+# (group, startpoint, endpoint, slack) of each path in a report_checks output
 def paths(report, path):
-    """(group, startpoint, endpoint, slack) of each path in a report_checks output."""
     found = []
     for block in re.split(r"\n(?=Startpoint: )", report):
         if not block.startswith("Startpoint: "):
