@@ -72,13 +72,48 @@ Clocks
      - 10 ns
      - Asynchronous to ``clk``, AHB-Lite port and register block only
 
-The chip's clock spine should drop ``clk`` at the corner pin. The block
-balances its own tree to within 100 ps across both levels, so the chip
-sees one latency for the whole block, measured from the corner pin. The
-two clocks are asynchronous, and every path between them goes through the
-block's own synchronizers and the handshake of the register block. No
+The chip's clock spine should drop ``clk`` at the corner pin, and the
+chip should take the block's latency from that pin. The block's trunk
+carries the clock to each quadrant's pin, and the quadrant's own tree to its
+flops and SRAM clock pins. Delay chains at the spine's taps bring the
+spine's registers to the quadrants' arrival, so the chip sees one latency
+for the whole block. The split of the insertion budget between the levels
+is given in the Diamantina-L1D Budgets.
+
+The latest flat timing of both routed levels (the top's second final build
+with the quadrant routed from commit 9bbc4ae) gives, as the latest rising
+arrival from the corner pin with the 5% derate of the constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Corner
+     - Earliest sink (ps)
+     - Mean (ps)
+     - Latest sink (ps)
+     - Skew (ps)
+   * - SS
+     - 453.2
+     - 522.8
+     - 573.2
+     - 120.1
+   * - FF
+     - 289.2
+     - 335.5
+     - 377.2
+     - 88.0
+
+The skew exceeds its budget at SS. It lies inside each quadrant, from the
+tag arrays' clock pins (earliest) to the result registers (latest), and the
+spine's flops fall within that span. The trunk reaches the quadrant pins
+305 to 307 ps after the corner pin at SS, against a share of 300 ps.
+
+The two clocks are asynchronous, and every path between them goes through
+the block's own synchronizers and the handshake of the register block. No
 clock is generated inside the block, apart from the gated clocks of its
-wide registers.
+wide registers. The ``hclk`` tree's insertion and skew have no budget and
+are not reported here.
 
 Resets
 ======
@@ -119,10 +154,22 @@ First transfer after a reset).
 Constraints by mode
 ===================
 
-The constraints are ``flow/l1d/l1d.sdc`` for the block and
+The constraints are written in ``flow/l1d/l1d.sdc`` for the block and
 ``flow/l1d_quad/l1d_quad.sdc`` for the quadrant. The mode is taken from
 the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``) and is
-``func`` when it is unset.
+``func`` when it is unset. Both files measure the mean clock arrival at run
+time through the sign-off installation, so they are not handed off as they
+stand. ``make handoff-sdc`` reads each of them on its level's routed
+database after the tree, with its SPEF and clocks propagated, and writes a
+stand-alone file per level and mode (``l1d_func.sdc``, ``l1d_shift.sdc``,
+``l1d_quad_func.sdc``, ``l1d_quad_shift.sdc``) in which every figure is a
+number and every port budget refers to a named register's clock pin.
+``make handoff-check`` reads each of those files back with the level's
+views in a fresh OpenSTA session at SS and FF and fails on a sourced file,
+a name that matches nothing or any finding of ``check_setup``. The written
+files carry no comments, so the reasons for the exceptions stay in the
+constraint files above. Every port budget, with the slack measured against
+it, is listed in the Diamantina-L1D Budgets.
 
 .. list-table::
    :header-rows: 1
@@ -204,13 +251,31 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``. It expects to be fed at
 points on its M9 straps, as by the core's bumps, about 35 um apart for each
-rail in both directions. The feed points are listed by ``make top-bumps``
-in ``flow/l1d/power_sources.toml``. The static IR drop is budgeted at 3% per
-rail within the block, 1% inside the quadrants and 2% at the top, with each
-SRAM drawing 3 mW. Sign-off computes the SRAMs' power from the kit's view on
-the workload, about 7.7 mW each, so its drop is higher than the budget's
-basis. The drop from the chip's bumps to the block's M9 is
-outside this budget.
+rail in both directions: 63 points for ``VDD`` and 64 for ``VSS``, listed by
+``make top-bumps`` in ``flow/l1d/power_sources.toml``. The static IR drop
+is budgeted at 3% per rail within the block, 1% inside the quadrants and 2%
+at the top, with each SRAM drawing 3 mW.
+
+Sign-off counts each SRAM at its kit view's own power on the workload,
+about 4.7 mW (typical-only view, an estimate), which is above the
+specification's 3 mW. The latest whole sign-off run of the top (the second
+final build) was made while sign-off still added 3 mW to each SRAM: it
+found 588 mW at the typical corner on the workload, 580 mW of it in the
+quadrants, which is about 840 mA in each rail at 0.7 V, or 13 mA per feed
+point. Without that adder the same run would come to about 372 mW and
+530 mA. Its drop was 3.38% on ``VDD`` and 2.97% on ``VSS`` at the top and
+0.42% and 0.43% in the quadrant, over the budget on both rails. The drop
+from the chip's bumps to the block's M9 is outside this budget.
+
+Corners and extraction
+======================
+
+The block is timed at SS (0.63 V, 100 C), TT and FF with the kit's LVT and
+SLVT libraries. The SRAMs have a typical view only, which the constraints
+derate by 10% instead of 5% at every corner, so every figure that passes
+through an SRAM is an estimate. The kit has one set of extraction rules, so
+each level has one SPEF (``6_final.spef``) that serves all corners, and the
+wires take no corner of their own.
 
 Views
 =====
@@ -229,9 +294,10 @@ Views
      - ``l1d/views/l1d_{slow,typical,fast}.lib``,
        ``l1d_quad/views/l1d_quad_{slow,typical,fast}.lib``
      - ``make top-views``, ``make quad-views``
-   * - Constraints as written with the views
-     - ``l1d/views/l1d.sdc``, ``l1d_quad/views/l1d_quad.sdc``
-     - ``make top-views``, ``make quad-views``
+   * - Stand-alone constraints by level and mode
+     - ``l1d/views/l1d_{func,shift}.sdc``,
+       ``l1d_quad/views/l1d_quad_{func,shift}.sdc``
+     - ``make handoff-sdc``, checked by ``make handoff-check``
    * - GDS (the top's holds the quadrant's)
      - ``l1d/6_final.gds``, ``l1d_quad/6_final.gds``
      - ``make top-gds``, ``make quad-gds``
@@ -239,16 +305,65 @@ Views
      - ``l1d/6_final.v``, ``l1d/6_final.spef``, and the same under
        ``l1d_quad/``
      - ``make top-final``, ``make quad-final``
+   * - Slews at the quadrant's ports, from the routed top
+     - ``l1d_quad/views/l1d_quad_context_{slow,typical,fast}.tcl``
+     - ``make quad-context``
    * - Flat timing reports across both levels
      - ``flat_timing/``
      - ``make flat-timing``
-   * - Constraints by mode
-     - ``flow/l1d/l1d.sdc``, ``flow/l1d_quad/l1d_quad.sdc`` in the
-       repository
-     -
 
-Each timing model is written in an OpenROAD session of its own, from the
-routed database with its SPEF and from the constraints without their port
-driver, so that no arc counts the driver. The kit has one set of extraction
-rules, so one SPEF serves the slow and the fast corner. Every view rests on
-the typical-only SRAM views.
+``views/l1d.sdc`` and ``views/l1d_quad.sdc`` are copies of the constraint
+files, which source the sign-off installation, and are not meant for
+hand-off.
+
+To rebuild the views after a change, run ``make quad-views`` and
+``make top-views`` (each after its level's ``-gds`` target), then
+``make handoff-sdc`` and ``make handoff-check``. The quadrant's models depend
+on the slews that the routed top presents at its pins. A fresh build takes
+them from ``flow/lib/context/``, which was written from the top's second
+final build. After the top is routed again, ``make quad-context`` writes
+them from it, and the next ``make quad-views`` writes the models again with
+them. ``make model-vs-flat`` then compares the top's timing with the models
+against flat timing on the worst port paths, and ``make budgets`` fills the
+measured columns of the Diamantina-L1D Budgets.
+
+Each timing model is written in an OpenROAD session of its own, with one
+corner loaded, from the routed database with its SPEF and from the
+constraints without their port driver, so that no arc counts the driver.
+``write_timing_model`` leaves out the constraints' derates, so the session
+measures every setup and hold arc of an input again with the derates in
+place and writes those values into the model. On the quadrant's worst 20
+port paths of each kind at SS and FF, the top timed with the new models
+agrees with flat timing within 2.3 ps on output setup and within 5 ps on
+input setup wherever the four copies see similar slews (run record Quadrant
+timing model against flat timing).
+
+Known limitations
+=================
+
+All slacks rest on the typical-only SRAM views and are estimates.
+
+One quadrant model serves four placements whose spine wires differ. Its
+input arcs hold at the latest slew of the four copies for setup and the
+earliest for hold, so it is pessimistic by up to 35 ps on the other copies.
+
+Each quadrant output has one clock-to-output arc, taken from the latest
+path. At the top the earliest arrival on a quadrant output is 15 to 18 ps
+later than in flat timing at SS and 7 to 8 ps later at FF, so the top's own
+hold slack on those paths is that much optimistic.
+
+The quadrant's models were written with the slews of a top built on the
+previous models, and the comparison must run again on the release build.
+
+In the latest flat timing, setup at SS misses by up to 25.3 ps on 16 paths
+from the spine into the lower quadrants' write inputs, hold at FF misses by
+2.3 ps at ``ld0_addr[3]``, and skew at SS is 120.1 ps. The top's own run
+misses hold at FF by 9.8 ps on five load inputs.
+
+OpenSTA passes no clock edge through the kit's ICG while its test enable is
+held at 1. The checks here time ``shift`` on a copy of the sequential
+library without the ``when`` condition of the gate's arcs, and a timer that
+honours the condition leaves the gated registers untimed in ``shift``.
+
+The typical corner is not timed flat, and the ``hclk`` tree has no
+insertion or skew figure.
