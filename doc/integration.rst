@@ -168,7 +168,8 @@ number and every port budget refers to a named register's clock pin.
 views in a fresh OpenSTA session at SS and FF and fails on a sourced file,
 a name that matches nothing or any finding of ``check_setup``. The written
 files carry no comments, so the reasons for the exceptions stay in the
-constraint files above. Every port budget, with the slack measured against
+constraint files above. On the quadrant routed from commit 9bbc4ae and the
+top's second final build, all 32 checks of the eight sessions pass. Every port budget, with the slack measured against
 it, is listed in the Diamantina-L1D Budgets.
 
 .. list-table::
