@@ -29,21 +29,24 @@ set ports [lsort -dictionary [lmap pin [get_pins -of_objects [lindex $copies 0] 
     if {$port in {VDD VSS}} continue
     set port
 }]]
-# latest slew of the four placements for -max, earliest for -min
+# latest slew of the four placements for -max, earliest for -min, rise and
+# fall apart
 set lines {}
 foreach port $ports {
-    set latest 0
-    set earliest ""
-    foreach copy $copies {
-        set copy_pin [get_pins [get_full_name $copy]/$port]
-        set latest [expr {max($latest, [get_property $copy_pin slew_max])}]
-        set low [get_property $copy_pin slew_min]
-        if {$earliest eq "" || $low < $earliest} {
-            set earliest $low
+    foreach edge {rise fall} {
+        set latest 0
+        set earliest ""
+        foreach copy $copies {
+            set copy_pin [get_pins [get_full_name $copy]/$port]
+            set latest [expr {max($latest, [get_property $copy_pin slew_max_$edge])}]
+            set low [get_property $copy_pin slew_min_$edge]
+            if {$earliest eq "" || $low < $earliest} {
+                set earliest $low
+            }
         }
+        lappend lines [format "set_input_transition -$edge -max %.1f \[get_ports {%s}\]" $latest $port]
+        lappend lines [format "set_input_transition -$edge -min %.1f \[get_ports {%s}\]" $earliest $port]
     }
-    lappend lines [format "set_input_transition -max %.1f \[get_ports {%s}\]" $latest $port]
-    lappend lines [format "set_input_transition -min %.1f \[get_ports {%s}\]" $earliest $port]
 }
 
 set file [open $output w]
