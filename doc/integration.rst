@@ -346,7 +346,8 @@ All slacks rest on the typical-only SRAM views and are estimates.
 
 One quadrant model serves four placements whose spine wires differ. Its
 input arcs hold at the latest slew of the four copies for setup and the
-earliest for hold, so it is pessimistic by up to 35 ps on the other copies.
+earliest for hold, so it is pessimistic on the other copies, by up to 10 ps
+for setup and 33 ps for hold on the paths compared with flat timing.
 
 Each quadrant output has one clock-to-output arc, taken from the latest
 path. At the top the earliest arrival on a quadrant output is 15 to 18 ps

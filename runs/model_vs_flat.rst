@@ -24,10 +24,10 @@ Runs
 All runs are on the routed quadrant built from commit 9bbc4ae and the top's
 second final build (stage scripts of commit 9c6a100), with their
 ``6_final.spef``. Before is the model as routed, written by
-``flow/lib/views.tcl`` of commit 9bbc4ae. After is the model written by the
-same database with ``flow/lib/views.tcl`` of commit 4c5bd4c and the port
-context of the same top. The difference is model minus flat slack, in ps,
-so a negative figure is pessimistic.
+``flow/lib/views.tcl`` of commit 9bbc4ae. After is the model written from
+the same database by ``flow/lib/views.tcl`` of commit 4c5bd4c with the port
+context of commit 5ccc304, taken from the same top. The difference is model
+minus flat slack, in ps, so a negative figure is pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +41,8 @@ so a negative figure is pessimistic.
    * - SS
      - setup
      - input
-     - +14.9 to +95.0, 20 beyond 5 ps
-     - -35.1 to +0.9, 9 beyond
+     - +12.9 to +95.0, 20 beyond 5 ps
+     - -10.2 to +2.6, 4 beyond
    * - SS
      - setup
      - output
@@ -62,7 +62,7 @@ so a negative figure is pessimistic.
      - setup
      - input
      - +6.9 to +99.4, 20 beyond
-     - -5.4 to +1.0, 1 beyond
+     - -5.2 to +1.3, 1 beyond
    * - FF
      - setup
      - output
@@ -79,10 +79,37 @@ so a negative figure is pessimistic.
      - +1.3 to +2.9, none beyond
      - +6.6 to +8.2, 20 beyond
 
+The worst 20 setup inputs at SS, from ``comparison.txt``:
+
+::
+
+   quadrant pin               other end                                       model     flat    diff   before    diff
+   u_quad3/wr_select          u_reload_link.beat_addr[8]_reg/QN               -23.1    -25.3     2.2     14.7    40.0
+   u_quad3/wr_data[20]        u_store_queue.queue_valid[0]_reg/QN             -17.8    -20.2     2.4     61.4    81.6
+   u_quad1/wr_data[20]        u_store_queue.queue_valid[0]_reg/QN             -17.0    -18.8     1.8     62.2    81.0
+   u_quad1/wr_select          u_reload_link.beat_addr[8]_reg/QN               -11.5    -10.0    -1.5     28.8    38.8
+   u_quad3/wr_way             u_reload_link.beat_addr[8]_reg/QN                -9.3     -2.1    -7.2     13.8    15.9
+   u_quad0/rd1_valid          u_store_queue.input_addr[28]_reg/QN              -9.0     -2.3    -6.7     12.9    15.2
+   u_quad1/wr_data[170]       u_store_queue.queue_valid[0]_reg/QN              -8.0    -10.6     2.6     52.9    63.5
+   u_quad2/rd1_valid          u_store_queue.input_addr[28]_reg/QN              -7.5     -0.5    -7.0     14.4    14.9
+   u_quad3/wr_data[170]       u_store_queue.queue_valid[0]_reg/QN              -6.2     -8.0     1.8     54.8    62.8
+   u_quad2/rd0_valid          u_store_queue.input_addr[28]_reg/QN              -6.2     -8.2     2.0     22.0    30.2
+   u_quad3/wr_data[14]        u_store_queue.queue_valid[0]_reg/QN              -3.3     -5.7     2.4     76.7    82.4
+   u_quad1/wr_data[167]       u_store_queue.queue_valid[0]_reg/QN              -3.1     -5.7     2.6     56.7    62.4
+   u_quad0/rd0_valid          u_store_queue.input_addr[28]_reg/QN              -1.7     -3.3     1.6     26.4    29.7
+   u_quad1/wr_way             u_reload_link.beat_addr[8]_reg/QN                -1.0      9.2   -10.2     22.1    12.9
+   u_quad3/wr_data[167]       u_store_queue.queue_valid[0]_reg/QN               0.1     -1.1     1.2     60.0    61.1
+   u_quad1/wr_data[14]        u_store_queue.queue_valid[0]_reg/QN               0.4     -0.3     0.7     80.4    80.7
+   u_quad3/wr_data[62]        u_store_queue.queue_valid[0]_reg/QN               0.9     -1.6     2.5     93.4    95.0
+   u_quad1/rd1_valid          u_store_queue.input_addr[28]_reg/QN               2.6      0.2     2.4     24.5    24.3
+   u_quad1/wr_data[62]        u_store_queue.queue_valid[0]_reg/QN               2.8      1.4     1.4     95.3    93.9
+   u_quad3/rd1_valid          u_store_queue.input_addr[28]_reg/QN               4.6      2.6     2.0     26.5    23.9
+   SS setup input: 20 paths, difference from -10.2 to 2.6 ps, 4 beyond 5 ps
+
 The worst setup path of flat timing, from ``u_reload_link.beat_addr[8]_reg``
 to ``u_quad3/wr_select_q_reg``, has -25.3 ps flat. The old model gave it
 +14.7 ps, which is why the top's own run passed it. The new model gives
--28.3 ps.
+-23.1 ps.
 
 Causes and fixes
 ----------------
@@ -115,7 +142,11 @@ now takes the slews at each quadrant pin from the routed top, the latest of
 the four copies for ``-max`` and the earliest for ``-min``, and the model
 session sets them with ``set_input_transition``, which adds no driver delay
 (``make quad-context``; a copy for a fresh build is kept in
-``flow/lib/context/``).
+``flow/lib/context/``). A first context took one slew per pin for both
+edges, the slower one. The top's rising and falling slews at a pin differ
+by up to about 30 ps (338 and 309 ps at ``wr_data[14]``), and that left the
+model 4.5 to 6.5 ps pessimistic on the slowest pins, so the context now
+keeps the edges apart.
 
 Checked and not a cause here: the port driver, which ``views.tcl`` has passed
 over since commit 9bbc4ae, so the 25 ps of the clock port's driving cell is
@@ -129,11 +160,13 @@ Known differences
 
 One model serves four placements whose spine wires differ. An input's
 arcs are measured at the latest slew of its four copies for setup and the
-earliest for hold, so the model is pessimistic on the other copies. The
-largest cases are ``wr_data[225]`` and ``wr_data[252]`` into ``u_quad1`` and
-``u_quad3`` (-33 to -35 ps at SS setup) and ``scan_in`` into ``u_quad2``
-(-31 to -33 ps at SS hold). These paths pass flat timing with at least
-25.9 ps of setup and 149.3 ps of hold slack.
+earliest for hold, so the model is pessimistic on the other copies. Among
+the worst setup paths at SS these are ``wr_way`` into ``u_quad1`` and
+``u_quad3`` (-10.2 and -7.2 ps) and ``rd1_valid`` into ``u_quad0`` and
+``u_quad2`` (-6.7 and -7.0 ps), and among the worst hold paths ``scan_in``
+into ``u_quad2`` (-30.8 and -32.5 ps at SS). The model thus shows the
+``rd1_valid`` misses deeper than flat does and a miss on ``u_quad1/wr_way``
+(-1.0 ps) that flat passes with +9.2 ps.
 
 Each output has one clock-to-output arc, from the latest path, which the
 top derates by 0.95 for hold and 1.05 for setup. Inside the quadrant the
@@ -147,8 +180,9 @@ flat hold slack on a quadrant output is +46.1 ps at FF (``u_quad3``,
 ``res1``), so no hold miss hides behind the difference in this build.
 
 The setup columns now agree within 5 ps on every path but those whose copies
-differ in slew, and the model is on the pessimistic side there. The hold
-difference on outputs is known and stands.
+differ in slew, where the model is pessimistic. On the paths that agree the
+model is up to 2.6 ps optimistic at SS. The hold difference on outputs is
+known and stands.
 
 Not checked
 -----------
