@@ -169,8 +169,9 @@ views in a fresh OpenSTA session at SS and FF and fails on a sourced file,
 a name that matches nothing or any finding of ``check_setup``. The written
 files carry no comments, so the reasons for the exceptions stay in the
 constraint files above. On the quadrant routed from commit 9bbc4ae and the
-top's second final build, all 32 checks of the eight sessions pass. Every port budget, with the slack measured against
-it, is listed in the Diamantina-L1D Budgets.
+top's second final build, all 32 checks of the eight sessions pass. Every
+port budget, with the slack measured against it, is listed in the
+Diamantina-L1D Budgets.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +358,10 @@ hold slack on those paths is that much optimistic.
 The quadrant's models were written with the slews of a top built on the
 previous models, and the comparison must run again on the release build.
 
-In the latest flat timing, setup at SS misses by up to 25.3 ps on 16 paths
-from the spine into the lower quadrants' write inputs, hold at FF misses by
-2.3 ps at ``ld0_addr[3]``, and skew at SS is 120.1 ps. The top's own run
+In the latest flat timing, setup at SS misses by up to 25.3 ps on 16
+endpoints behind quadrant inputs (the write inputs of ``u_quad1`` and
+``u_quad3``, the load request inputs of ``u_quad0`` and ``u_quad2``), hold at
+FF misses by 2.3 ps at ``ld0_addr[3]``, and skew at SS is 120.1 ps. The top's own run
 misses hold at FF by 9.8 ps on five load inputs.
 
 OpenSTA passes no clock edge through the kit's ICG while its test enable is
