@@ -79,7 +79,10 @@ minus flat slack, in ps, so a negative figure is pessimistic.
      - +1.3 to +2.9, none beyond
      - +6.6 to +8.2, 20 beyond
 
-The worst 20 setup inputs at SS, from ``comparison.txt``:
+The run with the new models ends with ``MODEL VS FLAT FAIL: 105 of 160
+paths within 5 ps``; the paths beyond 5 ps are those of the known
+differences below. The worst 20 setup inputs at SS, from
+``comparison.txt``:
 
 ::
 
