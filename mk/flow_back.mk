@@ -12,7 +12,7 @@ $(1)-repair: $$($(2)_DIR)/5_repair.odb
 $(1)-eco: $$($(2)_DIR)/5_eco.odb
 $(1)-final: $$($(2)_DIR)/6_final.odb
 $(1)-gds: $$($(2)_DIR)/6_final.gds
-$(1)-views: $(1)-abstract $(1)-models $$($(2)_DIR)/views/$(2).sdc $$($(2)_DIR)/6_final.gds
+$(1)-views: $(1)-abstract $(1)-models $$($(2)_DIR)/views/$(2)_func.sdc $$($(2)_DIR)/views/$(2)_shift.sdc $$($(2)_DIR)/6_final.gds
 $(1)-abstract: $$($(2)_DIR)/views/$(2).lef
 $(1)-models: $$(foreach corner,slow typical fast,$$($(2)_DIR)/views/$(2)_$$(corner).lib)
 
@@ -77,14 +77,14 @@ $$($(2)_DIR)/6_final.gds: $$($(2)_DIR)/stamps/gds
 # GDS. Each timing model is written in a session of its own.
 $$($(2)_DIR)/stamps/views: FORCE $$($(2)_DIR)/6_final.odb
 	$$(call stamp,$$($(2)_DIR)/6_final.odb $$($(2)_DIR)/6_final.spef flow/lib/views.tcl $(OPEN_LIB) \
-		$$($(2)_SETUP) $$(wildcard $$($(2)_VIEWS)))
+		$$($(2)_SETUP) $$(wildcard $$($(2)_VIEWS)) \
+		$$(wildcard flow/lib/context/$(2)_*.tcl $$($(2)_DIR)/views/$(2)_context_*.tcl))
 $$($(2)_DIR)/views/$(2).lef: $$($(2)_DIR)/stamps/views
 	$$(call run_stage,$(2),abstract,VIEW_CORNER=none $(OPENROAD) -no_init -no_splash -exit flow/lib/views.tcl)
 $$($(2)_DIR)/views/$(2)_%.lib: $$($(2)_DIR)/stamps/views
 	$$(call run_stage,$(2),model_$$*,VIEW_CORNER=$$* $(OPENROAD) -no_init -no_splash -exit flow/lib/views.tcl)
-$$($(2)_DIR)/views/$(2).sdc: flow/$(2)/$(2).sdc
-	@mkdir -p $$(dir $$@)
-	cp $$< $$@
+$$($(2)_DIR)/views/$(2)_%.sdc: $$($(2)_DIR)/6_final.odb $$($(2)_DIR)/6_final.spef flow/$(2)/$(2).sdc scripts/handoff_sdc.tcl
+	$$(call run_stage,$(2),handoff_sdc_$$*,HANDOFF_MODE=$$* HANDOFF_SDC=$$@ $(OPENROAD) -no_init -no_splash -exit scripts/handoff_sdc.tcl)
 endef
 
 $(eval $(call back_flow,quad,l1d_quad))

@@ -43,6 +43,7 @@ landing() {
     step quad_early 20 signoff run signoff/l1d_quad.toml --early build/l1d_quad/3_global_place.odb
     step quad_scan_shift 20 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/3_place.odb
     step target_scripts_selftest 10 make checks-selftest-ci
+    step model_vs_flat_selftest 5 make model-vs-flat-selftest
 
     # top level from its netlist
     step top_synth 30 make top-synth
@@ -55,6 +56,12 @@ signoff() {
     step signoff_quad 240 signoff run signoff/l1d_quad.toml
     step signoff_top 480 signoff run signoff/l1d.toml
     step flat_timing 60 make flat-timing
+    step flat_excerpts 5 make flat-excerpts
+    step handoff_sdc 20 make handoff-sdc
+    step handoff_check 40 make handoff-check
+    step handoff_check_selftest 20 make handoff-check-selftest
+    step model_vs_flat 40 make model-vs-flat
+    step budgets 40 make budgets
     step scan_shift_quad 30 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/6_final.odb
     step scan_shift_top 60 make scan-shift-top
     step four_state 10 make four-state
