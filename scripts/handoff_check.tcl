@@ -39,7 +39,8 @@ try {
     set handle [open $sdc]
     set text [read $handle]
     close $handle
-    set sourced [regexp -all -line {^\s*(source|at_mean_arrival|mean_clock_arrival)\M|/opt/signoff} $text]
+    set sourced [llength [lsearch -all -regexp [split $text \n] \
+        {^\s*(source|at_mean_arrival|mean_clock_arrival)\M|/opt/signoff}]]
     result standalone [expr {$sourced == 0}] "$sourced lines that source a file or measure the clock"
 
     # OpenSTA passes no clock edge through the kit's ICG while its test enable
