@@ -71,6 +71,20 @@ Areas at freeze, from `make quad-place` and `make top-place`:
 The top's outline follows from the quadrants and the spine, whose width is
 set by the 256-bit result wires, not by its cells.
 
+One RTL change was made after the freeze, in the register block of the spine
+(`rtl/l1d_regs.sv`, commit 29c3fbf). The way-disable mask was also cleared by
+a fabric reset asserted within about four `hclk` cycles after a core reset
+ended, because the fabric saw the core reset only through the core's ready
+flag, which lags the reset's release. A fabric reset alone must keep the mask,
+since repair by way disable has to survive it. The register block now brings
+`rst_n` through a reset synchronizer of its own on `hclk` and clears the mask
+only at the fourth `hclk` edge in a row at which both domains are in reset,
+more than the synchronizer's release can ever show. The quadrant's RTL is
+unchanged. The bench's `test=fabric_reset` run asserts `hresetn` 0 to 5
+`hclk` cycles after `rst_n` rises with a way disabled, and checks that both
+resets seen at three edges keep the mask and at four clear it (Interface
+Specification, section Resets).
+
 ## Building and testing
 
 The project needs the installed `signoff` command, which is its sign-off, and
@@ -134,10 +148,6 @@ known so far:
   the top. An ECO stage on the routed databases is the next work.
 - The top's database was not rebuilt by make after its last clock stage
   change (see above).
-- The way-disable mask is also cleared by a fabric reset asserted within
-  about four `hclk` cycles after a core reset ends, because the fabric sees
-  the core reset through a synchronizer with a hold time (Interface
-  Specification, section Resets).
 - Mutant survivors: none at the top; the quadrant's own bench leaves six
   (a forwarding bit, the fill's row-ready term, the tag's held-valid term, a
   port-1 bank select and two data read enables), four of them in control
