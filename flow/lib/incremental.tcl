@@ -48,9 +48,18 @@ proc edit_finish {drc_report} {
         $inst setPlacementStatus PLACED
     }
 
+    # Repair can leave a net of its own without a wire, even where it kept
+    # no cell, and the router then has to take it too.
     set rerouted 0
+    set unrouted 0
     foreach net [$block_db getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            if {[$net getITermCount] + [$net getBTermCount] > 1} {
+                incr unrouted
+            }
             continue
         }
         set name [$net getName]
@@ -66,7 +75,7 @@ proc edit_finish {drc_report} {
         }
     }
     global_route -end_incremental
-    if {[dict size $edited] || $rerouted} {
+    if {[dict size $edited] || $rerouted || $unrouted} {
         detailed_route -output_drc $drc_report -verbose 1
     }
 
