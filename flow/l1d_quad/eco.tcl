@@ -55,6 +55,37 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 unset_dont_use {BUFx2_ASAP7_75t_*}
 
+# Hold repair finds no cell for an endpoint that only a cell stronger than
+# its weakest delay cell would fit, such as an input register whose hold
+# misses at SS. Such a D pin gets an HB1xp67 or a BUFx2 of its own, where its
+# setup slack leaves room for it.
+set misses {}
+foreach end [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    lappend misses [get_full_name [$end pin]]
+}
+set patched 0
+unset_dont_use $hold_cells
+foreach name [lsort -unique $misses] {
+    set pin [get_pins $name]
+    set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        continue
+    }
+    set setup [sta::time_sta_ui [[lindex $paths 0] slack]]
+    if {$setup >= 60} {
+        set cell HB1xp67_ASAP7_75t_L
+    } elseif {$setup >= 30} {
+        set cell BUFx2_ASAP7_75t_L
+    } else {
+        continue
+    }
+    incr patched
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
+}
+set_dont_use $hold_cells
+puts "eco hold: $patched of [llength [lsort -unique $misses]] endpoints under the margin patched"
+
 # The nets that repair_design adds have no parasitics (EST-0027), so a slew
 # miss on an extracted wire can outlast it. The driver of each pin still over
 # its limit is swapped for the next stronger cell of its kind, which keeps
