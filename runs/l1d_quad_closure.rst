@@ -40,9 +40,10 @@ Port budgets
 
 The former budgets gave every input 20 ps minimum and 778 ps maximum. Hold
 repair then put an HB4xp67 behind nearly every input (912 delay cells in
-all), while the spine's real paths arrive at some inputs up to 190 ps later
-than 778 ps. In flat timing those cells cost the ``wr_select``-like inputs of
-``u_quad1`` and ``u_quad3`` their setup (-25.3 ps at SS). Each input bus now
+all), while the spine's real paths arrive at some inputs up to 193 ps later
+than 778 ps. In flat timing those cells cost input registers of ``u_quad1``
+and ``u_quad3`` their setup (-25.3 ps at SS; ``u_quad3/wr_select_q_reg``
+sat behind an HB4xp67 of 169.5 ps). Each input bus now
 has a budget from the spine's real paths, measured in flat timing of the
 second top build (earliest arrival at FF less 10 ps, latest at SS plus
 10 ps, over the four placements, counted from the quadrant's mean clock
@@ -69,11 +70,12 @@ put BUFx2 repeaters on long routed wires, which came back with up to
 455 ps of slew. It now uses no BUFx2. The new ECO stage (``make quad-eco``,
 ``5_eco.odb`` from ``5_repair.odb``) extracts the repaired database in a
 session of its own, reads that SPEF at both corners, and sources
-``flow/l1d_quad/eco.tcl``. The quadrant's edits are repair without BUFx2,
-then delay cells on failing setup paths stepped down (HB4xp67 to HB3xp67
-and so on) while their endpoints keep 6 ps of hold, then hold repair, then
-the driver of every pin still over the slew limit swapped for the next
-stronger cell of its kind, which keeps the routed wire. Only new and resized
+``flow/l1d_quad/eco.tcl``. The quadrant's edits are repair of slew, setup
+and hold without BUFx2, then delay cells on failing setup paths stepped
+down (HB4xp67 to HB3xp67 and so on) while their endpoints keep 6 ps of
+hold, then a cell of its own for each D pin still under the hold margin
+(below), then the driver of every pin still over the slew limit swapped for
+the next stronger cell of its kind, which keeps the routed wire. Only new and resized
 cells are legalized and only their nets routed again. A block without
 edits passes through unchanged. On the global-route database the stepping
 took 73 setup misses to 2, and on the former routed database the swaps took
@@ -163,7 +165,7 @@ budgets, under which the input misses were hidden. The latest flop stays at
 The make targets were not run through in one go: the repair stage ran from
 ``make quad-final``, and the ECO and final stages were then run by hand in
 a copy of the build folder, because the fix to the incremental step would
-otherwise have started repair again. The lead's clean build runs every
+otherwise have started repair again. A clean build runs every
 stage from the committed scripts.
 
 Open
