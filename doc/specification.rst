@@ -636,9 +636,9 @@ maximum is 70% of its period.
 ``scan_en`` is held by case analysis in both modes and keeps 20 and
 778 ps. The figures come from flat timing of the top's second build with
 the quadrant it was built on, both with extracted parasitics, and rest on
-the typical-only SRAM views, so they are estimates. The spine's flops
-arrive on average 13.3 ps before the quadrant's at FF and 17.1 ps before
-at SS.
+the typical-only SRAM views, so they are estimates. On average the
+spine's flops are clocked about 13 ps ahead of the quadrant's at FF and
+16 ps ahead at SS.
 
 The outputs keep a maximum of 70% of the period and a minimum of 0 ps. In
 the same flat timing the spine needed at most about 320 ps after a data
