@@ -499,10 +499,13 @@ the assembled top with extracted parasitics at both corners confirms it.
 Power grid and IR drop
 ======================
 
-The SRAMs alone draw 72 x 3 mW = 216 mW, about 310 mA in each rail at the
-nominal 0.7 V. Over the 0.0821 mm² die that is 2.6 W/mm², and over a
-quadrant's data columns with their channels (55.5 x 137.3 um holding 16
-arrays) 6.3 W/mm².
+Sign-off counts each SRAM at its kit view's own power on the workload: 4.97
+mW for a data array and 2.55 mW for a tag array, 84.6 mW in each quadrant
+and 339 mW for all 72. With the quadrant's logic (6.2 mW) a quadrant draws
+about 91 mW, and the top about 372 mW, 530 mA in each rail at the nominal
+0.7 V. These figures rest on the typical-only SRAM views and are
+estimates. A quadrant's data columns with their channels (55.5 x 137.3 um
+holding 16 arrays) draw 79.5 mW, 14.9 uA/um² in each rail.
 
 The static drop is held to 3% per rail, 21 mV at 0.7 V. The quadrant's
 grid hangs below the top's, so their drops add, and the limit is shared as
@@ -524,15 +527,77 @@ grid hangs below the top's, so their drops add, and the limit is shared as
        quadrants down to their M6 pins, an M8 mesh and M9 straps.
 
 The top is fed, as by the core's bumps, at points on the M9 straps of each
-rail, 35 um apart in both directions. That gives about 67 feed points per
-rail over the die (the placed grid has 63 for VDD and 64 for VSS), each
-carrying about 4.6 mA, so the top's share of 14 mV
-allows about 3 ohm from a feed point to the quadrant pins it serves. At a
-50 um pitch there are half as many points and each serves twice the area,
-which roughly doubles the top's drop, so a grid that meets 2% at 35 um
-would reach about 4% at 50 um.
-Cells add to the SRAM current, and the IR runs at both levels measure the
-drops against their shares.
+rail, 35 um apart in both directions, 63 bumps for VDD and 64 for VSS. A
+bump's 16 um pad lies along its strap, so between two bumps of one strap
+11.5 um of strap on either side carry the current of their share of the
+bump cell. Over the quadrants the current runs across the rows in M8, in
+parallel with the quadrant's M6 pins, and along the columns in M9, in
+parallel with the M7 stubs. The M7 stubs are at the widest width that the
+kit's M7 width table allows (0.544 um) and at the pitch of the quadrant's
+M6 straps, so that each stub crosses every strap of its rail. M8 and M9
+are at the deck's maximum width of 2 um, so the M8 pitch is what sets the
+drop across the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 18 18
+
+   * - Layer, direction
+     - Straps of one rail
+     - Sheet of one rail (ohm/sq)
+     - Span (um)
+     - Drop at 14.9 uA/um² (mV)
+   * - M9, along the columns
+     - 2.0 um every 35 um (was 1.6)
+     - 7.0 (was 8.8)
+     -
+     -
+   * - M7 stubs, along the columns
+     - 0.544 um every 5.4 um
+     - 4.0
+     -
+     -
+   * - M9 and M7 together
+     -
+     - 2.5 (was 2.7)
+     - 11.5
+     - 2.5 (was 2.7)
+   * - M8, across the rows
+     - 2.0 um every 8.75 um (was 1.6 every 17.5)
+     - 1.75 (was 4.4)
+     -
+     -
+   * - Quadrant M6 pins, across the rows
+     - 0.288 um every 5.4 um
+     - 7.1
+     -
+     -
+   * - M8 and M6 together
+     -
+     - 1.4 (was 2.7)
+     - 17.5
+     - 3.2 (was 6.2)
+   * - V6, stub to quadrant strap
+     - 6 cuts a crossing, one crossing per 29 um²
+     - 1.4 ohm a crossing
+     -
+     - 0.6
+
+The sheet of one rail is the layer's 0.4 ohm/sq times the pitch over the
+width, and the drop along a span L is J L² R / 2. The via arrays between M7,
+M8 and M9 fill each crossing at the kit's cut pitch and add less than 0.2
+mV. The hand figures leave out the crowding of current near the pads, so
+the IR runs at both levels, not these figures, measure the drops against
+their shares. Sign-off spreads a quadrant's power evenly over its supply
+pins, which reads the quadrant's mean density (9.2 uA/um²) rather than the
+data columns'.
+
+On the second top build with this grid put in place of the old one, and
+each quadrant at an estimated 90.9 mW, sign-off's drop fell from 2.12% (14.9
+mV, at ``u_quad1``) to 1.35% on VDD and from 1.87% (13.1 mV, at ``u_quad1``)
+to 1.22% on VSS. The worst point then lies in the spine (9.5 mV at a clock
+tap beside the upper quadrants on VDD, 8.6 mV at a port cell by the bottom
+edge on VSS), and the quadrants' own pins are at 8.7 and 7.7 mV.
 
 Scan
 ====
