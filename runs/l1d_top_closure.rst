@@ -1,0 +1,160 @@
+Top level closure: grid, port hold and spine repeaters
+======================================================
+
+The third build of the top ``l1d`` ran from the floorplan to GDS with make
+(``make THREADS=4 top-gds``) on the same quadrant views as the second build,
+after three changes in the top's own flow. All figures rest on the
+typical-only SRAM views and are estimates. The quadrant's power under the
+new limits has no sign-off run of its own yet, so the top's IR runs below
+count each quadrant at 90.9 mW: its 18 SRAMs at their kit view's power on
+the workload (84.6 mW, from the quadrant's last power report) and its logic
+at that report's 6.2 mW.
+
+Power grid
+----------
+
+The second build's grid over the quadrants had M8 straps of 1.6 um every
+17.5 um and M9 straps of 1.6 um. Its drop, counted at the new power on the
+second build, failed the top's 2% on VDD, worst at the middle of ``u_quad1``:
+
+::
+
+   fail drop/VDD: 2.1216 % (at most 2), 14.9 mV at u_quad1 (50.112, 85.605)
+   drop/VSS: 1.8676 % (at most 2), 13.1 mV at u_quad1 (50.112, 85.221)
+
+Across the rows, M8 carried half the drop. The M8 straps are now 2 um (the
+deck's maximum) every 8.75 um, and the M9 straps 2 um. The M7 stubs were
+already at the widest width of the kit's M7 width table. The derivation is
+in the Design Specification, section Power grid and IR drop. The bump
+points did not move (``make top-bumps`` wrote the same file). The new grid,
+put in place of the old one on the second build's routed database, gave:
+
+::
+
+   drop/VDD: 1.354 % (at most 2), 9.48 mV at clock_tap_upper_narrow_gates (137.052, 245.43)
+   drop/VSS: 1.2231 % (at most 2), 8.56 mV at _13292_ (101.493, 27)
+
+The quadrants' own pins are then at 8.7 mV (VDD) and 7.7 mV (VSS), and the
+worst point has moved into the spine.
+
+Hold at the core inputs
+-----------------------
+
+The second build missed hold at the fast corner by 9.8 ps on five load
+inputs (``ld0_addr[3]`` into ``g_load[0].u_load_port.addr[3]_reg``). The
+inputs have a minimum input delay of 0 against the register at the mean
+clock arrival, and the port registers of the lower load port are clocked
+33 ps after it at the fast corner. The path is one input buffer. The flow,
+with both corners in one session, chose another reference register and
+read +6.1 ps. An ECO session on the second build's repaired database, with
+parasitics extracted by the sign-off rules, still found no hold violation
+with the constraints as written, and found the same path at -24.8 ps once
+an extra input delay 15 ps earlier was added to the core inputs (``ld0_*``,
+``ld1_*``, ``st_*``, ``rl_*``, ``wt_*``), which is sign-off's -9.8 ps. The
+repair therefore works against that added delay, set with ``-add_delay`` in
+the repairing session only.
+
+Third build: spine repeaters and port hold at the clock stage
+-------------------------------------------------------------
+
+The second build's 13 pins over the 320 ps slew limit at the slow corner
+are the drivers of load address nets that reach all four quadrants (about
+300 um of spine) and two input buffers at the left edge that reach a
+quadrant pin about 200 um away. A third build ran from the floorplan with
+two additions to the clock stage. Before the tree, every signal net whose
+pins span more than 150 um got a BUFx6f repeater: at the channel in the
+spine for a net that reaches both quadrant rows, driving the row away from
+the driver, or half way to the loads more than 100 um from the driver,
+moved to the nearest point of the spine or the channel (414 repeaters).
+After the normal hold repair (281 buffers), the core inputs were repaired
+again against an input delay 25 ps earlier (453 buffers on 461 endpoints).
+Design repair after the tree still found 104 nets over its 20% slew margin
+and added 170 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - second build, setup SS (ps)
+     - hold FF (ps)
+     - third build, setup SS (ps)
+     - hold FF (ps)
+   * - clock tree
+     - +4.6
+     - +5.5
+     - 0.0
+     - +4.1 (core inputs 25 ps pessimistic)
+   * - global route (0 overflow)
+     - +10.2
+     - +6.1
+     - +12.1
+     - +6.1
+   * - detailed route, extracted
+     - -7.2
+     - -3.1
+     - -33.7
+     - +0.2 (-9.5 at SS)
+   * - first repair round, before rerouting
+     - +12.9
+     - +4.1
+     - +10.2
+     - not reported
+
+Detailed route converged to 0 markers in five rounds (about 37 minutes on
+4 threads). The first repair round then resized 30 cells and added 66 hold
+buffers, and its incremental detailed route stopped:
+
+::
+
+   [ERROR DRT-1231] Pin u_store_queue.tail_data\[18\]_reg/SI does not have access point
+
+The cause was not found in the time left. Every repeater of a net that
+reaches both rows was placed at one point, the spine at the channel, and
+their legalization crowds the cells there, which may leave such a pin
+without access. The clock stage changes were therefore not kept, and the
+spine repeaters and the core inputs' hold stay open in the flow. The
+change is kept outside the repository for the next attempt, which should
+spread the repeaters along the channel and the spine.
+
+ECO stage
+---------
+
+``flow/l1d/eco.tcl`` holds the top's edits for the ECO stage between repair
+and final, which reads the repaired database with parasitics extracted by
+the sign-off rules. It repeats design repair without BUFx2, setup repair
+with a 10 ps margin and hold repair with 6 ps, and then hold repair of the
+core inputs against an input delay 15 ps earlier. It was run by hand with
+that stage's scripts on the second build's repaired database:
+
+::
+
+   slow setup worst 12.9 ps, total 0.0 ps
+   fast hold worst 6.1 ps, total 0.0 ps
+   [INFO RSZ-0034] Found 13 slew violations.
+   [INFO RSZ-0039] Resized 2 instances.
+   [INFO RSZ-0046] Found 136 endpoints with hold violations.
+       0 |  0 |   0 | 0 | +0.0% | -24.792 | -824.612 | g_load[0].u_load_port.addr[3]_reg/D
+   final |  0 | 126 | 0 | +0.0% |   6.001 |    0.000 | u_poison.watch_line[32]_reg/D
+
+The ECO session sees sign-off's 13 slew pins exactly, but design repair
+only resized two drivers, so the slew limit stays open. Its incremental
+detailed route started from 8,854 markers after the first round.
+When this record was written, that route was in its second round (2,407
+markers at 80%), so the ECO's routed result and its sign-off are not yet
+known.
+
+Unchecked and open
+------------------
+
+- The IR figures above come from the new grid put on the second build's
+  routed database, not from a build made with it, and count the quadrant
+  at an estimated 90.9 mW, since the quadrant has no sign-off run under
+  the new limits yet.
+- No whole sign-off ran on a build with the new grid. Its M8 straps are at
+  the deck's maximum width of 2 um with 2.375 um between rails, and drc has
+  not judged them.
+- Hold at the core inputs and the 13 slew pins stay open in the flow up to
+  the repair rounds. The ECO stage closes the hold on the second build's
+  database before rerouting. Its effect on slew is two resized drivers.
+- The third build's clock stage changes (spine repeaters, port hold) were
+  not kept after DRT-1231.
