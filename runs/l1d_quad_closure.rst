@@ -168,6 +168,31 @@ a copy of the build folder, because the fix to the incremental step would
 otherwise have started repair again. A clean build runs every
 stage from the committed scripts.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` for ``func_SS`` and ``func_FF`` with this final
+quadrant (netlist and SPEF) under the unchanged second top build, which
+was floorplanned and timed with the former quadrant's views, so the top's
+own repair has not seen the new quadrant:
+
+::
+
+   PASS func_SS setup: WNS 15.1 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 11.5 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS insertion: min 470.0, mean 522.6, max 558.3 ps at quad_rst_n[1]_reg/CLK
+   PASS func_SS skew: 88.3 ps, 470.0 to 558.3 ps (limit 100 ps)
+   PASS func_FF setup: WNS 207.7 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   FAIL func_FF hold: WNS -3.7 ps, TNS -3.7 ps, 1 failing endpoint (limit 0 ps)
+   PASS func_FF skew: 68.6 ps, 295.4 to 364.0 ps (limit 100 ps)
+
+Against the Flat timing record's last row (setup -25.3 ps, hold -2.3 ps,
+skew 120.1 ps at SS) the input registers of ``u_quad1`` and ``u_quad3`` now
+meet setup, and each quadrant spans 493.0 to 555.0 ps at SS, so the skew
+across both levels is set by the top's own flops (470.0 to 558.3 ps). The
+one hold miss at FF is the top's (``ld0_addr[3]`` to
+``g_load[0].u_load_port.addr[3]_reg``). The shift sessions were not run.
+
 Open
 ----
 
@@ -180,10 +205,7 @@ Open
   side of an input window loses the reference's derate spread (about 18 ps
   at SS). Budgets derived net of that spread would leave the inputs room
   for their hold cells.
-* Flat timing with this quadrant and a top built on its views has not been
-  run, so the skew across both levels (100 ps) and the -25.3 ps at the
-  inputs of ``u_quad1`` and ``u_quad3`` are not yet judged. Inside the
-  quadrant the skew is 51.9 ps against the 75 ps aim.
+* Flat timing with a top built on this quadrant's views has not been run.
 * The output budgets were kept. In the flat timing of the second top build
   the spine needed at most about 320 ps after a data output and its
   shortest path after an output, counted from the mean, was 30 ps, but the
