@@ -139,9 +139,9 @@ that stage's scripts on the second build's repaired database:
 The ECO session sees sign-off's 13 slew pins exactly, but design repair
 only resized two drivers, so the slew limit stays open. Its incremental
 detailed route started from 8,854 markers after the first round.
-When this record was written, that route was in its second round (2,407
-markers at 80%), so the ECO's routed result and its sign-off are not yet
-known.
+It converged to 0 markers (about 28 minutes on 4 threads, from the start
+of the stage), and the stage ended normally. Sign-off has not yet run on
+its result.
 
 Unchecked and open
 ------------------
