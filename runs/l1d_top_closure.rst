@@ -140,8 +140,42 @@ The ECO session sees sign-off's 13 slew pins exactly, but design repair
 only resized two drivers, so the slew limit stays open. Its incremental
 detailed route started from 8,854 markers after the first round.
 It converged to 0 markers (about 28 minutes on 4 threads, from the start
-of the stage), and the stage ended normally. Sign-off has not yet run on
-its result.
+of the stage), and the stage ended normally. Sign-off's slack and
+electrical checks on the ECO's database (``--only slack,electrical``, run
+after the commit of the ECO edits):
+
+::
+
+   FAIL  slack        36 of 37 items passed, 104 s
+           fail pending/hold/*: nothing fails under the pending row l1d:slack:hold/*: remove the row
+   OPEN  electrical   11 of 13 items passed, 104 s
+           fail slew/func/SS: 10 pins over; worst _20543_/Y 0.3389 ns (at most 0.32), _20525_/Y 0.3373 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second build (sign-off)
+     - after the ECO (sign-off)
+   * - setup at SS (ps)
+     - +1.9
+     - +1.0
+   * - hold at FF (ps)
+     - -9.8 (``ld0_addr[3]``)
+     - +4.2 (``u_write_through_queue.tail_data[164]_reg``)
+   * - hold at TT (ps)
+     - -2.5
+     - +11.5
+   * - hold at SS (ps)
+     - +3.2
+     - +18.5
+   * - pins over the slew limit at SS
+     - 13 (worst 349.3 ps)
+     - 10 (worst 338.9 ps)
+
+The core inputs no longer appear among the ten worst hold paths at FF. The
+worst setup path is the same as before (``u_core_reset.stage2_reg`` to
+``ld0_resp_valid``).
 
 Unchecked and open
 ------------------
@@ -155,6 +189,7 @@ Unchecked and open
   not judged them.
 - Hold at the core inputs and the 13 slew pins stay open in the flow up to
   the repair rounds. The ECO stage closes the hold on the second build's
-  database before rerouting. Its effect on slew is two resized drivers.
+  database, and leaves 10 slew pins over the limit.
+- Flat timing did not run on the ECO's database.
 - The third build's clock stage changes (spine repeaters, port hold) were
   not kept after DRT-1231.
