@@ -592,12 +592,13 @@ their shares. Sign-off spreads a quadrant's power evenly over its supply
 pins, which reads the quadrant's mean density (9.2 uA/um²) rather than the
 data columns'.
 
-On the second top build with this grid put in place of the old one, and
-each quadrant at an estimated 90.9 mW, sign-off's drop fell from 2.12% (14.9
-mV, at ``u_quad1``) to 1.35% on VDD and from 1.87% (13.1 mV, at ``u_quad1``)
-to 1.22% on VSS. The worst point then lies in the spine (9.5 mV at a clock
-tap beside the upper quadrants on VDD, 8.6 mV at a port cell by the bottom
-edge on VSS), and the quadrants' own pins are at 8.7 and 7.7 mV.
+With each quadrant at an estimated 90.9 mW, sign-off's drop on the second
+top build was 2.12% on VDD (14.9 mV, at ``u_quad1``) and 1.87% on VSS
+(13.1 mV, at ``u_quad1``). On the routed third build, whose floorplan has
+this grid, it was 1.27% on VDD (8.9 mV at a clock tap beside the upper
+quadrants) and 1.25% on VSS (8.8 mV at a response register by the bottom
+edge). The quadrants' own pins are then at 8.7 and 7.7 mV, and the worst
+point lies in the spine.
 
 Scan
 ====

@@ -35,7 +35,14 @@ put in place of the old one on the second build's routed database, gave:
    drop/VSS: 1.2231 % (at most 2), 8.56 mV at _13292_ (101.493, 27)
 
 The quadrants' own pins are then at 8.7 mV (VDD) and 7.7 mV (VSS), and the
-worst point has moved into the spine.
+worst point has moved into the spine. The third build below has this grid
+from its floorplan on. Sign-off's ir on its routed database, before the
+repair rounds and with the same quadrant power, confirms it:
+
+::
+
+   drop/VDD: 1.269 % (at most 2), 8.88 mV at clock_tap_upper_narrow_gates (136.836, 246.51)
+   drop/VSS: 1.2501 % (at most 2), 8.75 mV at u_response.g_port[0].data[95]_reg (102.087, 27.54)
 
 Hold at the core inputs
 -----------------------
@@ -108,13 +115,30 @@ buffers, and its incremental detailed route stopped:
 
    [ERROR DRT-1231] Pin u_store_queue.tail_data\[18\]_reg/SI does not have access point
 
-The cause was not found in the time left. Every repeater of a net that
-reaches both rows was placed at one point, the spine at the channel, and
-their legalization crowds the cells there, which may leave such a pin
-without access. The clock stage changes were therefore not kept, and the
-spine repeaters and the core inputs' hold stay open in the flow. The
-change is kept outside the repository for the next attempt, which should
-spread the repeaters along the channel and the spine.
+The clock stage changes were therefore not kept before the deadline of
+this build, and the spine repeaters and the core inputs' hold stay open in
+the flow. Read afterwards, the register stands at (124.25, 158.49), the
+middle of the spine at the channel. Every repeater of a net that reaches
+both rows was placed at that one point, and legalization spread them from
+92 to 228 um in y with 97 of the 414 within 5 um of the register, so the
+crowding there is the likely cause. A next attempt should spread the
+repeaters along the spine, each nearer its own net's route.
+
+Sign-off's slack and electrical checks on the third build's routed
+database, before any repair round, show what the two changes did:
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 253 s
+           fail pending/slew/*: nothing fails under the pending row l1d:electrical:slew/*: remove the row
+   fail setup/func/SS: -0.03369 ns (at least 0), u_store_queue.queue_valid[0]_reg/QN to u_quad3/wr_data[20]; 28 of 9815 endpoints miss
+   fail hold/func/SS: -0.007835 ns (at least 0), scan_in[34] to u_response.array_rdata[21]_reg/SI; 6 of 9805 endpoints miss
+   fail hold/func/FF: -0.000683 ns (at least 0), scan_in[34] to u_response.array_rdata[21]_reg/SI; 1 of 9805 endpoints miss
+
+No pin is over the slew limit, against 13 on the second build after its
+repair rounds, and no core input is among the hold misses. The setup and
+hold misses are those that the repair rounds were about to mend (the flow
+read -33.7 ps of setup, and +10.2 ps after its first round's resizing).
 
 ECO stage
 ---------
@@ -180,10 +204,9 @@ worst setup path is the same as before (``u_core_reset.stage2_reg`` to
 Unchecked and open
 ------------------
 
-- The IR figures above come from the new grid put on the second build's
-  routed database, not from a build made with it, and count the quadrant
-  at an estimated 90.9 mW, since the quadrant has no sign-off run under
-  the new limits yet.
+- The IR figures count the quadrant at an estimated 90.9 mW, since the
+  quadrant has no sign-off run under the new limits yet. The third build's
+  figure is from its routed database before repair, not from a final one.
 - No whole sign-off ran on a build with the new grid. Its M8 straps are at
   the deck's maximum width of 2 um with 2.375 um between rails, and drc has
   not judged them.
@@ -192,4 +215,6 @@ Unchecked and open
   database, and leaves 10 slew pins over the limit.
 - Flat timing did not run on the ECO's database.
 - The third build's clock stage changes (spine repeaters, port hold) were
-  not kept after DRT-1231.
+  not kept after DRT-1231. They cleared every slew pin and the core inputs'
+  hold at sign-off on the routed database, so they are worth a second
+  attempt with the repeaters spread.
