@@ -8,7 +8,10 @@ typical-only SRAM views and are estimates. The quadrant's power under the
 new limits has no sign-off run of its own yet, so the top's IR runs below
 count each quadrant at 90.9 mW: its 18 SRAMs at their kit view's power on
 the workload (84.6 mW, from the quadrant's last power report) and its logic
-at that report's 6.2 mW.
+at that report's 6.2 mW. Those runs used a scratch copy of the project
+whose configuration adds ``power.macro_mw.l1d_quad = 90.9`` and points
+``files.odb`` at the database under test. The slack and electrical runs
+below used the same copies, and their figures do not depend on power.
 
 Power grid
 ----------
