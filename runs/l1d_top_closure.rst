@@ -1,9 +1,11 @@
 Top level closure: grid, port hold and spine repeaters
 ======================================================
 
-The third build of the top ``l1d`` ran from the floorplan to GDS with make
+The third build of the top ``l1d`` ran with make from the floorplan
 (``make THREADS=4 top-gds``) on the same quadrant views as the second build,
-after three changes in the top's own flow. All figures rest on the
+with a new power grid and two additions to the clock stage, and stopped in
+its first repair round. The grid was kept and the clock stage additions
+were not. The ECO edits were tried on the second build. All figures rest on the
 typical-only SRAM views and are estimates. The quadrant's power under the
 new limits has no sign-off run of its own yet, so the top's IR runs below
 count each quadrant at 90.9 mW: its 18 SRAMs at their kit view's power on
