@@ -212,9 +212,12 @@ Unchecked and open
 - The IR figures count the quadrant at an estimated 90.9 mW, since the
   quadrant has no sign-off run under the new limits yet. The third build's
   figure is from its routed database before repair, not from a final one.
-- No whole sign-off ran on a build with the new grid. Its M8 straps are at
-  the deck's maximum width of 2 um with 2.375 um between rails, and drc has
-  not judged them.
+- No whole sign-off ran on a build with the new grid. Sign-off's drc, on a
+  GDS streamed by the flow's stream script from the third build's routed
+  database (no fill, quadrant GDS merged), passed on its 172 sampled
+  windows in 2,583 s on two cores. Its unjudged markers rose from 71,916
+  to 111,065, mostly V7.M8.AUX.2 (77,303), a rule that stock blocks break
+  too, on the twice as many M7 to M8 via arrays.
 - Hold at the core inputs and the 13 slew pins stay open in the flow up to
   the repair rounds. The ECO stage closes the hold on the second build's
   database, and leaves 10 slew pins over the limit.
