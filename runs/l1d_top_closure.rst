@@ -216,8 +216,10 @@ Unchecked and open
   GDS streamed by the flow's stream script from the third build's routed
   database (no fill, quadrant GDS merged), passed on its 172 sampled
   windows in 2,583 s on two cores. Its unjudged markers rose from 71,916
-  to 111,065, mostly V7.M8.AUX.2 (77,303), a rule that stock blocks break
-  too, on the twice as many M7 to M8 via arrays.
+  to 111,065 (the second build's count was on its final GDS, with fill),
+  77,303 of them V7.M8.AUX.2, a rule that stock blocks break too. The
+  doubled M8 straps carry twice as many M7 to M8 via arrays, which likely
+  accounts for most of the rise. The old count was not broken down by rule.
 - Hold at the core inputs and the 13 slew pins stay open in the flow up to
   the repair rounds. The ECO stage closes the hold on the second build's
   database, and leaves 10 slew pins over the limit.
