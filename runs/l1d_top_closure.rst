@@ -1,14 +1,19 @@
 Top level closure: grid, port hold and spine repeaters
 ======================================================
 
-The third build of the top ``l1d`` ran from the floorplan to GDS with make
+The third build of the top ``l1d`` ran with make from the floorplan
 (``make THREADS=4 top-gds``) on the same quadrant views as the second build,
-after three changes in the top's own flow. All figures rest on the
+with a new power grid and two additions to the clock stage, and stopped in
+its first repair round. The grid was kept and the clock stage additions
+were not. The ECO edits were tried on the second build. All figures rest on the
 typical-only SRAM views and are estimates. The quadrant's power under the
 new limits has no sign-off run of its own yet, so the top's IR runs below
 count each quadrant at 90.9 mW: its 18 SRAMs at their kit view's power on
 the workload (84.6 mW, from the quadrant's last power report) and its logic
-at that report's 6.2 mW.
+at that report's 6.2 mW. Those runs used a scratch copy of the project
+whose configuration adds ``power.macro_mw.l1d_quad = 90.9`` and points
+``files.odb`` at the database under test. The slack and electrical runs
+below used the same copies, and their figures do not depend on power.
 
 Power grid
 ----------
@@ -35,7 +40,14 @@ put in place of the old one on the second build's routed database, gave:
    drop/VSS: 1.2231 % (at most 2), 8.56 mV at _13292_ (101.493, 27)
 
 The quadrants' own pins are then at 8.7 mV (VDD) and 7.7 mV (VSS), and the
-worst point has moved into the spine.
+worst point has moved into the spine. The third build below has this grid
+from its floorplan on. Sign-off's ir on its routed database, before the
+repair rounds and with the same quadrant power, confirms it:
+
+::
+
+   drop/VDD: 1.269 % (at most 2), 8.88 mV at clock_tap_upper_narrow_gates (136.836, 246.51)
+   drop/VSS: 1.2501 % (at most 2), 8.75 mV at u_response.g_port[0].data[95]_reg (102.087, 27.54)
 
 Hold at the core inputs
 -----------------------
@@ -108,13 +120,30 @@ buffers, and its incremental detailed route stopped:
 
    [ERROR DRT-1231] Pin u_store_queue.tail_data\[18\]_reg/SI does not have access point
 
-The cause was not found in the time left. Every repeater of a net that
-reaches both rows was placed at one point, the spine at the channel, and
-their legalization crowds the cells there, which may leave such a pin
-without access. The clock stage changes were therefore not kept, and the
-spine repeaters and the core inputs' hold stay open in the flow. The
-change is kept outside the repository for the next attempt, which should
-spread the repeaters along the channel and the spine.
+The clock stage changes were therefore not kept before the deadline of
+this build, and the spine repeaters and the core inputs' hold stay open in
+the flow. Read afterwards, the register stands at (124.25, 158.49), the
+middle of the spine at the channel. Every repeater of a net that reaches
+both rows was placed at that one point, and legalization spread them from
+92 to 228 um in y with 97 of the 414 within 5 um of the register, so the
+crowding there is the likely cause. A next attempt should spread the
+repeaters along the spine, each nearer its own net's route.
+
+Sign-off's slack and electrical checks on the third build's routed
+database, before any repair round, show what the two changes did:
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 253 s
+           fail pending/slew/*: nothing fails under the pending row l1d:electrical:slew/*: remove the row
+   fail setup/func/SS: -0.03369 ns (at least 0), u_store_queue.queue_valid[0]_reg/QN to u_quad3/wr_data[20]; 28 of 9815 endpoints miss
+   fail hold/func/SS: -0.007835 ns (at least 0), scan_in[34] to u_response.array_rdata[21]_reg/SI; 6 of 9805 endpoints miss
+   fail hold/func/FF: -0.000683 ns (at least 0), scan_in[34] to u_response.array_rdata[21]_reg/SI; 1 of 9805 endpoints miss
+
+No pin is over the slew limit, against 13 on the second build after its
+repair rounds, and no core input is among the hold misses. The setup and
+hold misses are those that the repair rounds were about to mend (the flow
+read -33.7 ps of setup, and +10.2 ps after its first round's resizing).
 
 ECO stage
 ---------
@@ -139,22 +168,63 @@ that stage's scripts on the second build's repaired database:
 The ECO session sees sign-off's 13 slew pins exactly, but design repair
 only resized two drivers, so the slew limit stays open. Its incremental
 detailed route started from 8,854 markers after the first round.
-When this record was written, that route was in its second round (2,407
-markers at 80%), so the ECO's routed result and its sign-off are not yet
-known.
+It converged to 0 markers (about 28 minutes on 4 threads, from the start
+of the stage), and the stage ended normally. Sign-off's slack and
+electrical checks on the ECO's database (``--only slack,electrical``, run
+after the commit of the ECO edits):
+
+::
+
+   FAIL  slack        36 of 37 items passed, 104 s
+           fail pending/hold/*: nothing fails under the pending row l1d:slack:hold/*: remove the row
+   OPEN  electrical   11 of 13 items passed, 104 s
+           fail slew/func/SS: 10 pins over; worst _20543_/Y 0.3389 ns (at most 0.32), _20525_/Y 0.3373 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second build (sign-off)
+     - after the ECO (sign-off)
+   * - setup at SS (ps)
+     - +1.9
+     - +1.0
+   * - hold at FF (ps)
+     - -9.8 (``ld0_addr[3]``)
+     - +4.2 (``u_write_through_queue.tail_data[164]_reg``)
+   * - hold at TT (ps)
+     - -2.5
+     - +11.5
+   * - hold at SS (ps)
+     - +3.2
+     - +18.5
+   * - pins over the slew limit at SS
+     - 13 (worst 349.3 ps)
+     - 10 (worst 338.9 ps)
+
+The core inputs no longer appear among the ten worst hold paths at FF. The
+worst setup path is the same as before (``u_core_reset.stage2_reg`` to
+``ld0_resp_valid``).
 
 Unchecked and open
 ------------------
 
-- The IR figures above come from the new grid put on the second build's
-  routed database, not from a build made with it, and count the quadrant
-  at an estimated 90.9 mW, since the quadrant has no sign-off run under
-  the new limits yet.
-- No whole sign-off ran on a build with the new grid. Its M8 straps are at
-  the deck's maximum width of 2 um with 2.375 um between rails, and drc has
-  not judged them.
+- The IR figures count the quadrant at an estimated 90.9 mW, since the
+  quadrant has no sign-off run under the new limits yet. The third build's
+  figure is from its routed database before repair, not from a final one.
+- No whole sign-off ran on a build with the new grid. Sign-off's drc, on a
+  GDS streamed by the flow's stream script from the third build's routed
+  database (no fill, quadrant GDS merged), passed on its 172 sampled
+  windows in 2,583 s on two cores. Its unjudged markers rose from 71,916
+  to 111,065 (the second build's count was on its final GDS, with fill),
+  77,303 of them V7.M8.AUX.2, a rule that stock blocks break too. The
+  doubled M8 straps carry twice as many M7 to M8 via arrays, which likely
+  accounts for most of the rise. The old count was not broken down by rule.
 - Hold at the core inputs and the 13 slew pins stay open in the flow up to
   the repair rounds. The ECO stage closes the hold on the second build's
-  database before rerouting. Its effect on slew is two resized drivers.
+  database, and leaves 10 slew pins over the limit.
+- Flat timing did not run on the ECO's database.
 - The third build's clock stage changes (spine repeaters, port hold) were
-  not kept after DRT-1231.
+  not kept after DRT-1231. They cleared every slew pin and the core inputs'
+  hold at sign-off on the routed database, so they are worth a second
+  attempt with the repeaters spread.
