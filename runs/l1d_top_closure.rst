@@ -206,6 +206,21 @@ The core inputs no longer appear among the ten worst hold paths at FF. The
 worst setup path is the same as before (``u_core_reset.stage2_reg`` to
 ``ld0_resp_valid``).
 
+Flat timing (``scripts/flat_timing.sh``, func at SS and FF) on the ECO's
+sign-off netlist and parasitics, with the routed quadrant's netlist and SPEF
+under each quadrant:
+
+::
+
+   FAIL func_SS setup: WNS -26.1 ps, TNS -172.9 ps, 19 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 18.5 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   FAIL func_SS skew: 122.6 ps, 455.8 to 578.4 ps (limit 100 ps)
+   PASS func_FF hold: WNS 4.2 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+
+Hold across both levels now passes at FF (-2.3 ps on the second build).
+Setup (-25.3 ps before) and skew (120.1 ps before) stay open for the
+reasons given in the record of flat timing.
+
 Unchecked and open
 ------------------
 
@@ -223,7 +238,7 @@ Unchecked and open
 - Hold at the core inputs and the 13 slew pins stay open in the flow up to
   the repair rounds. The ECO stage closes the hold on the second build's
   database, and leaves 10 slew pins over the limit.
-- Flat timing did not run on the ECO's database.
+- Flat timing ran on the ECO's database in func mode only, not in shift.
 - The third build's clock stage changes (spine repeaters, port hold) were
   not kept after DRT-1231. They cleared every slew pin and the core inputs'
   hold at sign-off on the routed database, so they are worth a second
