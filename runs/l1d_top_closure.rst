@@ -27,11 +27,11 @@ second build, failed the top's 2% on VDD, worst at the middle of ``u_quad1``:
    fail drop/VDD: 2.1216 % (at most 2), 14.9 mV at u_quad1 (50.112, 85.605)
    drop/VSS: 1.8676 % (at most 2), 13.1 mV at u_quad1 (50.112, 85.221)
 
-Across the rows, M8 carried half the drop. The M8 straps are now 2 um (the
+By the hand estimate, M8 across the rows carried about half the drop. The M8 straps are now 2 um (the
 deck's maximum) every 8.75 um, and the M9 straps 2 um. The M7 stubs were
 already at the widest width of the kit's M7 width table. The derivation is
 in the Design Specification, section Power grid and IR drop. The bump
-points did not move (``make top-bumps`` wrote the same file). The new grid,
+points did not move (``flow/l1d/bumps.tcl`` on the new grid wrote the same file). The new grid,
 put in place of the old one on the second build's routed database, gave:
 
 ::
@@ -57,8 +57,8 @@ inputs (``ld0_addr[3]`` into ``g_load[0].u_load_port.addr[3]_reg``). The
 inputs have a minimum input delay of 0 against the register at the mean
 clock arrival, and the port registers of the lower load port are clocked
 33 ps after it at the fast corner. The path is one input buffer. The flow,
-with both corners in one session, chose another reference register and
-read +6.1 ps. An ECO session on the second build's repaired database, with
+with both corners in one session, read +6.1 ps, most likely because it
+chose another reference register. An ECO session on the second build's repaired database, with
 parasitics extracted by the sign-off rules, still found no hold violation
 with the constraints as written, and found the same path at -24.8 ps once
 an extra input delay 15 ps earlier was added to the core inputs (``ld0_*``,
