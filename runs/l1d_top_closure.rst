@@ -27,11 +27,11 @@ second build, failed the top's 2% on VDD, worst at the middle of ``u_quad1``:
    fail drop/VDD: 2.1216 % (at most 2), 14.9 mV at u_quad1 (50.112, 85.605)
    drop/VSS: 1.8676 % (at most 2), 13.1 mV at u_quad1 (50.112, 85.221)
 
-Across the rows, M8 carried half the drop. The M8 straps are now 2 um (the
+By the hand estimate, M8 across the rows carried about half the drop. The M8 straps are now 2 um (the
 deck's maximum) every 8.75 um, and the M9 straps 2 um. The M7 stubs were
 already at the widest width of the kit's M7 width table. The derivation is
 in the Design Specification, section Power grid and IR drop. The bump
-points did not move (``make top-bumps`` wrote the same file). The new grid,
+points did not move (``flow/l1d/bumps.tcl`` on the new grid wrote the same file). The new grid,
 put in place of the old one on the second build's routed database, gave:
 
 ::
@@ -57,8 +57,8 @@ inputs (``ld0_addr[3]`` into ``g_load[0].u_load_port.addr[3]_reg``). The
 inputs have a minimum input delay of 0 against the register at the mean
 clock arrival, and the port registers of the lower load port are clocked
 33 ps after it at the fast corner. The path is one input buffer. The flow,
-with both corners in one session, chose another reference register and
-read +6.1 ps. An ECO session on the second build's repaired database, with
+with both corners in one session, read +6.1 ps, most likely because it
+chose another reference register. An ECO session on the second build's repaired database, with
 parasitics extracted by the sign-off rules, still found no hold violation
 with the constraints as written, and found the same path at -24.8 ps once
 an extra input delay 15 ps earlier was added to the core inputs (``ld0_*``,
@@ -206,6 +206,21 @@ The core inputs no longer appear among the ten worst hold paths at FF. The
 worst setup path is the same as before (``u_core_reset.stage2_reg`` to
 ``ld0_resp_valid``).
 
+Flat timing (``scripts/flat_timing.sh``, func at SS and FF) on the ECO's
+sign-off netlist and parasitics, with the routed quadrant's netlist and SPEF
+under each quadrant:
+
+::
+
+   FAIL func_SS setup: WNS -26.1 ps, TNS -172.9 ps, 19 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 18.5 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   FAIL func_SS skew: 122.6 ps, 455.8 to 578.4 ps (limit 100 ps)
+   PASS func_FF hold: WNS 4.2 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+
+Hold across both levels now passes at FF (-2.3 ps on the second build).
+Setup (-25.3 ps before) and skew (120.1 ps before) stay open for the
+reasons given in the record of flat timing.
+
 Unchecked and open
 ------------------
 
@@ -223,7 +238,7 @@ Unchecked and open
 - Hold at the core inputs and the 13 slew pins stay open in the flow up to
   the repair rounds. The ECO stage closes the hold on the second build's
   database, and leaves 10 slew pins over the limit.
-- Flat timing did not run on the ECO's database.
+- Flat timing ran on the ECO's database in func mode only, not in shift.
 - The third build's clock stage changes (spine repeaters, port hold) were
   not kept after DRT-1231. They cleared every slew pin and the core inputs'
   hold at sign-off on the routed database, so they are worth a second
