@@ -39,3 +39,11 @@ $(BUILD)/l1d/6_final.gds: $(BUILD)/l1d/stamps/quad_gds
 top-route-image: $(BUILD)/l1d/6_final.odb
 	$(call run_stage,l1d,route_image,QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=$< \
 		IMAGE_FILE=$(CURDIR)/doc/images/l1d_route.png $(OPENROAD) -no_init -no_splash -gui -exit flow/lib/route_image.tcl)
+
+# picture of the routed top with the quadrants and their srams outlined, for the readme
+.PHONY: top-macro-image
+top-macro-image: $(BUILD)/l1d/6_final.def $(BUILD)/l1d_quad/6_final.def $(QUAD_VIEWS)/l1d_quad.lef scripts/macro_image.py
+	@mkdir -p doc/images
+	klayout -zz -rd top_def=$(BUILD)/l1d/6_final.def -rd quad_def=$(BUILD)/l1d_quad/6_final.def \
+		-rd quad_lef=$(abspath $(QUAD_VIEWS)/l1d_quad.lef) -rd image_file=doc/images/l1d_macros.png -rd width=600 \
+		-r scripts/macro_image.py
