@@ -152,3 +152,43 @@ slow and fast corners.
      - not applicable
      - not applicable
      - Flat timing across both levels
+   * - leaves split at the tree, tag branch delayed, input budgets from the spine's paths, ECO stage
+     - ``l1d_quad``
+     - final, sign-off timing, clocks and electrical
+     - -2.8
+     - -2.8
+     - +6.0
+     - 0
+     - 0 router markers
+     - 7,434 (before the ECO)
+     - Quadrant closure
+   * - second top build regridded (M8 2 um every 8.75 um, M9 2 um)
+     - ``l1d``
+     - sign-off ir on the routed database
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not judged
+     - 3,081
+     - Top level closure
+   * - third top build: new grid, 414 spine repeaters and port hold repair at the clock stage
+     - ``l1d``
+     - first repair round, stopped by DRT-1231
+     - -33.7 (before repair)
+     - not recorded
+     - +6.1 (global route)
+     - 0
+     - 0 after detailed route
+     - not recorded
+     - Top level closure
+   * - ECO stage on the second top build's repaired database
+     - ``l1d``
+     - ECO, sign-off slack and electrical
+     - +1.0
+     - 0
+     - +4.2
+     - 0
+     - 0 router markers
+     - not recorded
+     - Top level closure
