@@ -626,12 +626,22 @@ maximum is 70% of its period.
      - 46.4
      - 850.5
      - 35
-     - 870
+     - 840
    * - ``wr_way``
      - 48.6
      - 936.4
      - 35
      - 950
+
+``wr_valid`` is the enable of the port clock gate, whose clock pin sits
+near the root of the quadrant's tree, so its maximum binds the gate's
+setup. The quadrant applies every budget from the clock arrival of a
+reference register, which its derates put 16.9 ps after the mean at SS
+for a maximum. The maximum of ``wr_valid`` is therefore measured in that
+frame, in flat timing of the second top build with the quadrant of commit
+2dc03e2 (latest arrival 827.3 ps after the reference register's late
+arrival, over the four placements), with the same 10 ps of margin and
+rounding.
 
 ``scan_en`` is held by case analysis in both modes and keeps 20 and
 778 ps. The figures come from flat timing of the top's second build with

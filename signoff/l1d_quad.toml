@@ -79,7 +79,7 @@ input_ns = [0.035, 0.778]
 [[timing.port]]
 name = ["wr_valid"]
 modes = ["func"]
-input_ns = [0.035, 0.870]
+input_ns = [0.035, 0.840]
 
 [[timing.port]]
 name = ["wr_way"]

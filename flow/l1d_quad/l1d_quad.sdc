@@ -35,6 +35,11 @@ set_load 4 [all_outputs]
 # four placements, counted from the mean clock arrival. No maximum is below
 # 70% of the period, and in shift mode every maximum is 70% of its period.
 # scan_en is held in both modes and keeps the former 20 ps.
+#
+# wr_valid enables the port clock gate, whose clock pin sits near the root.
+# Its maximum is the latest arrival in flat timing counted as this block
+# counts it, from the reference register's late arrival (827.3 ps at SS),
+# plus 10 ps. From the mean it cost the gate 2.8 ps of setup.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budgets {
@@ -63,7 +68,7 @@ set input_budgets {
     wr_select             25   920
     wr_set[*]             45   780
     wr_tag[*]             35   778
-    wr_valid              35   870
+    wr_valid              35   840
     wr_way                35   950
 }
 foreach {ports earliest latest} $input_budgets {
