@@ -144,6 +144,25 @@ since the flat figure is the worst copy. Every other budget is unchanged.
 Results
 -------
 
+The former build's final database, timed by sign-off with the new SDC
+(``signoff run signoff/l1d_quad.toml --only timing --out build/so_q3``),
+is the only sign-off judgement of the change. The layout is the one that
+missed, so the gate's enable gains exactly the 30 ps (from -2.8 to
++27.2 ps at SS) and drops out of the worst paths:
+
+::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row l1d_quad:electrical:slew/*: remove the row
+   FAIL  clocks       10 of 11 items passed
+           fail pending/slew/*: nothing fails under the pending row l1d_quad:clocks:slew/*: remove the row
+   PASS  sdc          20 of 20 items passed
+   figures: period_ns=1.111 setup_slack_ns=0.000847 hold_slack_ns=0.006003
+
+The worst setup path at SS is now ``rd1_valid`` to ``rd_valid_q[1]_reg``
+at +0.8 ps, unchanged from before.
+
 The SDC stamps every stage from the floorplan on, so ``make THREADS=3
 quad-final`` ran from the floorplan. It reached the first repair round
 after route and was stopped there for time, so there is no final database
@@ -188,31 +207,39 @@ sign-off figures.
    :header-rows: 1
 
    * - figure
-     - former build, sign-off
-     - this run
+     - former build, sign-off (so_q2)
+     - former build, new SDC, sign-off (so_q3)
+     - new run
    * - ``wr_valid`` to the gate's enable, setup at SS (ps)
      - -2.8
+     - +27.2
      - -2.6 at global route (flow), +12.5 after the first repair round
    * - setup WNS at SS (ps)
      - -2.8
+     - +0.8
      - -31.1 at global route (flow), -15.9 after the first repair round
    * - hold WNS at SS and FF (ps)
+     - +8.4, +6.0
      - +8.4, +6.0
      - -2.8, -19.8 after the first repair round
    * - flops at SS, tree stage report (ps)
      - 191.7 to 229.5, mean 213.9
+     - same layout
      - 191.2 to 241.1, mean 223.3
    * - skew over flops and SRAMs at SS, tree stage report (ps)
      - 37.9
+     - same layout
      - 49.9
-   * - clock pin slew at TT, clock and port skew, electrical
-     - 48.0 ps, 51.9 ps, 28.8 ps, no miss
+   * - clock pin slew at TT, clock skew, port skew (ps)
+     - 48.0, 51.9, 28.8
+     - 48.0, 51.9, 28.8
      - not measured
 
-The former build's column is ``signoff run signoff/l1d_quad.toml --only
-timing --out build/so_q2`` on the quadrant built from commit 2dc03e2's
-scripts, whose figures match the Quadrant closure record's final ones.
-Clocks and electrical failed there only on their stale pending rows.
+The first column is ``signoff run signoff/l1d_quad.toml --only timing
+--out build/so_q2`` on the quadrant built from commit 2dc03e2's scripts,
+whose figures match the Quadrant closure record's final ones, and the
+second is the same database with the SDC of commit 071386e. Clocks and
+electrical failed in both only on their stale pending rows.
 
 Attempts
 --------
@@ -237,7 +264,7 @@ Open
   measured again, in the quadrant's own frame, once the top is rebuilt
   on the new views.
 * The run through route, repair, ECO and final has not been completed on
-  the new budget, and sign-off has not judged it. The build folder holds
+  the new budget, and sign-off has not judged a layout built with it. The build folder holds
   the new stages up to ``5_repair_1.odb``; its ``5_repair.odb``,
   ``5_eco.odb`` and ``6_final.odb`` are still the former build's.
 * The flow's two-corner session can pick a reference register far from
