@@ -39,7 +39,8 @@ set_load 4 [all_outputs]
 # wr_valid enables the port clock gate, whose clock pin sits near the root.
 # Its maximum is the latest arrival in flat timing counted as this block
 # counts it, from the reference register's late arrival (827.3 ps at SS),
-# plus 10 ps. From the mean it cost the gate 2.8 ps of setup.
+# plus 10 ps. The former 870 ps, counted from the mean, left the gate 2.8 ps
+# short at SS.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set input_budgets {
