@@ -137,8 +137,8 @@ First review
        straps and trunk at 70% use.
      - Track budget in the Design Specification (section Top level). The
        top's global route report, overflow by layer and by spine band
-       (``make top-route-trial``). The routed top (Top level clock trunk and
-       route): global route with no overflow, detailed route with no marker.
+       (``make top-route-trial``). The routed top of release 1.0 (Release
+       run): global route with no overflow, detailed route with no marker.
    * - B2
      - 940 bottom pins spread along 230 um send about 410 wires across each
        side of the spine, against 291 M4 and M6 tracks in an 8 um strip.
@@ -149,8 +149,8 @@ First review
        load-store unit's order, and the strips are 16 um high. The die is
        about 255 x 321 um.
      - Pin placement and target check in CI. The top's global route report
-       (``make top-route-trial``). The routed top: global route with no
-       overflow, detailed route with no marker.
+       (``make top-route-trial``). The routed top of release 1.0 (Release
+       run): global route with no overflow, detailed route with no marker.
    * - B3
      - The SRAMs alone draw 216 mW, 2.6 W/mm² over the die and 6 W/mm²
        over the data columns. With feed points 50 um apart the top's 2%
@@ -159,12 +159,13 @@ First review
      - The top is fed at points on the M9 straps of each rail 35 um apart,
        and the grid is derived from the power density.
      - ``signoff`` IR check at both levels and the script that adds the two
-       levels' drops per rail against 3% (``make ir-sum``). On the routed
-       build the quadrant drops 0.43% and the top 3.38% on VDD and 2.97% on
-       VSS, so the finding stands. That run counted each SRAM at 7.7 mW, its
-       kit view's figure on the workload plus 3 mW. The specification's
-       limits now count the kit view's figure alone (about 4.7 mW), which
-       is still above the 3 mW of the budget's basis.
+       levels' drops per rail against 3% (``make ir-sum``). The first
+       routed build dropped 3.38% on VDD at the top, with each SRAM counted
+       at 7.7 mW. With the M8 and M9 straps sized from the current density
+       (Top level closure) and each SRAM at its kit view's own figure on
+       the workload (about 4.7 mW, still above the 3 mW of the budget's
+       basis), release 1.0 drops 0.44% and 0.42% in the quadrant and 1.39%
+       and 1.34% at the top (Release run).
 
 Second review
 =============
@@ -236,6 +237,6 @@ Second review
        backpressure, ``+test=workload`` at 1.0 stores per cycle, and the
        placed top (``make top-place``), where every path from ``wt_ready``
        ends in the write-through queue with at least 288 ps of slack at the
-       slow corner (an estimate with ideal clocks). The routed top's
-       sign-off meets setup at the slow corner, +3.3 ps worst over all
-       paths.
+       slow corner (an estimate with ideal clocks). The routed top of
+       release 1.0 meets setup at the slow corner in its own sign-off
+       (+15.6 ps) and in flat timing (+15.7 ps) (Release run).

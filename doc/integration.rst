@@ -80,9 +80,9 @@ spine's registers to the quadrants' arrival, so the chip sees one latency
 for the whole block. The split of the insertion budget between the levels
 is given in the Diamantina-L1D Budgets.
 
-The latest flat timing of both routed levels (the top's second final build
-with the quadrant routed from commit 9bbc4ae) gives, as the latest rising
-arrival from the corner pin with the 5% derate of the constraints:
+Flat timing of both routed levels of release 1.0 (``make signoff`` at
+commit 9262536) gives, as the latest rising arrival from the corner pin with
+the 5% derate of the constraints:
 
 .. list-table::
    :header-rows: 1
@@ -94,20 +94,20 @@ arrival from the corner pin with the 5% derate of the constraints:
      - Latest sink (ps)
      - Skew (ps)
    * - SS
-     - 453.2
-     - 522.8
-     - 573.2
-     - 120.1
+     - 494.6
+     - 534.6
+     - 560.2
+     - 65.7
    * - FF
-     - 289.2
-     - 335.5
-     - 377.2
-     - 88.0
+     - 317.5
+     - 341.9
+     - 368.0
+     - 50.5
 
-The skew exceeds its budget at SS. It lies inside each quadrant, from the
-tag arrays' clock pins (earliest) to the result registers (latest), and the
-spine's flops fall within that span. The trunk reaches the quadrant pins
-305 to 307 ps after the corner pin at SS, against a share of 300 ps.
+Both corners meet the 600 ps insertion limit and the 100 ps skew limit. The
+trunk reaches the quadrant pins 300.9 to 307.5 ps after the corner pin at
+SS, up to 7.5 ps over its 300 ps share, and the quadrant's own tree takes
+252.7 ps of its 300 ps, so the sum stays within the limit.
 
 The two clocks are asynchronous, and every path between them goes through
 the block's own synchronizers and the handshake of the register block. No
@@ -168,8 +168,8 @@ number and every port budget refers to a named register's clock pin.
 views in a fresh OpenSTA session at SS and FF and fails on a sourced file,
 a name that matches nothing or any finding of ``check_setup``. The written
 files carry no comments, so the reasons for the exceptions stay in the
-constraint files above. On the quadrant routed from commit 9bbc4ae and the
-top's second final build, all 32 checks of the eight sessions pass. Every
+constraint files above. On release 1.0 all 32 checks of the eight sessions
+pass. Every
 port budget, with the slack measured against it, is listed in the
 Diamantina-L1D Budgets.
 
@@ -260,14 +260,12 @@ at the top, with each SRAM drawing 3 mW.
 
 Sign-off counts each SRAM at its kit view's own power on the workload,
 about 4.7 mW (typical-only view, an estimate), which is above the
-specification's 3 mW. The latest whole sign-off run of the top (the second
-final build) was made while sign-off still added 3 mW to each SRAM: it
-found 588 mW at the typical corner on the workload, 580 mW of it in the
-quadrants, which is about 840 mA in each rail at 0.7 V, or 13 mA per feed
-point. Without that adder the same run would come to about 372 mW and
-530 mA. Its drop was 3.38% on ``VDD`` and 2.97% on ``VSS`` at the top and
-0.42% and 0.43% in the quadrant, over the budget on both rails. The drop
-from the chip's bumps to the block's M9 is outside this budget.
+specification's 3 mW. The whole sign-off run of release 1.0 found
+372.2 mW at the typical corner on the workload, 363.7 mW of it in the four
+quadrants, which is about 530 mA in each rail at 0.7 V, or about 8 mA per
+feed point. Its drop was 1.39% on ``VDD`` and 1.34% on ``VSS`` at the top and
+0.44% and 0.42% in the quadrant, within both levels' shares. The drop from
+the chip's bumps to the block's M9 is outside this budget.
 
 Corners and extraction
 ======================
@@ -323,7 +321,7 @@ To rebuild the views after a change, run ``make quad-views`` and
 ``make handoff-sdc`` and ``make handoff-check``. The quadrant's models depend
 on the slews that the routed top presents at its pins. A fresh build takes
 them from ``flow/lib/context/``, which was written from the top's second
-final build. After the top is routed again, ``make quad-context`` writes
+final build, before release 1.0. After the top is routed again, ``make quad-context`` writes
 them from it, and the next ``make quad-views`` writes the models again with
 them. ``make model-vs-flat`` then compares the top's timing with the models
 against flat timing on the worst port paths, and ``make budgets`` fills the
@@ -334,11 +332,15 @@ corner loaded, from the routed database with its SPEF and from the
 constraints without their port driver, so that no arc counts the driver.
 ``write_timing_model`` leaves out the constraints' derates, so the session
 measures every setup and hold arc of an input again with the derates in
-place and writes those values into the model. On the quadrant's worst 20
-port paths of each kind at SS and FF, the top timed with the new models
-agrees with flat timing within 2.3 ps on output setup and within 5 ps on
-input setup wherever the four copies see similar slews (run record Quadrant
-timing model against flat timing).
+place and writes those values into the model. On the second top build, the
+top timed with those models agreed with flat timing within 2.3 ps on output
+setup and within 5 ps on input setup wherever the four copies saw similar
+slews (run record Quadrant timing model against flat timing). On release
+1.0, 76 of the 160 paths compared agree within 5 ps. Output setup agrees
+within 2.7 ps at both corners, while input setup at SS ranges from 32.3 ps
+pessimistic to 8.5 ps optimistic and input hold up to 23.2 ps optimistic,
+because the models were written with the port slews of the earlier top.
+Flat timing passes every one of these paths.
 
 Known limitations
 =================
@@ -355,8 +357,9 @@ path. At the top the earliest arrival on a quadrant output is 15 to 18 ps
 later than in flat timing at SS and 7 to 8 ps later at FF, so the top's own
 hold slack on those paths is that much optimistic.
 
-The quadrant's models were written with the slews of a top built on the
-previous models, and the comparison must run again on the release build.
+The quadrant's models of release 1.0 were written with the slews of a top
+built on the previous models. Writing the context again from the release's
+top (``make quad-context``) and the models after it has not yet been done.
 
 In the latest flat timing, setup at SS misses by up to 25.3 ps on 16
 endpoints behind quadrant inputs (the write inputs of ``u_quad1`` and
