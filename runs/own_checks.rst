@@ -116,9 +116,19 @@ damaged databases are written from the current build into
    * - ``make scan-shift-selftest``
      - a stitched database (``DB``)
      - about 4 min
+   * - ``make handoff-check-selftest``
+     - the routed levels and the hand-off SDCs (``make handoff-sdc``)
+     - 92 s in the release run
+   * - ``make model-vs-flat-selftest``
+     - none beyond ``tests/cases/``
+     - under 1 s
 
 ``make checks-selftest-ci`` runs the first three, which need nothing that CI
-does not build, in about 5 s. ``make checks-selftest`` adds the channel and
+does not build, in about 5 s, and CI also runs ``make model-vs-flat-selftest``.
+The hand-off SDC self-test edits the quadrant's written SDC three times (a
+sourced file, a name that matches nothing, an unconstrained input), and each
+edit must fail its check at SS and FF. It runs in ``make signoff``, and
+passed in the release run. ``make checks-selftest`` adds the channel and
 flat timing self-tests, which need the placed top and the routed levels and so
 stay outside CI.
 

@@ -192,3 +192,33 @@ slow and fast corners.
      - 0 router markers
      - not recorded
      - Top level closure
+   * - release 1.0, make signoff from a clean checkout of 9262536
+     - ``l1d_quad``
+     - GDS, views, whole sign-off
+     - -2.8
+     - -2.8
+     - +6.0
+     - 0
+     - 0 router markers, 0 DRC
+     - 2,126
+     - Release run
+   * - release 1.0, make signoff from a clean checkout of 9262536
+     - ``l1d``
+     - GDS, views, whole sign-off
+     - +15.6
+     - 0
+     - +6.1
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,161
+     - Release run
+   * - release 1.0, both routed levels with their SPEF
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +15.7
+     - 0
+     - +6.0
+     - not applicable
+     - not applicable
+     - not applicable
+     - Release run
