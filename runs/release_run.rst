@@ -1,0 +1,151 @@
+Release run
+===========
+
+Release 1.0 is commit 9262536. It was built and judged by one
+``make THREADS=8 signoff`` in a fresh clone of that commit, with ``build/``
+linked to an empty folder outside the checkout and an empty ``HOME``. The
+command rebuilt the quadrant and the top from synthesis to GDS, ECO stage
+included, wrote the hand-off views, and then ran ``scripts/ci_checks.sh
+signoff``. It started at 01:30 and ended at 04:51 UTC, 201 minutes in all. Every
+slack rests on the typical-only SRAM views, so all figures are estimates.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis to placement
+     - clock tree and global route
+     - detailed route
+     - repair rounds and ECO
+     - final, GDS and views
+   * - ``l1d_quad``
+     - 2 min
+     - 5 min
+     - 18 min
+     - 24 min
+     - 4 min
+   * - ``l1d``
+     - 4 min
+     - 6 min
+     - 22 min
+     - 46 min
+     - 13 min
+
+The quadrant's ECO added 65 hold cells (``cells added or resized 65, nets
+routed again 0, detailed route violations 0``). The top's ECO found 204
+endpoints under its hold margin against the core inputs' earlier delay and
+inserted 184 hold buffers (``cells added or resized 211, nets routed again
+0, detailed route violations 0``).
+
+Verdicts of the run
+-------------------
+
+::
+
+   FAIL signoff_quad (579 s)
+   FAIL signoff_top (1167 s)
+   PASS flat_timing (315 s)
+   PASS flat_excerpts (1 s)
+   PASS handoff_sdc (74 s)
+   PASS handoff_check (137 s)
+   PASS handoff_check_selftest (92 s)
+   FAIL model_vs_flat (168 s)
+   PASS budgets (146 s)
+   PASS scan_shift_quad (90 s)
+   PASS scan_shift_top (643 s)
+   PASS four_state (1 s)
+   PASS targets (16 s)
+   failed: signoff_quad signoff_top model_vs_flat
+   10 passed, 3 failed
+
+   SIGNOFF FAIL l1d_quad (not signed off): 25 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL l1d (not signed off): 25 passed; failed: ir, slack, record; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+   SCAN-SHIFT PASS: 8 chains, 566 shift cycles
+   SCAN-SHIFT PASS: 40 chains, 1140 shift cycles
+   PASS ir VDD: 0.44% in l1d_quad + 1.39% in l1d = 1.83% (limit 3%)
+   PASS ir VSS: 0.42% in l1d_quad + 1.34% in l1d = 1.76% (limit 3%)
+
+Both whole sign-off runs failed in the release run only on rows of
+``signoff/pending`` that nothing fails under any more (the quadrant's clock
+pin slew and slew rows, the top's IR drop and hold rows) and on the figures
+recorded from the first pass. The whole sign-off of each level was then
+repeated with ``--record`` on the same build folder, in a checkout of commit
+8ae0f9e (which differs from 9262536 only in documents and run records) with
+the sign-off rows of the pending list as commit 2c199f9 holds them:
+
+::
+
+   SIGNOFF OPEN l1d_quad (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN l1d (not signed off): 27 passed; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open items:
+
+::
+
+   fail setup/func/SS: -0.002821 ns (at least 0), wr_valid to u_port_gate.u_icg/ENA; 1 of 6459 endpoints miss
+   fail slew/func/SS: 7 pins over; worst _20618_/Y 0.345 ns (at most 0.32), _20646_/Y 0.3421 ns (at most 0.32)
+
+Flat timing passed all 28 checks, and the model comparison failed:
+
+::
+
+   FLAT TIMING PASS: 28 checks in 4 sessions
+   SS setup input: 20 paths, difference from -32.3 to 8.5 ps, 15 beyond 5 ps
+   SS hold output: 20 paths, difference from 15.0 to 18.4 ps, 20 beyond 5 ps
+   MODEL VS FLAT FAIL: 76 of 160 paths within 5 ps
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass (quadrant 9bbc4ae, top second build)
+     - release 1.0
+   * - quadrant setup at SS, hold at FF
+     - +25.3 ps, +6.1 ps
+     - -2.8 ps, +6.0 ps
+   * - quadrant clock pin slew at TT
+     - 152.3 ps on 49 pins
+     - 48.0 ps
+   * - quadrant pins over the slew limit
+     - 13
+     - 0
+   * - top setup at SS, hold at FF
+     - +1.9 ps, -9.8 ps
+     - +15.6 ps, +6.1 ps
+   * - top pins over the slew limit
+     - 13, worst 349.3 ps
+     - 7, worst 345.0 ps
+   * - top IR drop, VDD and VSS
+     - 3.38%, 2.97% (SRAMs at 7.7 mW)
+     - 1.39%, 1.34%
+   * - flat setup at SS, hold at FF
+     - -25.3 ps, -2.3 ps
+     - +15.7 ps, +6.0 ps
+   * - flat skew at SS and FF
+     - 120.1 ps, 88.0 ps
+     - 65.7 ps, 50.5 ps
+   * - flat insertion at SS and FF
+     - 573 ps, 377 ps
+     - 560.2 ps, 368.0 ps
+   * - power at TT, quadrant and top
+     - 144.9 mW, 588.0 mW
+     - 90.9 mW, 372.2 mW
+
+The quadrant's setup figure is not comparable with the first pass: its
+inputs are now timed against the spine's real arrivals, which the former
+budgets of 20 and 778 ps hid. The power figures fell because sign-off no
+longer adds 3 mW to each SRAM's own figure.
+
+Not run or not judged
+---------------------
+
+* ``signoff run --release`` was not run, since neither level passes.
+* The DRC deck ran on 36 of the quadrant's 165 windows and 172 of the top's
+  858, as sign-off samples them.
+* The typical-only SRAM views serve every corner, with a 10% derate.

@@ -11,51 +11,90 @@ quadrant holds sixteen 128x64 data arrays and two copies of the tag array,
 72 SRAMs in all. The spine holds the port registers, the slot logic, the
 gather buffer, the link registers and the AHB-Lite register block.
 
-![routed top level with the four quadrants](doc/images/l1d_route.png)
+![routed top level, quadrants outlined in black, data arrays in blue and tag arrays in red](doc/images/l1d_macros.png)
 
-The design is **not signed off**. Both levels are routed to GDS with their
-hand-off views, and the whole sign-off has run at each level. The quadrant
-misses the clock pin slew limit on 49 pins and the slew limit on 13 pins.
-The top misses IR drop, hold at FF by 9.8 ps on five load inputs and slew
-on 13 pins, and flat timing across both levels misses setup at SS by
-25.3 ps, hold at FF by 2.3 ps and skew by 20 ps. Each miss stands in
-`signoff/pending` with its figure and cause.
+The picture shows the routed top of release 1.0 with its signal wiring in
+grey. The SRAMs are black boxes without layout, so `scripts/macro_image.py`
+(`make top-macro-image`) draws each quadrant and its arrays as outlines
+through each copy's own placement.
+
+The design is **not signed off**. Release 1.0 was built and judged by one
+`make signoff` from a clean checkout of commit 9262536. The quadrant misses
+setup at SS by 2.8 ps on one input, the top misses the slew limit on 7 pins
+and is open while its quadrant is, and the quadrant's timing model differs
+from flat timing by more than 5 ps on 84 of the 160 port paths compared.
+Flat timing across both levels passes setup, hold, insertion and skew at SS
+and FF in both modes. Each miss stands in `signoff/pending` with its figure
+and cause.
 
 ## Targets and results
 
-All slacks rest on the typical-only SRAM views, so they are estimates.
-Figures come from the whole sign-off run of each level (`signoff run
-signoff/l1d_quad.toml`, `signoff run signoff/l1d.toml`) and from `make
-flat-timing` and `make targets` (records in `runs/`, table in
-`runs/runs.rst`). The quadrant was built by make from commit 9bbc4ae. The
-top was built with the stage scripts of commit 9c6a100, run by hand from its
-clock tree on, on a placement made with the quadrant's first routed timing
-models; `make top-gds` reruns those stages on the final models, so its
-figures can differ slightly.
+The figures below come from release 1.0, one `make signoff` from a clean
+checkout of commit 9262536 with `build/` linked outside the checkout (run
+record Release run). The whole sign-off of each level was repeated with the
+pending list of the following commit, which changes only that list and the
+recorded figures. All slacks rest on the typical-only SRAM views, so they
+are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns | quadrant +25.3 ps, top +1.9 ps with the quadrant models; flat across both levels -25.3 ps on 16 endpoints | sign-off of each level, flat timing |
-| hold at FF | closed | quadrant +6.1 ps; top -9.8 ps on 5 load inputs; flat -2.3 ps on 1 | sign-off of each level, flat timing |
+| core clock, setup at SS | 1.111 ns | quadrant -2.8 ps on one input (`wr_valid` into the port clock gate); top +15.6 ps with the quadrant models; flat across both levels +15.7 ps | sign-off of each level, flat timing |
+| hold at FF | closed | quadrant +6.0 ps, top +6.1 ps, flat +6.0 ps | sign-off of each level, flat timing |
 | fabric clock | 500 MHz | met in the top's sign-off | top sign-off |
-| clock insertion delay | at most 600 ps | 573 ps at SS, 377 ps at FF, corner pin to every flop and SRAM | flat timing |
-| clock skew across both levels | at most 100 ps | 120.1 ps at SS (about 117 ps inside each quadrant), 88.0 ps at FF | flat timing |
-| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 40.8 ps, top 33.8 ps | sign-off of each level |
+| clock insertion delay | at most 600 ps | 560.2 ps at SS, 368.0 ps at FF, corner pin to every flop and SRAM | flat timing |
+| clock skew across both levels | at most 100 ps | 65.7 ps at SS, 50.5 ps at FF, in both modes | flat timing |
+| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 28.8 ps, top 23.8 ps | sign-off of each level |
+| clock pin slew at typical | at most 60 ps | quadrant 48.0 ps, top 38.8 ps | sign-off of each level |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | quadrant clean; top 7 pins over 320 ps at SS, worst 345.0 ps | sign-off of each level |
 | load latency | at most 7 cycles, identical in every quadrant | 6 cycles in quadrants 0 to 3 | workload run, bench of each level |
 | load bandwidth | 64 bytes per cycle | 64.0 | workload run |
 | store throughput | 1 per cycle at every gather depth | 1.000 at depths 1, 2, 3 and 4 | `scripts/gather_depths.py` |
 | gather buffer depth | 1 to 4, set by trial synthesis | 1 (top 15,739 cells at depth 1, 16,495 at 2, 17,380 at 3, 17,816 at 4) | trial synthesis, Design Specification |
-| cells | quadrant about 22,000, top about 14,000 | quadrant 14,259 synthesized, 16,088 placed; top 21,467 placed; 65,070 logic cells at both levels | sign-off of each level |
-| starting utilization | 54% | quadrant 54.9% with its SRAMs (30.1% of the rows outside them); top 73.0% with the quadrants (13.5% of the spine's rows) | sign-off of each level, `make utilization` |
+| cells | quadrant about 22,000, top about 14,000 | quadrant 14,259 synthesized, 16,006 placed; top 15,733 synthesized, 22,235 placed; 65,115 logic cells at both levels | sign-off of each level |
+| die area | quadrant at most 14,100 um2, top at most 82,200 um2 | 14,071.4 and 82,101.5 um2 | sign-off goals of each level |
+| starting utilization | 54% | quadrant 54.9% with its SRAMs (28.1% of the rows outside them at placement); top 73.0% with the quadrants (12.4% of the spine's rows) | sign-off of each level, `make utilization` |
 | channels between quadrants | at most 12 um | 8.02 um between the stacked quadrants, spine 55.3 um | `make channels` |
 | layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set, checked by sign-off's routing check | sign-off of each level |
-| SLVT share | at most 32% of cells | quadrant 0.2%, top 0.1% | `make slvt` |
-| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.42% on VDD, 0.43% on VSS; top 3.38% and 2.97%; sum 3.80% and 3.40%, with the SRAMs at the kit view's 7.7 mW each | sign-off of each level, `make ir-sum` |
-| DRC, LVS | no class of error beyond a stock block's | clean at both levels (the top's deck ran on 172 of 858 windows); LVS by trace passes at both levels | sign-off of each level |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.2% of branches (top bench) | top sign-off |
-| mutants | 85% of 30, 70% of 20 in control logic | top 100% and 100%; quadrant 93.3% and 80% | sign-off of each level |
-| clock pin slew at typical | at most 60 ps | quadrant 152.3 ps on 49 pins; top 43.8 ps | sign-off of each level |
-| power | reported | quadrant 144.9 mW, top 588.0 mW with the quadrants, typical corner, workload run | sign-off of each level |
+| SLVT share | at most 32% of cells | quadrant 1.5%, top 0.1% | `make slvt` |
+| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.44% on VDD, 0.42% on VSS; top 1.39% and 1.34%; sum 1.83% and 1.76% | sign-off of each level, `make ir-sum` |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels (the decks ran on 36 of the quadrant's 165 windows and 172 of the top's 858); LVS by trace passes at both levels | sign-off of each level |
+| coverage | 90% of lines and branches | top bench 99.0% of lines, 97.6% of branches; quadrant 100% and 100% | sign-off of each level |
+| mutants | 85% of 30, 70% of 20 in control logic | top 96.7% and 100%; quadrant 96.7% and 80% by the top's bench alone, 100% and 95% with its port bench | sign-off of each level |
+| scan | every chain shifts | quadrant 8 chains, flattened top with its quadrants 40 chains, all flushed | `make scan-shift`, `make scan-shift-top` |
+| power | reported | quadrant 90.9 mW, top 372.2 mW with the quadrants, typical corner, workload run | sign-off of each level |
+
+## Release 1.0
+
+Release 1.0 is commit 9262536, built and judged by one `make signoff` from a
+clean checkout in 3 hours 21 minutes on 8 threads. It contains the RTL and its
+testbenches, the flow of both levels from synthesis to GDS with the ECO
+stage, the sign-off configuration, and the hand-off views that make
+rebuilds: GDS (the top's with the quadrants merged), abstract LEF, Liberty at
+SS, TT and FF, netlist, SPEF and stand-alone SDC of each level and mode. The
+budgets between the levels are in Diamantina-L1D Budgets, the flat timing
+excerpts in `runs/flat_timing_excerpts.rst`, and integration in the
+Integration Notes.
+
+Its sign-off state is open. In the run itself both whole sign-off runs ended
+SIGNOFF FAIL, only on rows of `signoff/pending` that nothing failed under any
+more and on the figures recorded from the first pass. Repeated with the updated list, the
+quadrant is SIGNOFF OPEN (27 checks passed; open: slack) and the top is
+SIGNOFF OPEN (27 passed; open: electrical, levels). Of the project's own
+scripts, flat timing (28 checks), the hand-off SDC check and its self-test,
+the budget tables, the scan shift flush of both levels, the four-state
+simulation and all four target scripts pass, and the comparison of the
+quadrant's timing model with flat timing fails.
+
+Open items of `signoff/pending`, with their figures:
+
+| item | figure | cause |
+|---|---|---|
+| `l1d_quad:slack:setup/func/SS` | -2.8 ps at SS, 1 of 6,459 endpoints | `wr_valid` to the port clock gate's enable; the gate's clock pin hangs near the root of the tree |
+| `l1d:electrical:slew/*` | 7 pins over 320 ps at SS, worst 345.0 ps | inverters driving the load ports' address nets along the spine to all four quadrants |
+| `l1d:levels:l1d_quad` | the quadrant's run is OPEN | its setup miss above |
+| `model_vs_flat` | 76 of 160 port paths within 5 ps | port slews of an earlier top, and one clock-to-output arc for both checks |
+
+`signoff run --release` was not run, because neither level passes.
 
 ## RTL freeze
 
@@ -107,15 +146,19 @@ top's synthesis with its early sign-off run. It ends with a line
 
 `make signoff` builds both levels from synthesis to GDS with their hand-off
 views, then runs the whole sign-off of the quadrant and of the top, flat
-timing, the scan shift flush of both routed levels, the four-state
-simulation and the target scripts. It has not yet run as one command, and
-its stages took about three hours in all on 8 threads when run one by one.
+timing with its excerpts, the hand-off SDC check, the timing model against
+flat timing, the budget tables, the scan shift flush of both routed levels,
+the four-state simulation and the target scripts. Release 1.0 took 3 hours 21 minutes
+on 8 threads.
 
 | target | result |
 |---|---|
 | `make quad-place`, `make top-place` | synthesis, floorplan, scan and placement of each level under `build/` |
 | `make quad-gds`, `make top-gds` | clock tree, global and detailed route, post-route repair, final database and GDS (the top's GDS holds the quadrant's) |
-| `make quad-views`, `make top-views` | hand-off views of each level: abstract LEF, Liberty at the slow, typical and fast corners (one session each, written without the port driver), SDC, netlist `6_final.v`, SPEF `6_final.spef` and GDS |
+| `make quad-eco`, `make top-eco` | the ECO stage on the repaired database, with each level's edits in `flow/BLOCK/eco.tcl` |
+| `make quad-views`, `make top-views` | hand-off views of each level: abstract LEF, Liberty at the slow, typical and fast corners (one session each, written without the port driver and with the port slews of `flow/lib/context/`), stand-alone SDC of each mode, netlist `6_final.v`, SPEF `6_final.spef` and GDS |
+| `make handoff-check`, `make model-vs-flat`, `make budgets`, `make flat-excerpts` | the hand-off SDCs read back with the views, the quadrant model against flat timing, the budget tables of Diamantina-L1D Budgets, and the committed flat timing excerpts |
+| `make top-macro-image` | the picture above |
 | `make flat-timing` | setup, hold, insertion and skew across both levels with each level's SPEF, at SS and FF in both modes |
 | `make targets` | utilization, channel widths, SLVT share and the sum of both levels' IR drops |
 | `make scan-shift BLOCK=... DB=...`, `make scan-shift-top` | scan shift flush of one level, or of the flattened routed top with its quadrants (40 chains) |
@@ -124,34 +167,30 @@ its stages took about three hours in all on 8 threads when run one by one.
 
 ## Open items
 
-Every miss of the last whole run stands in `signoff/pending`. The causes
-known so far:
+Every miss of release 1.0 stands in `signoff/pending`. The causes known so
+far:
 
-- Setup across both levels (flat timing, -25.3 ps at SS) fails on paths from
-  the spine into the input registers of the lower quadrants. They pass
-  through the HB4xp67 hold cells that the quadrant puts behind its inputs,
-  whose minimum input delay is only 20 ps, and the quadrant captures about
-  40 ps before the spine launches. The top's own run, with the quadrant's
-  timing model, passes them.
-- Hold at FF fails on five load inputs of the top (-9.8 ps from
-  `ld0_addr[3]`), whose minimum input delay is 0. The top's first build, with
-  its trunk at double width and no buffers for outlying clock sinks, passed
-  them at +6.2 ps.
-- Skew across both levels (120.1 ps at SS) is mostly the quadrant's own
-  spread, from its tag SRAM clock pins to its result registers.
-- The top's IR drop counts each SRAM at 7.7 mW, the typical-only kit view's
-  figure on the workload, against the 3 mW that the specification states.
-  The top's grid over the quadrants is not yet sized for either.
-- Clock pin slew at the typical corner fails on five long leaves of the
-  quadrant's gated trees, which the clock stage must split. Slew fails on
-  13 quadrant pins behind post-route repeaters and on 13 long spine nets of
-  the top. An ECO stage on the routed databases is the next work.
-- The top's database was not rebuilt by make after its last clock stage
-  change (see above).
-- Mutant survivors: none at the top; the quadrant's own bench leaves six
-  (a forwarding bit, the fill's row-ready term, the tag's held-valid term, a
-  port-1 bank select and two data read enables), four of them in control
-  logic.
+- The quadrant's setup at SS misses by 2.8 ps from `wr_valid` to the enable
+  of the port clock gate, whose clock pin hangs near the root of the tree.
+  The input's 870 ps budget is applied from the reference register's late
+  arrival. Flat timing, with the spine's real paths, passes the same
+  endpoint in all four copies. A budget of 840 ps from the spine's latest
+  path in the quadrant's own frame (commit 071386e, after the release)
+  passes it on a layout built with the release's scripts, and has not yet
+  been through a full build.
+- The top's slew misses on 7 pins, inverters driving the load ports'
+  address nets along the spine to all four quadrants. Repeaters planned at
+  placement along each net's route (run record Top level closure: spine
+  repeaters along the route) reached global route with no pin over the
+  limit, but have not yet been through detailed route.
+- The top is open while its quadrant is not a pass.
+- The quadrant's timing model is optimistic by 15 to 18 ps at SS on the
+  hold of its outputs, one clock-to-output arc serving both checks, and it
+  was written with the port slews of an earlier top (run record Quadrant
+  timing model against flat timing). Flat timing passes hold on every path.
+- The quadrant mutant 94 changes only reads that no output uses; mutants 28,
+  95, 108 and 109 are caught only by the quadrant's port bench, which
+  sign-off does not count at a release.
 - The four-state simulation is X-optimistic in RTL and starts checking at the
   release of reset.
 
@@ -162,7 +201,7 @@ known so far:
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `models/` | behavioural models of the two SRAMs and of the clock gate cell |
 | `tb/`, `model/` | the top-level testbench, its reference model and the Murphi models |
-| `doc/` | Design Specification, Interface Specification, Integration Notes, Design Review |
+| `doc/` | Design Specification, Interface Specification, Integration Notes, Budgets, Design Review |
 | `flow/` | the Tcl flow: `lib/` stages, `l1d_quad/` and `l1d/` block files and constraints |
 | `signoff/` | sign-off configuration of each level and the specification's limits |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
