@@ -149,3 +149,8 @@ Not run or not judged
 * The DRC deck ran on 36 of the quadrant's 165 windows and 172 of the top's
   858, as sign-off samples them.
 * The typical-only SRAM views serve every corner, with a 10% derate.
+* While the run's own sign-off steps went on, the whole sign-off of each
+  level, flat timing, the top's scan flush and the target scripts were also
+  run once on the same build folder from the second checkout, with output
+  folders of their own, to write the documents early. Their figures equal
+  the run's own (the flat timing summaries are identical line for line).
