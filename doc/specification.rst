@@ -367,6 +367,22 @@ straps take about 43 tracks and its M7 straps about 51 in 55 um, and the
 clock trunk at double width and spacing about 3. At 70% use of the rest, a
 width W gives 0.7 x (36.5 W - 97) tracks, which reaches 1,330 at W = 55 um.
 
+Spine repeaters. A net from a bottom port to all four quadrants runs about
+300 um: into the spine, along it past the channel and across to the far row.
+At the slow corner the slew on such a wire grows with the square of its
+length, and a scan input over 219 um reached 349 ps against the 320 ps
+limit, which scales to about 223 ps over 175 um. Every signal net of up to
+32 loads whose route to its far loads (those in the other quadrant row, or
+else those more than 87.5 um, half of 175 um, from the driver) is longer
+than 175 um therefore gets repeaters (BUFx6f) at equal steps along that
+route, before the clock tree is built, each driving the next and the last
+driving the far loads. A repeater may slide along its route, by up to a
+quarter of its step and never past 175 um, to a point with fewer than six
+other repeaters within 5 um, so that a whole bus does not stack at one point
+of the spine, where it left a register pin without access in routing. Clock
+nets and nets driven by a quadrant are left to design repair, which then
+sizes the rest.
+
 The bottom edge carries 940 pins (two load ports of 306 and the store port
 of 328) and the top edge 715 (reload link 297, write-through link 328,
 AHB-Lite 86, clocks and resets 4). The bottom pins are packed into 110 um

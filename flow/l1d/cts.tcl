@@ -32,6 +32,172 @@ set channel_y [expr {($channel_bottom + $channel_top) / 2}]
 set quad_top [tcl::mathfunc::max {*}[lmap inst $quads {[$inst getBBox] yMax}]]
 set strip_y [expr {($quad_top + [$core yMax]) / 2}]
 
+# Long nets get repeaters before the tree, placed along each net's own route:
+# from the driver into the spine, along it and across to the far loads, which
+# are those in the other quadrant row, or else those over half a reach from
+# the driver. At 175 um a stage stays near 220 ps at the slow corner, since a
+# scan input that ran 219 um reached 349 ps. A repeater slides along its route,
+# within the reach, away from the others, because a whole bus of them at one
+# point left a register pin there without access in routing.
+set repeater_cell BUFx6f_ASAP7_75t_L
+set repeater_reach 175.0
+set repeater_fanout 32
+set repeater_crowd 6
+set crowd_radius 5.0
+set spine_low [expr {double($spine_left) / $micron + 2}]
+set spine_high [expr {double($spine_right) / $micron - 2}]
+set channel_line [expr {double($channel_y) / $micron}]
+
+proc route_length {route} {
+    set length 0.0
+    foreach from [lrange $route 0 end-1] to [lrange $route 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $length
+}
+proc route_point {route distance} {
+    foreach from [lrange $route 0 end-1] to [lrange $route 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $leg && $leg > 0} {
+            set part [expr {$distance / $leg}]
+            return [list [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
+        }
+        set distance [expr {$distance - $leg}]
+    }
+    return [lindex $route end]
+}
+proc crowd {point points} {
+    global crowd_radius
+    lassign $point x y
+    set count 0
+    foreach other $points {
+        if {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y) <= $crowd_radius} {
+            incr count
+        }
+    }
+    return $count
+}
+proc microns {iterm} {
+    global micron
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+}
+
+set clock_nets [list $clock_net [[$block_db findBTerm hclk] getNet]]
+set repeater_points {}
+set repeaters {}
+foreach net [$block_db getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || $net in $clock_nets} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+            set driver ""
+            break
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [llength $loads] == 0
+        || [llength $loads] > $repeater_fanout} {
+        continue
+    }
+
+    lassign [microns $driver] start_x start_y
+    set driver_row [expr {$start_y > $channel_line}]
+    set far {}
+    foreach iterm $loads {
+        if {([lindex [microns $iterm] 1] > $channel_line) != $driver_row} {
+            lappend far $iterm
+        }
+    }
+    if {![llength $far]} {
+        foreach iterm $loads {
+            lassign [microns $iterm] x y
+            if {abs($x - $start_x) + abs($y - $start_y) > $repeater_reach / 2} {
+                lappend far $iterm
+            }
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set far_xs [lmap iterm $far {lindex [microns $iterm] 0}]
+    set far_ys [lmap iterm $far {lindex [microns $iterm] 1}]
+    set end_x [expr {[tcl::mathop::+ {*}$far_xs] / [llength $far]}]
+    set end_y [expr {[tcl::mathop::+ {*}$far_ys] / [llength $far]}]
+    set route [list [list $start_x $start_y] \
+        [list [expr {min(max($start_x, $spine_low), $spine_high)}] $start_y] \
+        [list [expr {min(max($end_x, $spine_low), $spine_high)}] $end_y] \
+        [list $end_x $end_y]]
+    set length [expr {[route_length $route]
+        + ([tcl::mathfunc::max {*}$far_xs] - [tcl::mathfunc::min {*}$far_xs]) / 2}]
+    if {$length <= $repeater_reach} {
+        continue
+    }
+
+    # chain of repeaters, each at its step or as near to it as the crowd allows
+    set count [expr {int(ceil($length / $repeater_reach)) - 1}]
+    set step [expr {$length / ($count + 1)}]
+    set slide [expr {min($repeater_reach - $step, $step / 4)}]
+    set feed $net
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set best ""
+        for {set offset 0.0} {$offset <= $slide} {set offset [expr {$offset + 1.0}]} {
+            foreach sign {1 -1} {
+                set point [route_point $route [expr {$stage * $step + $sign * $offset}]]
+                set crowding [crowd $point $repeater_points]
+                if {$best eq "" || $crowding < $best_crowding} {
+                    set best $point
+                    set best_crowding $crowding
+                }
+            }
+            if {$best_crowding < $repeater_crowd} {
+                break
+            }
+        }
+        lappend repeater_points $best
+        set name spine_repeater_[expr {[llength $repeater_points]}]
+        set repeater [odb::dbInst_create $block_db [[ord::get_db] findMaster $repeater_cell] $name]
+        set output [odb::dbNet_create $block_db ${name}_net]
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $output
+        lassign $best x y
+        $repeater setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+        $repeater setPlacementStatus PLACED
+        lappend repeaters $repeater
+        set feed $output
+    }
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+}
+global_connect
+source flow/lib/groups.tcl
+detailed_placement
+
+# crowding and displacement after legalization
+set moved 0.0
+set placed_points {}
+foreach repeater $repeaters point $repeater_points {
+    set point_now [microns [$repeater findITerm Y]]
+    set moved [expr {max($moved, abs([lindex $point_now 0] - [lindex $point 0]) + abs([lindex $point_now 1] - [lindex $point 1]))}]
+    lappend placed_points $point_now
+}
+set most 0
+foreach point $placed_points {
+    set most [expr {max($most, [crowd $point $placed_points])}]
+}
+puts [format "spine repeaters: %d, at most %d within %.0f um of one, moved at most %.1f um by legalization" \
+    [llength $repeaters] $most $crowd_radius $moved]
+
 # Every sink leaves the clock net and joins a group of its row, above or
 # below the channel: the quadrant clock pins, the plain registers, the narrow
 # clock gates, and each wide gate alone. A wide gate has a tree below it, whose
