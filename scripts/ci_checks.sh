@@ -50,11 +50,23 @@ landing() {
     step top_early 20 signoff run signoff/l1d.toml --early build/l1d/1_synth.v
 }
 
-# Whole sign-off after make has built both levels to GDS with their views. The
-# quadrant runs first, because the top's check of the levels reads its report.
-signoff() {
+# Whole sign-off after make has built both levels to GDS with their views.
+# The command's two runs go alongside the project's own scripts, which read
+# only the builds: the quadrant's run first, because the top's check of the
+# levels reads its report. The targets read both runs' reports and come last.
+signoff_runs() {
+    passed=0
+    failed=0
+    failures=()
     step signoff_quad 240 signoff run signoff/l1d_quad.toml
     step signoff_top 480 signoff run signoff/l1d.toml
+    echo "$passed $failed ${failures[*]}" > "$logs/signoff_runs.counts"
+}
+
+signoff() {
+    rm -f "$logs/signoff_runs.counts"
+    signoff_runs > "$logs/signoff_runs.out" 2>&1 &
+    local runs=$!
     step flat_timing 60 make flat-timing
     step flat_excerpts 5 make flat-excerpts
     step handoff_sdc 20 make handoff-sdc
@@ -65,6 +77,19 @@ signoff() {
     step scan_shift_quad 30 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/6_final.odb
     step scan_shift_top 60 make scan-shift-top
     step four_state 10 make four-state
+    wait $runs
+    cat "$logs/signoff_runs.out"
+    if [ -s "$logs/signoff_runs.counts" ]; then
+        local runs_passed runs_failed runs_failures
+        read -r runs_passed runs_failed runs_failures < "$logs/signoff_runs.counts"
+        passed=$((passed + runs_passed))
+        failed=$((failed + runs_failed))
+        failures+=($runs_failures)
+    else
+        failed=$((failed + 1))
+        failures+=(signoff_runs)
+        echo "FAIL signoff_runs: the two sign-off runs ended without their counts"
+    fi
     step targets 30 make targets
 }
 
