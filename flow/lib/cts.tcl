@@ -385,6 +385,106 @@ set ::clock_tree_built 1
 source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 
+# Inputs whose budget leaves the block little more than a gate. Each loses
+# the buffer that buffer_ports put behind its pin, and each register that
+# captures one gets clock buffers of its own in front of its clock pin, one
+# at a time, while its setup slack at the slow corner, estimated from
+# placement, is under late_capture_slack. The tree may clock such a register
+# well ahead of the reference register from which the budget counts, and a
+# path of one gate cannot be repaired. A buffer that would clock the register
+# more than late_capture_window after the mean clock arrival of the block's
+# registers at the slow corner is taken out again: a port register has to
+# stay near that mean, and the block's skew counts against the 100 ps across
+# both levels. A clock gate's enable keeps its clock, since a
+# later clock would move its whole gated tree.
+proc slow_clock_arrival {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex $edge] clk slow]]
+}
+if {[info exists tight_input_ports]} {
+    estimate_parasitics -placement
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        if {[[[$pin instance] cell] name] ni [::clock_arrival::macros]} {
+            lappend times [sta::time_sta_ui [dict get $corners slow]]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "register clock arrivals at the slow corner: mean %.1f ps, latest %.1f ps" \
+        $mean [tcl::mathfunc::max {*}$times]]
+    foreach name $tight_input_ports {
+        set port_net [[$block_db findBTerm $name] getNet]
+        set buffers {}
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend buffers [[$iterm getInst] getName]
+            }
+        }
+        if {[llength $buffers] > 1} {
+            error "$name: [llength $buffers] port buffers, where buffer_ports puts one"
+        }
+        if {[llength $buffers] == 1} {
+            remove_buffers [lindex $buffers 0]
+        }
+        set registers {}
+        foreach end [find_timing_paths -from [get_ports $name] -path_delay max \
+            -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [$end pin]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [$inst getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                dict set registers [get_full_name [$pin instance]] [list $inst $pin]
+            }
+        }
+        if {![dict size $registers]} {
+            error "$name: no register captures it"
+        }
+        dict for {register found} $registers {
+            lassign $found inst data_pin
+            set clock_pin [$inst findITerm CLK]
+            set sta_clock_pin [[$data_pin instance] find_pin CLK]
+            set count 0
+            while {1} {
+                set paths [find_timing_paths -to $data_pin -path_delay max \
+                    -group_path_count 1 -endpoint_path_count 1]
+                if {![llength $paths]} {
+                    error "$name: no timed path to [get_full_name $data_pin]"
+                }
+                set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+                if {$slack >= $late_capture_slack || $count >= 4} {
+                    break
+                }
+                set feed [$clock_pin getNet]
+                lassign [$inst getLocation] x y
+                set buffer_name late_capture_[regsub -all {[^A-Za-z0-9]+} $register _]_$count
+                $clock_pin disconnect
+                $clock_pin connect [clock_buffer $buffer_name $x $y $feed]
+                estimate_parasitics -placement
+                if {[slow_clock_arrival $sta_clock_pin] > $mean + $late_capture_window} {
+                    set buffer [$block_db findInst $buffer_name]
+                    set buffer_net [[$buffer findITerm Y] getNet]
+                    $clock_pin disconnect
+                    $clock_pin connect $feed
+                    odb::dbInst_destroy $buffer
+                    odb::dbNet_destroy $buffer_net
+                    estimate_parasitics -placement
+                    break
+                }
+                incr count
+            }
+            set paths [find_timing_paths -to $data_pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+            set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+            puts [format "%s: %s, %d clock buffers in front, clock at %.1f ps, setup slack %.1f ps" \
+                $name $register $count [slow_clock_arrival $sta_clock_pin] $slack]
+        }
+    }
+}
+
 # A buffer that joins a channel's group may have to cross a macro column to
 # reach a legal row.
 set legal_reach {2000 520}
