@@ -659,6 +659,22 @@ frame, in flat timing of the second top build with the quadrant of commit
 arrival, over the four placements), with the same 10 ps of margin and
 rounding.
 
+Three inputs leave the quadrant little more than one gate: ``rd0_valid``
+and ``rd1_valid`` (980 and 990 ps, into the read valid registers through
+one AND gate) and ``wr_valid`` (840 ps, into the port clock gate's
+enable). The quadrant's clock stage takes out the port buffer behind each
+of these pins, which saves about 15 ps at SS, and gives each register that
+captures one a clock buffer of its own in front of its clock pin while its
+setup slack at SS, estimated after placement, is under 30 ps, about 20 ps
+of which routing took on these paths. The ungated registers are balanced
+against the mean at FF, for the inputs' hold, and came out 20 to 45 ps
+ahead of the reference register at SS, which no repair of a one-gate path
+can make up. A buffer that would put the register more than 30 ps after
+the mean clock arrival of the quadrant's registers at SS is taken out again,
+which leaves 25 ps of the 55.5 ps that a port register may stand from that
+mean for routing, and bounds the growth of the quadrant's skew. The clock
+gate keeps its clock, since a later clock would move its whole gated tree.
+
 ``scan_en`` is held by case analysis in both modes and keeps 20 and
 778 ps. The figures come from flat timing of the top's second build with
 the quadrant it was built on, both with extracted parasitics, and rest on
