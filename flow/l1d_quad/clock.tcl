@@ -23,17 +23,17 @@ set repair_buffer_percent 30
 # longest span of the registers on one clock leaf, in um
 set clock_leaf_span 40
 
-# Inputs whose maximum budget leaves the block little more than a gate (the
-# quadrant's port budgets in the Design Specification): rd0_valid and
-# rd1_valid at 980 and 990 ps, wr_valid at 840 ps into the port clock gate.
-# The setup slack that their capture registers get at the clock tree, less
-# about 20 ps that routing took on them, is kept for routing. A capture
-# register may be clocked up to 30 ps after the mean of the block's
-# registers at the slow corner, which leaves 25 ps of the 55.5 ps that a port
-# register may stand from that mean for routing.
+# Inputs whose maximum budget leaves the block little more than its port
+# buffer and a gate (the quadrant's port budgets in the Design
+# Specification): rd0_valid and rd1_valid at 980 and 990 ps into the read
+# valid registers, wr_valid at 840 ps into the port clock gate. Setup slack
+# of 30 ps at the clock tree keeps about 20 ps that routing took on these
+# paths. A capture may clock registers up to 45 ps after the mean of the
+# block's registers at the slow corner, which leaves 10 ps of the 55.5 ps
+# that a port register may stand from that mean for routing.
 set tight_input_ports {rd0_valid rd1_valid wr_valid}
 set late_capture_slack 30
-set late_capture_window 30
+set late_capture_window 45
 
 # the tag arrays' clock ahead of the data arrays', in ps
 set sram_tag_lead 0

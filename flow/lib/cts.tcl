@@ -385,23 +385,53 @@ set ::clock_tree_built 1
 source flow/lib/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# Inputs whose budget leaves the block little more than a gate. Each loses
-# the buffer that buffer_ports put behind its pin, and each register that
-# captures one gets clock buffers of its own in front of its clock pin, one
-# at a time, while its setup slack at the slow corner, estimated from
-# placement, is under late_capture_slack. The tree may clock such a register
-# well ahead of the reference register from which the budget counts, and a
-# path of one gate cannot be repaired. A buffer that would clock the register
-# more than late_capture_window after the mean clock arrival of the block's
+# Inputs whose budget leaves the block little more than its port buffer and
+# a gate. The tree may clock a register or clock gate that captures one well
+# ahead of the reference register from which the budget counts, and such a
+# path cannot be repaired. Each such capture gets clock buffers of its own in
+# front of its clock pin, one at a time, while its setup slack at the slow
+# corner, estimated from placement, is under late_capture_slack. A buffer
+# that would put a register, or the latest register below a clock gate, more
+# than late_capture_window after the mean clock arrival of the block's
 # registers at the slow corner is taken out again: a port register has to
 # stay near that mean, and the block's skew counts against the 100 ps across
-# both levels. A clock gate's enable keeps its clock, since a
-# later clock would move its whole gated tree.
-proc slow_clock_arrival {pin} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [$pin vertices] 0]
-    set edge [::clock_arrival::active_edge $vertex]
-    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex $edge] clk slow]]
+# both levels.
+# latest clock arrival at the slow corner over some registers' clock pins
+proc latest_slow_arrival {iterms} {
+    set latest ""
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        if {[sta::sta_to_db_pin $pin] in $iterms} {
+            set time [sta::time_sta_ui [dict get $corners slow]]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+    }
+    if {$latest eq ""} {
+        error "no clock arrival at [llength $iterms] register clock pins"
+    }
+    return $latest
+}
+# clock pins of the registers that a clock gate's output reaches through buffers
+proc gated_clock_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV)} [$master getName]]} {
+                lappend nets [[[$iterm getInst] getFirstOutput] getNet]
+            } elseif {[$master isSequential]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
 }
 if {[info exists tight_input_ports]} {
     estimate_parasitics -placement
@@ -415,20 +445,7 @@ if {[info exists tight_input_ports]} {
     puts [format "register clock arrivals at the slow corner: mean %.1f ps, latest %.1f ps" \
         $mean [tcl::mathfunc::max {*}$times]]
     foreach name $tight_input_ports {
-        set port_net [[$block_db findBTerm $name] getNet]
-        set buffers {}
-        foreach iterm [$port_net getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                lappend buffers [[$iterm getInst] getName]
-            }
-        }
-        if {[llength $buffers] > 1} {
-            error "$name: [llength $buffers] port buffers, where buffer_ports puts one"
-        }
-        if {[llength $buffers] == 1} {
-            remove_buffers [lindex $buffers 0]
-        }
-        set registers {}
+        set captures {}
         foreach end [find_timing_paths -from [get_ports $name] -path_delay max \
             -group_path_count 1000 -endpoint_path_count 1] {
             set pin [$end pin]
@@ -436,18 +453,21 @@ if {[info exists tight_input_ports]} {
                 continue
             }
             set inst [sta::sta_to_db_inst [$pin instance]]
-            set master [$inst getMaster]
-            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-                dict set registers [get_full_name [$pin instance]] [list $inst $pin]
+            if {[[$inst getMaster] isSequential]} {
+                dict set captures [get_full_name [$pin instance]] [list $inst $pin]
             }
         }
-        if {![dict size $registers]} {
-            error "$name: no register captures it"
+        if {![dict size $captures]} {
+            error "$name: no register or clock gate captures it"
         }
-        dict for {register found} $registers {
+        dict for {capture found} $captures {
             lassign $found inst data_pin
             set clock_pin [$inst findITerm CLK]
-            set sta_clock_pin [[$data_pin instance] find_pin CLK]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set watched [gated_clock_pins $inst]
+            } else {
+                set watched [list $clock_pin]
+            }
             set count 0
             while {1} {
                 set paths [find_timing_paths -to $data_pin -path_delay max \
@@ -461,11 +481,12 @@ if {[info exists tight_input_ports]} {
                 }
                 set feed [$clock_pin getNet]
                 lassign [$inst getLocation] x y
-                set buffer_name late_capture_[regsub -all {[^A-Za-z0-9]+} $register _]_$count
+                set buffer_name late_capture_[regsub -all {[^A-Za-z0-9]+} $capture _]_$count
                 $clock_pin disconnect
                 $clock_pin connect [clock_buffer $buffer_name $x $y $feed]
                 estimate_parasitics -placement
-                if {[slow_clock_arrival $sta_clock_pin] > $mean + $late_capture_window} {
+                set latest [latest_slow_arrival $watched]
+                if {$latest > $mean + $late_capture_window} {
                     set buffer [$block_db findInst $buffer_name]
                     set buffer_net [[$buffer findITerm Y] getNet]
                     $clock_pin disconnect
@@ -479,8 +500,9 @@ if {[info exists tight_input_ports]} {
             }
             set paths [find_timing_paths -to $data_pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
             set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
-            puts [format "%s: %s, %d clock buffers in front, clock at %.1f ps, setup slack %.1f ps" \
-                $name $register $count [slow_clock_arrival $sta_clock_pin] $slack]
+            set latest [latest_slow_arrival $watched]
+            puts [format "%s: %s, %d clock buffers in front, %d registers clocked by %.1f ps, setup slack %.1f ps" \
+                $name $capture $count [llength $watched] $latest $slack]
         }
     }
 }
