@@ -659,21 +659,23 @@ frame, in flat timing of the second top build with the quadrant of commit
 arrival, over the four placements), with the same 10 ps of margin and
 rounding.
 
-Three inputs leave the quadrant little more than one gate: ``rd0_valid``
-and ``rd1_valid`` (980 and 990 ps, into the read valid registers through
-one AND gate) and ``wr_valid`` (840 ps, into the port clock gate's
-enable). The quadrant's clock stage takes out the port buffer behind each
-of these pins, which saves about 15 ps at SS, and gives each register that
-captures one a clock buffer of its own in front of its clock pin while its
-setup slack at SS, estimated after placement, is under 30 ps, about 20 ps
-of which routing took on these paths. The ungated registers are balanced
-against the mean at FF, for the inputs' hold, and came out 20 to 45 ps
-ahead of the reference register at SS, which no repair of a one-gate path
-can make up. A buffer that would put the register more than 30 ps after
-the mean clock arrival of the quadrant's registers at SS is taken out again,
-which leaves 25 ps of the 55.5 ps that a port register may stand from that
-mean for routing, and bounds the growth of the quadrant's skew. The clock
-gate keeps its clock, since a later clock would move its whole gated tree.
+Three inputs leave the quadrant little more than its port buffer and one
+gate: ``rd0_valid`` and ``rd1_valid`` (980 and 990 ps, into the read valid
+registers through one AND gate) and ``wr_valid`` (840 ps, into the port
+clock gate's enable). The ungated registers are balanced against the mean
+at FF, for the inputs' hold, and came out 20 to 45 ps ahead of the reference
+register at SS, and the port clock gate hangs near the root of the tree; no
+repair of a path of one gate can make that up. The quadrant's clock stage
+therefore gives each register or clock gate that captures one of these
+inputs a clock buffer of its own in front of its clock pin while its setup
+slack at SS, estimated after placement, is under 30 ps, about 20 ps of which
+routing took on these paths. A clock gate's buffer moves its whole gated
+tree (288 registers for the port gate). A buffer that would put a register,
+or the latest register below a gate, more than 45 ps after the mean clock
+arrival of the quadrant's registers at SS is taken out again, which leaves
+10 ps of the 55.5 ps that a port register may stand from that mean for
+routing, and bounds the growth of the quadrant's skew within the 100 ps
+across both levels.
 
 ``scan_en`` is held by case analysis in both modes and keeps 20 and
 778 ps. The figures come from flat timing of the top's second build with
