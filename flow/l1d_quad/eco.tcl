@@ -10,7 +10,10 @@ set_dont_use {BUFx2_ASAP7_75t_*}
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent $eco_buffer_percent
+# No buffer removal on routed wires: its slew estimate crashed repair_timing
+# (signal 11 in UnbufferMove) on a quadrant whose input wr_data[44] missed
+# after route, and a removed buffer leaves its wires to be routed again.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent $eco_buffer_percent -skip_buffer_removal
 repair_hold $eco_hold_margin $eco_buffer_percent
 
 # Between the spine's earliest and latest arrivals an input has a narrow
