@@ -53,7 +53,8 @@ landing() {
 # Whole sign-off after make has built both levels to GDS with their views.
 # The command's two runs go alongside the project's own scripts, which read
 # only the builds: the quadrant's run first, because the top's check of the
-# levels reads its report. The targets read both runs' reports and come last.
+# levels reads its report. The budget tables (the top's IR items) and the
+# targets read both runs' reports and come last.
 signoff_runs() {
     passed=0
     failed=0
@@ -73,7 +74,6 @@ signoff() {
     step handoff_check 40 make handoff-check
     step handoff_check_selftest 20 make handoff-check-selftest
     step model_vs_flat 40 make model-vs-flat
-    step budgets 40 make budgets
     step scan_shift_quad 30 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/6_final.odb
     step scan_shift_top 60 make scan-shift-top
     step four_state 10 make four-state
@@ -90,6 +90,7 @@ signoff() {
         failures+=(signoff_runs)
         echo "FAIL signoff_runs: the two sign-off runs ended without their counts"
     fi
+    step budgets 40 make budgets
     step targets 30 make targets
 }
 
