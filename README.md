@@ -18,14 +18,18 @@ grey. The SRAMs are black boxes without layout, so `scripts/macro_image.py`
 (`make top-macro-image`) draws each quadrant and its arrays as outlines
 through each copy's own placement.
 
-The design is **not signed off**. Release 1.0 was built and judged by one
-`make signoff` from a clean checkout of commit 9262536. The quadrant misses
-setup at SS by 2.8 ps on one input, the top misses the slew limit on 7 pins
-and is open while its quadrant is, and the quadrant's timing model differs
-from flat timing by more than 5 ps on 84 of the 160 port paths compared.
-Flat timing across both levels passes setup, hold, insertion and skew at SS
-and FF in both modes. Each miss stands in `signoff/pending` with its figure
-and cause.
+The design is **not signed off**. Release 1.1 was built and judged by one
+`make THREADS=7 signoff` from a clean checkout of commit c04f82e (321
+minutes). The quadrant's setup at SS now passes (+3.9 ps, -2.8 ps in release
+1.0) and the top's slew passes with repeaters planned along the spine (0
+pins over, 7 in release 1.0). Still missed: the quadrant's slew limit on 6
+pins driven by registers' outputs; flat clock insertion (603.0 ps, limit 600)
+and skew (110.7 ps, limit 100) at SS, caused by the quadrant's later clocks
+for its tight inputs; and the quadrant's timing model, within 5 ps of flat
+timing on 66 of 160 port paths. Flat setup and hold pass at SS and FF in both
+modes. Each miss stands in `signoff/pending` with its figure and cause. The
+targets table below still gives release 1.0's figures except where it names
+release 1.1.
 
 ## Targets and results
 
@@ -62,6 +66,28 @@ are estimates.
 | mutants | 85% of 30, 70% of 20 in control logic | top 96.7% and 100%; quadrant 96.7% and 80% by the top's bench alone, 100% and 95% with its port bench | sign-off of each level |
 | scan | every chain shifts | quadrant 8 chains, flattened top with its quadrants 40 chains, all flushed | `make scan-shift`, `make scan-shift-top` |
 | power | reported | quadrant 90.9 mW, top 372.2 mW with the quadrants, typical corner, workload run | sign-off of each level |
+
+## Release 1.1
+
+Release 1.1 is commit c04f82e, built and judged by one `make THREADS=7
+signoff` in a fresh clone with `build/` linked outside the checkout and an
+empty `HOME`, from 11:40 to 17:02 UTC (321 minutes; the quadrant's build took
+114 minutes, the top's 100, the checks the rest). All slacks rest on the
+typical-only SRAM views and are estimates. The lock was not compared in this
+run, since the clone had no locked limits beside it.
+
+| check | release 1.1 |
+|---|---|
+| quadrant sign-off | SIGNOFF FAIL: 26 passed; failed: electrical (6 pins over 320 ps at SS, worst `_14538_/A` 371.1 ps) and slack, the latter only on the stale pending row of its former setup miss; setup at SS +3.9 ps, hold +6.1 ps |
+| top sign-off | SIGNOFF FAIL: 27 passed; failed: electrical, only on the stale pending row of its former slew miss; open: levels; setup at SS +10.0 ps, hold +6.0 ps, 142 spine repeaters |
+| flat timing | 24 of 28 checks pass; setup at SS +11.8 ps, hold at FF +5.4 ps; SS insertion 603.0 ps and skew 110.7 ps fail in both modes; FF insertion 401.9 ps and skew 88.4 ps pass |
+| timing model against flat | 66 of 160 port paths within 5 ps |
+| budget tables | failed: they started before the top's sign-off run had written its report; commit 3cb2e8e makes them wait for it |
+| scan shift flush, four-state simulation, hand-off SDC check and self-test, target scripts | pass |
+
+The pending list of the following commits removes the two stale rows and
+adds the quadrant's slew and flat timing. The whole sign-off of each level
+was not repeated with that list, nor with `--record`.
 
 ## Release 1.0
 
