@@ -154,3 +154,34 @@ Not run or not judged
   run once on the same build folder from the second checkout, with output
   folders of their own, to write the documents early. Their figures equal
   the run's own (the flat timing summaries are identical line for line).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c04f82e, built and judged by one ``make THREADS=7
+signoff`` in a fresh clone with ``build/`` linked to an empty folder outside
+the checkout and an empty ``HOME``, from 11:40 to 17:02 UTC, 321 minutes.
+The step verdicts of ``scripts/ci_checks.sh signoff``:
+
+::
+
+   FAIL flat_timing (524 s)
+   PASS flat_excerpts (2 s)
+   PASS handoff_sdc (104 s)
+   PASS handoff_check (212 s)
+   PASS handoff_check_selftest (98 s)
+   FAIL model_vs_flat (224 s)
+   FAIL budgets (288 s)
+   PASS scan_shift_quad (214 s)
+   PASS scan_shift_top (1570 s)
+   PASS four_state (2 s)
+   FAIL signoff_quad (557 s)
+   FAIL signoff_top (2072 s)
+   PASS targets (41 s)
+   SIGNOFF FAIL l1d_quad (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL l1d (not signed off): 27 passed; failed: electrical; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The budget tables failed only because they started before the top's
+sign-off run had written its report (fixed in commit 3cb2e8e); they were not
+run again. Both sign-off runs failed in part on pending rows that nothing
+fails under any more, and were not repeated with the updated list.
