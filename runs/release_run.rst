@@ -182,6 +182,8 @@ The step verdicts of ``scripts/ci_checks.sh signoff``:
    SIGNOFF FAIL l1d (not signed off): 27 passed; failed: electrical; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The budget tables failed only because they started before the top's
-sign-off run had written its report (fixed in commit 3cb2e8e); they were not
-run again. Both sign-off runs failed in part on pending rows that nothing
+sign-off run had written its report (fixed in commit 3cb2e8e). ``make budgets`` was run
+again on the same build after both sign-off runs had ended and passed; the
+tables in Diamantina-L1D Budgets and the flat timing excerpts now come from
+this release. Both sign-off runs failed in part on pending rows that nothing
 fails under any more, and were not repeated with the updated list.

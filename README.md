@@ -82,7 +82,7 @@ run, since the clone had no locked limits beside it.
 | top sign-off | SIGNOFF FAIL: 27 passed; failed: electrical, only on the stale pending row of its former slew miss; open: levels; setup at SS +10.0 ps, hold +6.0 ps, 142 spine repeaters |
 | flat timing | 24 of 28 checks pass; setup at SS +11.8 ps, hold at FF +5.4 ps; SS insertion 603.0 ps and skew 110.7 ps fail in both modes; FF insertion 401.9 ps and skew 88.4 ps pass |
 | timing model against flat | 66 of 160 port paths within 5 ps |
-| budget tables | failed: they started before the top's sign-off run had written its report; commit 3cb2e8e makes them wait for it |
+| budget tables | failed in the run: they started before the top's sign-off run had written its report (commit 3cb2e8e makes them wait); `make budgets` on the same build afterwards passed and wrote the committed tables |
 | scan shift flush, four-state simulation, hand-off SDC check and self-test, target scripts | pass |
 
 The pending list of the following commits removes the two stale rows and
