@@ -92,7 +92,27 @@ puts "eco hold: $patched of [llength [lsort -unique $misses]] endpoints under th
 # The nets that repair_design adds have no parasitics (EST-0027), so a slew
 # miss on an extracted wire can outlast it. The driver of each pin still over
 # its limit is swapped for the next stronger cell of its kind, which keeps
-# the wire as routed. Registers keep their cells, since scan swapped them in.
+# the wire as routed. A register whose output is over the limit is swapped for
+# the next stronger scan flop of its kind (SDFHx1 to SDFHx2 and on), since
+# repair passes over registers: the scan flops are barred to synthesis and
+# repair so that only the scan swap places them, and an ECO swap keeps the
+# flop's function and pins. The hold repair then runs once more, since a
+# stronger register launches earlier.
+proc stronger_register {master} {
+    if {![regexp {^(SDF[HL]x)([0-9]+)_(ASAP7_75t_\w+)$} $master -> base drive flavor]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet */${base}*_$flavor] {
+        set name [get_name $cell]
+        if {[regexp "^${base}(\[0-9\]+)_$flavor\$" $name -> other] && $other > $drive \
+            && ($best eq "" || $other < $best_drive)} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
 proc stronger_cell {master} {
     global dont_use_cells
     if {![regexp {^(.*x)([0-9p]+)(f?)_(ASAP7_75t_\w+)$} $master -> base drive suffix flavor]} {
@@ -120,6 +140,7 @@ proc stronger_cell {master} {
     return $best
 }
 
+set registers_swapped 0
 for {set round 1} {$round <= 6} {incr round} {
     utl::redirectStringBegin
     report_check_types -max_slew -violators
@@ -139,12 +160,17 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach cell [dict values $drivers] {
         set master [[sta::sta_to_db_inst $cell] getMaster]
         if {[$master isSequential]} {
-            continue
+            set stronger [stronger_register [$master getName]]
+        } else {
+            set stronger [stronger_cell [$master getName]]
         }
-        set stronger [stronger_cell [$master getName]]
         if {$stronger ne ""} {
+            puts "eco slew round $round: [get_full_name $cell] [$master getName] to $stronger"
             replace_cell $cell $stronger
             incr swapped
+            if {[$master isSequential]} {
+                incr registers_swapped
+            }
         }
     }
     puts "eco slew round $round: [dict size $drivers] drivers over the limit, $swapped swapped"
@@ -152,3 +178,8 @@ for {set round 1} {$round <= 6} {incr round} {
         break
     }
 }
+if {$registers_swapped} {
+    repair_hold $eco_hold_margin $eco_buffer_percent
+}
+puts "eco slew: $registers_swapped register swaps"
+
