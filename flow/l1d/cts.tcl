@@ -267,12 +267,18 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
 }
 set trunk_end $net
 
-# row taps level with the quadrant clock pins
+# Row taps level with the quadrant clock pins, one for the quadrants and one
+# for the spine's groups of the row. With one tap for both, the quadrants of
+# the upper row were clocked 10 to 12 ps after those of the lower row (flat
+# timing of release 1.1 at SS), since each row's tap drove the spine groups
+# of its own row as well, and these differ from row to row.
 set row_net {}
+set quad_row_net {}
 foreach row {upper lower} {
     set box [[lindex [dict get $groups "$row quads"] 0] getBBox]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     dict set row_net $row [clock_buffer clock_trunk_$row $trunk_buffer $spine_x $pin_y $trunk_end]
+    dict set quad_row_net $row [clock_buffer clock_trunk_${row}_quads $trunk_buffer $spine_x $pin_y $trunk_end]
 }
 
 # Each group hangs on a tap at its centre, fed from its row's tap through a
@@ -289,8 +295,8 @@ dict for {group iterms} $groups {
         incr y $sink_y
     }
     set name clock_tap_${row}_$kind
-    set net [clock_buffer $name $tap_buffer [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}] \
-        [dict get $row_net $row]]
+    set feed [dict get [expr {$kind eq "quads" ? $quad_row_net : $row_net}] $row]
+    set net [clock_buffer $name $tap_buffer [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}] $feed]
     foreach iterm $iterms {
         $iterm connect $net
     }
