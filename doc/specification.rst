@@ -401,9 +401,12 @@ Clocking
 The ``clk`` pin sits at the top-right corner, where the core's clock spine
 drops in. A buffered trunk at double width and spacing runs left along the
 top strip and down the spine to the horizontal channel, and splits there
-into a tap level beside each quadrant row. Each quadrant clock pin (the
-middle of its spine edge), the spine's ungated registers, the narrow clock
-gates and each wide clock gate hang on taps of their own, and the tree
+into two tap levels beside each quadrant row: one that feeds only the
+row's two quadrant clock pins and one that feeds the spine's taps of that
+row, so that both quadrant rows see the same load behind the split. Each
+quadrant clock pin (the middle of its spine edge), the spine's ungated
+registers, the narrow clock gates and each wide clock gate hang on taps of
+their own, and the tree
 builder grows the leaves below the taps only. The spine's taps are delayed
 by chains of buffers so that the spine's registers arrive as late as the
 quadrant's registers behind their own tree, whose latency is read from the
