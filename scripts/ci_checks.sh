@@ -59,8 +59,10 @@ signoff_runs() {
     passed=0
     failed=0
     failures=()
-    step signoff_quad 240 signoff run signoff/l1d_quad.toml
-    step signoff_top 480 signoff run signoff/l1d.toml
+    # SIGNOFF_RECORD=1 has both runs write their figures to runs/signoff.csv,
+    # for a build whose figures are to become the recorded ones.
+    step signoff_quad 240 signoff run signoff/l1d_quad.toml ${SIGNOFF_RECORD:+--record}
+    step signoff_top 480 signoff run signoff/l1d.toml ${SIGNOFF_RECORD:+--record}
     echo "$passed $failed ${failures[*]}" > "$logs/signoff_runs.counts"
 }
 

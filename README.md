@@ -175,7 +175,9 @@ views, then runs the whole sign-off of the quadrant and of the top, flat
 timing with its excerpts, the hand-off SDC check, the timing model against
 flat timing, the budget tables, the scan shift flush of both routed levels,
 the four-state simulation and the target scripts. Release 1.0 took 3 hours 21 minutes
-on 8 threads.
+on 8 threads. With `SIGNOFF_RECORD=1` in the environment, both sign-off runs
+also write their figures to `runs/signoff.csv`, which the command's record
+check compares later runs with.
 
 | target | result |
 |---|---|
