@@ -116,3 +116,25 @@ Unchecked and open
 - Flat insertion and skew at SS with build A's quadrant are judged by the
   top built on it; build B's tree was not judged at the top.
 - The router retry on ``DRT-1231`` was run once, in build B only.
+
+Whole sign-off run
+------------------
+
+The command's whole run of ``l1d_quad`` on build A, with ``--record``, in a
+checkout whose sign-off files equalled those of commit 8d29dae (the pending list without the quadrant's
+slew row), about 16 minutes on 6 cores:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 122 s
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed, 269 s
+   PASS  drc          3 of 3 items passed, 470 s
+   PASS  ir           2 of 2 items passed, 491 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=90.991 period_ns=1.111 setup_slack_ns=0.003797 hold_slack_ns=0.00609 ...
+   SIGNOFF PASS l1d_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This is the quadrant's first SIGNOFF PASS. Its figures are in
+``runs/signoff.csv``. All slacks rest on the typical-only SRAM views and are
+estimates.

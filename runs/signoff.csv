@@ -26,15 +26,15 @@ l1d_quad,bench_load_latency_q1_cycles,6
 l1d_quad,bench_load_latency_q2_cycles,6
 l1d_quad,bench_load_latency_q3_cycles,6
 l1d_quad,bench_stores_per_cycle,1
-l1d_quad,cell_area_um2,2137.6
+l1d_quad,cell_area_um2,2137.63
 l1d_quad,core_area_um2,13556.4
 l1d_quad,die_area_um2,14071.4
 l1d_quad,excepted_endpoints,0
 l1d_quad,exceptions,2
-l1d_quad,hold_slack_ns,0.006087
+l1d_quad,hold_slack_ns,0.00609
 l1d_quad,period_ns,1.111
 l1d_quad,power_mw,90.9912
-l1d_quad,setup_slack_ns,0.003935
+l1d_quad,setup_slack_ns,0.003797
 l1d_quad,synth_cells,14259
 l1d_quad,timed_endpoints,13974
-l1d_quad,wire_length_um,271492
+l1d_quad,wire_length_um,271494
