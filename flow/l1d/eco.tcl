@@ -4,6 +4,34 @@ set eco_setup_margin 10
 set eco_hold_margin 6
 set eco_buffer_percent 2
 
+# Clock pin slew: the specification allows 60 ps at the typical corner,
+# which this session does not load; the slow corner's slews are higher, so a
+# clock buffer that gives any register clock pin more than 60 ps at SS is
+# swapped for the next stronger one, which keeps its wires. Release 1.2's
+# first top failed sign-off on 7 pins at 60.6 ps at TT, all on one leaf
+# (69.6 ps at SS) whose BUFx8 drove 20 registers of the write-through queue.
+set clock_pin_slew_limit 60
+set stronger_clock_buffer {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set slow_clock_drivers {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_pin_slew_limit} {
+        continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set slow_clock_drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+    }
+}
+dict for {name cell} $slow_clock_drivers {
+    set master [get_property $cell ref_name]
+    if {![dict exists $stronger_clock_buffer $master]} {
+        error "clock driver $name ($master) gives more than $clock_pin_slew_limit ps and has no stronger buffer listed"
+    }
+    puts "eco clock slew: $name $master to [dict get $stronger_clock_buffer $master]"
+    replace_cell $cell [dict get $stronger_clock_buffer $master]
+}
+puts "eco clock slew: [dict size $slow_clock_drivers] clock drivers swapped"
+
 # A BUFx2 on a long routed wire breaks the slew limit, so the ECO repeats with
 # stronger buffers only.
 set_dont_use {BUFx2_ASAP7_75t_*}
