@@ -51,8 +51,10 @@ The spine had 138 repeaters. Its final report reads setup at SS +13.8 ps,
 hold +11.1 ps at SS and +6.1 ps at FF, with no pin over a limit; the ECO
 added or resized 54 cells.
 
-Flat timing of the release run (``make flat-timing`` within ``make
-signoff``, see the run record Release run) on this top and quadrant:
+Flat timing of the first judging run of release 1.2 at commit ecb2dc9
+(``make flat-timing`` within ``make signoff``, run record Release run) on
+this top and quadrant; release 1.2 itself, after the top's ECO swapped one
+clock leaf buffer, gave the same lines except setup at SS, +6.4 ps:
 
 ::
 
