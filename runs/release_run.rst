@@ -187,3 +187,103 @@ again on the same build after both sign-off runs had ended and passed; the
 tables in Diamantina-L1D Budgets and the flat timing excerpts now come from
 this release. Both sign-off runs failed in part on pending rows that nothing
 fails under any more, and were not repeated with the updated list.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 8762bc8. Its builds were made by make in one build
+folder under ``/var/cache``, all with committed scripts:
+
+- the quadrant by ``make THREADS=7 quad-gds quad-views`` from synthesis, on
+  the scripts of commit 0ee37f6 (release 1.1 with the ECO's register swap;
+  run record Quadrant closure: register drivers over the slew limit, build
+  A);
+- the top by ``make THREADS=7 top-gds top-views`` from synthesis on that
+  quadrant's views, with the quadrants' own row tap of commit b43912c (run
+  record Top closure: a row tap for the quadrants);
+- the top's ECO stage and everything after it again by ``make THREADS=8
+  top-gds top-views`` with commit 8762bc8's clock buffer swap, after a
+  first judging run at commit ecb2dc9 had failed the top only on clock pin
+  slew at TT (see below).
+
+It was then judged by one ``SIGNOFF_RECORD=1 make THREADS=8 signoff`` in a
+fresh clone of commit 8762bc8 with an empty ``HOME``, its ``build/`` linked
+to that folder and the locked limits beside the clone, from 21:44 to 22:22 UTC (38 minutes).
+Make found every build stage up to date by content and wrote again only the
+stand-alone SDCs, whose rules also follow the scripts' dates; the rest of the
+run was ``scripts/ci_checks.sh signoff``. ``SIGNOFF_RECORD=1`` has both
+sign-off runs write their figures to ``runs/signoff.csv`` (committed from
+that clone), so their record check is not applicable. All slacks rest on the
+typical-only SRAM views and are estimates.
+
+The same command at commit ecb2dc9, on the top before the clock buffer
+swap (20:37 to 21:08 UTC), gave the same verdicts except:
+
+::
+
+   FAIL signoff_top (918 s)
+       FAIL  clocks       14 of 16 items passed, 448 s
+               fail slew/func/TT: 60.64 ps (at most 60), u_write_through_queue.tail_data[216]_reg/CLK; 7 of 3993 pins over
+       SIGNOFF FAIL l1d (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+All 7 pins hang on one leaf buffer, ``clkbuf_leaf_3_u_write_through_queue.tail_clk``
+(``BUFx8``, 20 registers, 69.6 ps at SS where the next leaf gives 55.5 ps).
+The top's ECO now swaps a clock buffer whose register clock pins see more
+than 60 ps at SS for the next stronger one; it swapped this one to
+``BUFx12`` and nothing else, and added or resized 60 cells in all.
+
+The step verdicts of release 1.2's run:
+
+::
+
+   PASS flat_timing (400 s)
+   PASS flat_excerpts (1 s)
+   PASS handoff_sdc (79 s)
+   PASS handoff_check (132 s)
+   PASS handoff_check_selftest (77 s)
+   FAIL model_vs_flat (154 s)
+   PASS scan_shift_quad (124 s)
+   PASS scan_shift_top (1048 s)
+   PASS four_state (1 s)
+   PASS signoff_quad (401 s)
+   PASS signoff_top (1162 s)
+   PASS budgets (167 s)
+   PASS targets (26 s)
+   12 passed, 1 failed
+   SIGNOFF PASS l1d_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l1d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS: 28 checks in 4 sessions
+   MODEL VS FLAT FAIL: 76 of 160 paths within 5 ps
+   SCAN-SHIFT PASS: 8 chains, 566 shift cycles
+   SCAN-SHIFT PASS: 40 chains, 1140 shift cycles
+   PASS ir VDD: 0.43% in l1d_quad + 1.39% in l1d = 1.82% (limit 3%)
+   PASS ir VSS: 0.44% in l1d_quad + 1.27% in l1d = 1.71% (limit 3%)
+
+Both levels are SIGNOFF PASS, the first time for either. The figures of the
+two runs:
+
+::
+
+   l1d_quad: synth_cells=14259 die_area_um2=14071 power_mw=90.991 period_ns=1.111 setup_slack_ns=0.003797 hold_slack_ns=0.00609 timed_endpoints=13974
+   l1d: synth_cells=15733 die_area_um2=82101 power_mw=372.39 period_ns=1.111 setup_slack_ns=0.005429 hold_slack_ns=0.005939 timed_endpoints=21498
+
+Flat timing at SS: setup +6.4 ps, insertion 586.6 ps, skew 99.4 ps; at FF:
+hold +5.9 ps, insertion 393.1 ps, skew 79.3 ps; the same in both modes. The
+skew passes by 0.6 ps.
+
+The comparison of the quadrant's timing model with flat timing is the one
+failed step, and stays in ``signoff/pending``:
+
+::
+
+   SS setup input: 20 paths, difference from -67.0 to 25.7 ps, 15 beyond 5 ps
+   SS hold input: 20 paths, difference from -19.7 to 4.3 ps, 8 beyond 5 ps
+   SS setup output: 20 paths, difference from -0.1 to 2.8 ps, 0 beyond 5 ps
+   SS hold output: 20 paths, difference from 13.1 to 16.5 ps, 20 beyond 5 ps
+   FF setup input: 20 paths, difference from -49.9 to 20.2 ps, 16 beyond 5 ps
+   FF hold input: 20 paths, difference from -11.9 to 4.1 ps, 5 beyond 5 ps
+   FF setup output: 20 paths, difference from 0.1 to 2.0 ps, 0 beyond 5 ps
+   FF hold output: 20 paths, difference from 6.1 to 7.9 ps, 20 beyond 5 ps
+
+A positive difference is a model more optimistic than flat timing. Flat
+timing passes every one of these paths.
