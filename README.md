@@ -18,54 +18,88 @@ grey. The SRAMs are black boxes without layout, so `scripts/macro_image.py`
 (`make top-macro-image`) draws each quadrant and its arrays as outlines
 through each copy's own placement.
 
-The design is **not signed off**. Release 1.1 was built and judged by one
-`make THREADS=7 signoff` from a clean checkout of commit c04f82e (321
-minutes). The quadrant's setup at SS now passes (+3.9 ps, -2.8 ps in release
-1.0) and the top's slew passes with repeaters planned along the spine (0
-pins over, 7 in release 1.0). Still missed: the quadrant's slew limit on 6
-pins driven by registers' outputs; flat clock insertion (603.0 ps, limit 600)
-and skew (110.7 ps, limit 100) at SS, caused by the quadrant's later clocks
-for its tight inputs; and the quadrant's timing model, within 5 ps of flat
-timing on 66 of 160 port paths. Flat setup and hold pass at SS and FF in both
-modes. Each miss stands in `signoff/pending` with its figure and cause. The
-targets table below still gives release 1.0's figures except where it names
-release 1.1.
+Release 1.2 (commit 8762bc8) is **SIGNOFF PASS** at both levels, the
+quadrant `l1d_quad` (28 checks) and the top `l1d` (29 checks), in one
+`SIGNOFF_RECORD=1 make THREADS=8 signoff` from a fresh clone with `build/`
+linked to a folder under `/var/cache` in which make had built both levels
+from synthesis (run record Release run, section Release 1.2). Flat timing
+across both levels passes all 28 of its checks, and the target scripts, the
+scan shift flush of both levels, the four-state simulation and the hand-off
+checks pass. One project check fails: the quadrant's timing model agrees
+with flat timing within 5 ps on 76 of 160 port paths, and stays in
+`signoff/pending`. `signoff run --release` was run on both levels after the
+release (see Release 1.2 below). All slacks rest on the typical-only SRAM
+views, so they are estimates.
 
 ## Targets and results
 
-The figures below come from release 1.0, one `make signoff` from a clean
-checkout of commit 9262536 with `build/` linked outside the checkout (run
-record Release run). The whole sign-off of each level was repeated with the
-pending list of the following commit, which changes only that list and the
-recorded figures. All slacks rest on the typical-only SRAM views, so they
-are estimates.
+The figures below come from release 1.2 (commit 8762bc8), the run of
+`make signoff` described above. All slacks rest on the typical-only SRAM
+views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns | quadrant -2.8 ps on one input (`wr_valid` into the port clock gate); top +15.6 ps with the quadrant models; flat across both levels +15.7 ps | sign-off of each level, flat timing |
-| hold at FF | closed | quadrant +6.0 ps, top +6.1 ps, flat +6.0 ps | sign-off of each level, flat timing |
+| core clock, setup at SS | 1.111 ns | quadrant +3.8 ps; top +5.4 ps with the quadrant models; flat across both levels +6.4 ps | sign-off of each level, flat timing |
+| hold at FF | closed | quadrant +6.1 ps, top +5.9 ps, flat +5.9 ps | sign-off of each level, flat timing |
 | fabric clock | 500 MHz | met in the top's sign-off | top sign-off |
-| clock insertion delay | at most 600 ps | 560.2 ps at SS, 368.0 ps at FF, corner pin to every flop and SRAM | flat timing |
-| clock skew across both levels | at most 100 ps | 65.7 ps at SS, 50.5 ps at FF, in both modes | flat timing |
-| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 28.8 ps, top 23.8 ps | sign-off of each level |
-| clock pin slew at typical | at most 60 ps | quadrant 48.0 ps, top 38.8 ps | sign-off of each level |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | quadrant clean; top 7 pins over 320 ps at SS, worst 345.0 ps | sign-off of each level |
+| clock insertion delay | at most 600 ps | 586.6 ps at SS, 393.1 ps at FF, corner pin to every flop and SRAM | flat timing |
+| clock skew across both levels | at most 100 ps | 99.4 ps at SS, 79.3 ps at FF, in both modes | flat timing |
+| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 55.1 ps at SS (`u_channel_even/written[6]_reg`), top 17.2 ps | sign-off of each level |
+| clock pin slew at typical | at most 60 ps | quadrant 47.7 ps, top 58.5 ps | sign-off of each level |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst slew at SS 320.0 ps in the quadrant and 309.1 ps at the top (limit 320) | sign-off of each level |
 | load latency | at most 7 cycles, identical in every quadrant | 6 cycles in quadrants 0 to 3 | workload run, bench of each level |
 | load bandwidth | 64 bytes per cycle | 64.0 | workload run |
 | store throughput | 1 per cycle at every gather depth | 1.000 at depths 1, 2, 3 and 4 | `scripts/gather_depths.py` |
 | gather buffer depth | 1 to 4, set by trial synthesis | 1 (top 15,739 cells at depth 1, 16,495 at 2, 17,380 at 3, 17,816 at 4) | trial synthesis, Design Specification |
-| cells | quadrant about 22,000, top about 14,000 | quadrant 14,259 synthesized, 16,006 placed; top 15,733 synthesized, 22,235 placed; 65,115 logic cells at both levels | sign-off of each level |
+| cells | quadrant about 22,000, top about 14,000 | quadrant 14,259 synthesized, 16,197 in the final database; top 15,733 synthesized, 22,195 in the final database; 86,983 cells at both levels (four quadrants and the top) | sign-off of each level, `make slvt` |
 | die area | quadrant at most 14,100 um2, top at most 82,200 um2 | 14,071.4 and 82,101.5 um2 | sign-off goals of each level |
 | starting utilization | 54% | quadrant 54.9% with its SRAMs (28.1% of the rows outside them at placement); top 73.0% with the quadrants (12.4% of the spine's rows) | sign-off of each level, `make utilization` |
 | channels between quadrants | at most 12 um | 8.02 um between the stacked quadrants, spine 55.3 um | `make channels` |
 | layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set, checked by sign-off's routing check | sign-off of each level |
-| SLVT share | at most 32% of cells | quadrant 1.5%, top 0.1% | `make slvt` |
-| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.44% on VDD, 0.42% on VSS; top 1.39% and 1.34%; sum 1.83% and 1.76% | sign-off of each level, `make ir-sum` |
+| SLVT share | at most 32% of cells | quadrant 1.4%, top 0.2% | `make slvt` |
+| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.43% on VDD, 0.44% on VSS; top 1.39% and 1.27%; sum 1.82% and 1.71% | sign-off of each level, `make ir-sum` |
 | DRC, LVS | no class of error beyond a stock block's | clean at both levels (the decks ran on 36 of the quadrant's 165 windows and 172 of the top's 858); LVS by trace passes at both levels | sign-off of each level |
 | coverage | 90% of lines and branches | top bench 99.0% of lines, 97.6% of branches; quadrant 100% and 100% | sign-off of each level |
-| mutants | 85% of 30, 70% of 20 in control logic | top 96.7% and 100%; quadrant 96.7% and 80% by the top's bench alone, 100% and 95% with its port bench | sign-off of each level |
+| mutants | 85% of 30, 70% of 20 in control logic | top 96.7% and 100%; quadrant 100% and 95% in its sign-off run | sign-off of each level |
 | scan | every chain shifts | quadrant 8 chains, flattened top with its quadrants 40 chains, all flushed | `make scan-shift`, `make scan-shift-top` |
-| power | reported | quadrant 90.9 mW, top 372.2 mW with the quadrants, typical corner, workload run | sign-off of each level |
+| power | reported | quadrant 91.0 mW, top 372.4 mW with the quadrants, typical corner, workload run | sign-off of each level |
+
+## Release 1.2
+
+Release 1.2 is commit 8762bc8. Make built both levels in one build folder
+under `/var/cache` from committed scripts (the quadrant at 7 threads, the
+top at 7 and, after one ECO change, its ECO stage onwards at 8), and one
+`SIGNOFF_RECORD=1 make THREADS=8 signoff` in a fresh clone of 8762bc8, with
+`build/` linked to that folder, an empty `HOME` and the locked limits beside
+the clone, judged it from 21:44 to 22:22 UTC on 2026-12-22. Make found every
+build stage up to date by content and wrote only the stand-alone SDCs
+again. Release 1.1 had shown the whole build from an empty folder in one
+command (321 minutes); release 1.2 was not rebuilt so. Its figures are in
+`runs/signoff.csv`.
+
+| check | release 1.2 |
+|---|---|
+| quadrant sign-off | SIGNOFF PASS: 28 passed; setup at SS +3.8 ps, hold +6.1 ps, no pin over a slew limit |
+| top sign-off | SIGNOFF PASS: 29 passed; setup at SS +5.4 ps, hold +5.9 ps, clock pin slew at TT 58.5 ps |
+| flat timing | 28 of 28 checks pass; setup at SS +6.4 ps, hold at FF +5.9 ps; insertion 586.6 and 393.1 ps, skew 99.4 and 79.3 ps at SS and FF |
+| timing model against flat | fails: 76 of 160 port paths within 5 ps |
+| scan shift flush of both levels, four-state simulation, hand-off SDC check and self-test, budget tables, target scripts | pass |
+
+Changes from release 1.1, each with its run record:
+
+- The quadrant's ECO swaps a register whose output is over the slew limit
+  for the next stronger scan flop (two swaps; Quadrant closure: register
+  drivers over the slew limit).
+- The top's quadrants of each row hang on a tap of their own, which brings
+  the four quadrants' clocks within 0.8 ps of each other at SS, from 12.1 ps
+  (Top closure: a row tap for the quadrants).
+- The top's ECO swaps a clock buffer whose register clock pins see more than
+  60 ps at SS for the next stronger one. A first judging run at commit
+  ecb2dc9 had failed the top only on 7 clock pins at 60.64 ps at TT.
+
+Thin margins: flat skew at SS passes by 0.6 ps, the quadrant's port
+register skew by 0.4 ps (55.1 of 55.5 ps) and the top's clock pin slew at TT
+by 1.5 ps.
 
 ## Release 1.1
 
@@ -195,32 +229,25 @@ check compares later runs with.
 
 ## Open items
 
-Every miss of release 1.0 stands in `signoff/pending`. The causes known so
-far:
-
-- The quadrant's setup at SS misses by 2.8 ps from `wr_valid` to the enable
-  of the port clock gate, whose clock pin hangs near the root of the tree.
-  The input's 870 ps budget is applied from the reference register's late
-  arrival. Flat timing, with the spine's real paths, passes the same
-  endpoint in all four copies. A budget of 840 ps from the spine's latest
-  path in the quadrant's own frame (commit 071386e, after the release)
-  passes it on a layout built with the release's scripts, and has not yet
-  been through a full build.
-- The top's slew misses on 7 pins, inverters driving the load ports'
-  address nets along the spine to all four quadrants. Repeaters planned at
-  placement along each net's route (run record Top level closure: spine
-  repeaters along the route) reached global route with no pin over the
-  limit, but have not yet been through detailed route.
-- The top is open while its quadrant is not a pass.
-- The quadrant's timing model is optimistic by 15 to 18 ps at SS on the
-  hold of its outputs, one clock-to-output arc serving both checks, and it
-  was written with the port slews of an earlier top (run record Quadrant
-  timing model against flat timing). Flat timing passes hold on every path.
+- The quadrant's timing model agrees with flat timing within 5 ps on 76 of
+  160 port paths (`signoff/pending`). It is optimistic by 13.1 to 16.5 ps at
+  SS on the hold of the outputs, one clock-to-output arc serving both
+  checks, and its inputs' setup differs by -67.0 to +25.7 ps at SS. The
+  port slews it was written with (`flow/lib/context/`) come from an earlier
+  top, and the input differences were not traced in this release. Flat
+  timing passes setup and hold on every one of these paths.
+- Flat skew at SS passes by 0.6 ps; nearly all of it is the quadrant's own
+  spread, from its early bank channel registers to the later clocks of the
+  captures of its tight inputs. A bound of 30 ps on those later clocks (45
+  ps now) was built once as a trial and left 51 slew pins after route, so
+  it is not on the main line.
 - The quadrant mutant 94 changes only reads that no output uses; mutants 28,
   95, 108 and 109 are caught only by the quadrant's port bench, which
   sign-off does not count at a release.
 - The four-state simulation is X-optimistic in RTL and starts checking at the
   release of reset.
+- Every slack rests on the SRAMs' typical-only timing views (with a derate of their own on the SRAM cells in the SDC, at SS
+  and FF), so all timing figures are estimates.
 
 ## Repository
 
