@@ -13,7 +13,7 @@ gather buffer, the link registers and the AHB-Lite register block.
 
 ![routed top level, quadrants outlined in black, data arrays in blue and tag arrays in red](doc/images/l1d_macros.png)
 
-The picture shows the routed top of release 1.0 with its signal wiring in
+The picture shows the routed top of release 1.2 with its signal wiring in
 grey. The SRAMs are black boxes without layout, so `scripts/macro_image.py`
 (`make top-macro-image`) draws each quadrant and its arrays as outlines
 through each copy's own placement.
