@@ -222,3 +222,43 @@ slow and fast corners.
      - not applicable
      - not applicable
      - Release run
+   * - build A: release 1.1's scripts with the ECO's register swap (0ee37f6)
+     - ``l1d_quad``
+     - GDS, views, whole sign-off
+     - +3.8
+     - 0
+     - +6.1
+     - 0
+     - 0 router markers, 0 DRC
+     - 2,138
+     - Quadrant closure: register drivers over the slew limit
+   * - build B: as A with later captures bounded at 30 ps (branch only)
+     - ``l1d_quad``
+     - GDS, views (flow's own report)
+     - +9.9
+     - 0
+     - +5.5
+     - 0
+     - 0 router markers; 51 pins over the slew limit
+     - not applicable
+     - Quadrant closure: register drivers over the slew limit
+   * - release 1.2, make signoff from a clean clone of 8762bc8
+     - ``l1d``
+     - GDS, views, whole sign-off
+     - +5.4
+     - 0
+     - +5.9
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,158
+     - Top closure: a row tap for the quadrants; Release run
+   * - release 1.2, both routed levels with their SPEF
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +6.4
+     - 0
+     - +5.9
+     - not applicable
+     - not applicable
+     - not applicable
+     - Release run
