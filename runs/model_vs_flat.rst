@@ -195,3 +195,43 @@ compared. The port context was taken from the top that was built with the
 old model; the top rebuilt with the new one will present slightly
 different slews, and the comparison has to run again on the release
 build.
+
+Release 1.2
+-----------
+
+In release 1.2's run (commit 8762bc8) the comparison failed with 76 of 160
+paths within 5 ps. The model was written with the port context kept in
+``flow/lib/context/``, taken from a top built with spine repeaters on
+release 1.0's quadrant (commit e633ac9's scripts). Beside the known hold
+difference on the outputs, the model was optimistic on the setup of some
+inputs, by up to 25.7 ps at SS:
+
+::
+
+   u_quad1/wr_data[224]       u_store_queue.queue_valid[0]_reg/QN              50.1     24.4    25.7
+   SS setup input: 20 paths, difference from -67.0 to 25.7 ps, 15 beyond 5 ps
+
+A diagnosis run took the port context from release 1.2's own routed top
+instead: in a copy of the release's build folder and a checkout of the
+same scripts, ``make quad-context``, ``make THREADS=6 quad-models`` and
+``make model-vs-flat`` (the top itself was not rebuilt on the new models):
+
+::
+
+   SS setup input: 20 paths, difference from -14.9 to 2.8 ps, 4 beyond 5 ps
+   SS hold input: 20 paths, difference from -22.2 to -1.4 ps, 15 beyond 5 ps
+   SS setup output: 20 paths, difference from -2.4 to 0.5 ps, 0 beyond 5 ps
+   SS hold output: 20 paths, difference from 15.1 to 18.6 ps, 20 beyond 5 ps
+   FF setup input: 20 paths, difference from -21.8 to 1.0 ps, 10 beyond 5 ps
+   FF hold input: 20 paths, difference from -8.3 to -0.4 ps, 10 beyond 5 ps
+   FF setup output: 20 paths, difference from -0.8 to 1.1 ps, 0 beyond 5 ps
+   FF hold output: 20 paths, difference from 6.8 to 8.7 ps, 20 beyond 5 ps
+   MODEL VS FLAT FAIL: 81 of 160 paths within 5 ps
+
+With the release's own slews the optimistic setup differences of the inputs
+are gone (at most +2.8 ps), so they came from the stale context. What is
+left beyond 5 ps is pessimistic on the inputs, and optimistic only on the
+hold of the outputs, the known cause above. The new context is not in
+``flow/lib/context/`` and release 1.2's top was built on the old models:
+taking it changes the quadrant's views and so rebuilds the top, which was
+not done in this release.
