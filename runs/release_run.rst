@@ -287,3 +287,13 @@ failed step, and stays in ``signoff/pending``:
 
 A positive difference is a model more optimistic than flat timing. Flat
 timing passes every one of these paths.
+
+After the run, ``signoff run --release`` of each level ran in the same clone
+on the same build (22:24 to 22:54 UTC), with the figures that the run had
+just recorded, so the record check compared them:
+
+::
+
+   SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults

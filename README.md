@@ -27,8 +27,8 @@ across both levels passes all 28 of its checks, and the target scripts, the
 scan shift flush of both levels, the four-state simulation and the hand-off
 checks pass. One project check fails: the quadrant's timing model agrees
 with flat timing within 5 ps on 76 of 160 port paths, and stays in
-`signoff/pending`. `signoff run --release` was run on both levels after the
-release (see Release 1.2 below). All slacks rest on the typical-only SRAM
+`signoff/pending`. `signoff run --release` passes at both levels on the
+same build, its record check included (see Release 1.2 below). All slacks rest on the typical-only SRAM
 views, so they are estimates.
 
 ## Targets and results
@@ -96,6 +96,13 @@ Changes from release 1.1, each with its run record:
 - The top's ECO swaps a clock buffer whose register clock pins see more than
   60 ps at SS for the next stronger one. A first judging run at commit
   ecb2dc9 had failed the top only on 7 clock pins at 60.64 ps at TT.
+
+After the run, `signoff run --release` of each level, in the same clone
+and on the same build (the pending list holds no row of either level),
+ended:
+
+    SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Thin margins: flat skew at SS passes by 0.6 ps, the quadrant's port
 register skew by 0.4 ps (55.1 of 55.5 ps) and the top's clock pin slew at TT
