@@ -294,6 +294,7 @@ just recorded, so the record check compared them:
 
 ::
 
+   PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
