@@ -30,7 +30,8 @@ OPEN_LIB := $(FLOW_LIB) flow/lib/open.tcl flow/lib/constraints.tcl
 define block_flow
 $(2)_DIR := $(BUILD)/$(2)
 $(2)_SETUP := flow/$(2)/setup.tcl flow/$(2)/$(2).sdc
-$(2)_VIEWS = $(foreach name,$(4),$(BUILD)/$(name)/views/$(name).lef $(BUILD)/$(name)/views/$(name)_*.lib)
+$(2)_VIEWS = $(foreach name,$(4),$(BUILD)/$(name)/views/$(name).lef $(BUILD)/$(name)/views/$(name)_*.lib \
+	$(BUILD)/$(name)/views/$(name)_*_early.tcl)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global-place $(1)-place $(1)-place-estimates
 $(1)-synth: $$($(2)_DIR)/1_synth.v

@@ -38,6 +38,31 @@ if {[llength $srams]} {
     set_timing_derate -late 1.10 -cell_delay $srams
 }
 
+# The quadrant's timing model gives each output one clock-to-output arc, from
+# the late path, while its early path is shorter than the derates alone make
+# it: the kit's input pins take the low end of their capacitance range there.
+# Its views give the lowest ratio of early to late arrival at its outputs for
+# each corner, and its copies take the late derate times that ratio as their
+# early derate. The flow, with slow and fast loaded together, takes the lower
+# of the two. Flat timing reads the quadrant as a netlist and has no such cell.
+if {[llength [get_lib_cells -quiet */l1d_quad]]} {
+    set quad_views build/l1d_quad/views
+    if {[info exists ::env(BUILD)]} {
+        set quad_views $::env(BUILD)/l1d_quad/views
+    }
+    set roles {slow fast}
+    if {[info exists ::env(SIGNOFF_ROLE)]} {
+        set roles [list $::env(SIGNOFF_ROLE)]
+    }
+    set quad_ratio 1.0
+    foreach role $roles {
+        source $quad_views/l1d_quad_${role}_early.tcl
+        set quad_ratio [expr {min($quad_ratio, $l1d_quad_early_ratio($role))}]
+    }
+    set quad_copies [get_cells {u_quad0 u_quad1 u_quad2 u_quad3}]
+    set_timing_derate -early [expr {1.05 * $quad_ratio}] -cell_delay $quad_copies
+}
+
 proc port_budget {reference input output ports} {
     set inputs [get_ports -filter "direction == input" $ports]
     set outputs [get_ports -filter "direction == output" $ports]

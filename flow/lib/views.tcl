@@ -39,7 +39,8 @@ read_spef $out/6_final.spef
 
 # Slews that the level above presents at the ports, from make quad-context on
 # the last routed top or, in a fresh build, from the copy kept in flow/lib.
-# The setup and hold arcs are scalars, so they hold only at these slews.
+# The clock-to-output arcs hold only at the clock pin's slew given here; the
+# setup and hold arcs are measured below over a table of slews.
 set context ""
 foreach candidate [list $views/${block}_context_$corner.tcl flow/lib/context/${block}_$corner.tcl] {
     if {[file exists $candidate]} {
@@ -57,47 +58,106 @@ if {$context ne ""} {
 set raw_model $views/${block}_$corner.raw.lib
 write_timing_model -library_name ${block}_$corner -cell_name $block $raw_model
 
-# port constraints with derates
+# early over late arrival at the outputs
+# The model gives each output one clock-to-output arc, from the late path.
+# The early path is shorter than the derates alone make it, since the kit's
+# input pins take the low end of their capacitance range there (BUFx16f at
+# SS: 1.64 against 2.25 fF). The lowest ratio of early to late arrival over
+# the outputs goes beside the model, and the level above derates the model's
+# arcs early by it.
+set ratio ""
+set ratio_at ""
+set measured 0
+foreach port [all_outputs] {
+    foreach edge {rise fall} {
+        set arrival {}
+        foreach side {max min} {
+            set ends [find_timing_paths -${edge}_to $port -path_delay $side \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $ends]} {
+                set start [get_property [lindex $ends 0] startpoint]
+                if {[get_property $start is_port]} {
+                    error "[get_full_name $port]: its $side path starts at [get_full_name $start], not at a register"
+                }
+                dict set arrival $side [[lindex $ends 0] data_arrival_time]
+            }
+        }
+        if {[dict size $arrival] == 0} {
+            continue
+        }
+        if {[dict size $arrival] != 2 || [dict get $arrival max] <= 0} {
+            error "[get_full_name $port]: no late and early path from a register ($edge)"
+        }
+        set value [expr {[dict get $arrival min] / [dict get $arrival max]}]
+        incr measured
+        if {$ratio eq "" || $value < $ratio} {
+            set ratio $value
+            set ratio_at "[get_full_name $port] ($edge)"
+        }
+    }
+}
+if {$ratio eq "" || $ratio < 0.7 || $ratio > 1.0} {
+    error "early over late arrival at the outputs is '$ratio' on $measured edges"
+}
+set file [open $views/${block}_${corner}_early.tcl w]
+puts $file "# written by flow/lib/views.tcl from $out/6_final.odb at $corner: the lowest ratio of early to"
+puts $file "# late arrival from the clock pin to an output, over $measured output edges (at $ratio_at)"
+puts $file "set ${block}_early_ratio($corner) [format %.4f $ratio]"
+close $file
+puts "early over late arrival at the outputs: [format %.4f $ratio] at $ratio_at, $measured edges"
+
+# port constraints with derates, as tables over the port's slew
 # write_timing_model leaves out the timing derates, about 15 ps on a port
-# path of the quadrant, so every setup and hold arc of an input is measured
-# again here, one clock at a time, from the port with no input delay.
+# path of the quadrant, and writes scalars that hold only at the slews it was
+# written with. Every setup and hold arc of an input is measured again here,
+# one clock at a time, from the port with no input delay, at each slew of
+# the table, so that each copy of the block is timed at its own slew.
+set slews {10 25 50 80 120 170 230 300 400 550 750 1000}
 set inputs [all_inputs -no_clocks]
 set_clock_uncertainty 0 [all_clocks]
 set constraints {}
-foreach clock [all_clocks] {
-    set source [get_full_name [lindex [get_property $clock sources] 0]]
-    foreach other [all_clocks] {
-        unset_input_delay -clock $other $inputs
-    }
-    set_input_delay 0 -clock $clock $inputs
-    foreach port $inputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-            foreach side {max min} type {setup_rising hold_rising} {
-                set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $side \
-                    -group_path_count 1 -endpoint_path_count 1]
-                set worst ""
-                foreach end $ends {
-                    if {![$end is_check] || [$end target_clk] ne $clock} {
-                        continue
+foreach slew $slews {
+    set_input_transition $slew $inputs
+    foreach clock [all_clocks] {
+        set source [get_full_name [lindex [get_property $clock sources] 0]]
+        foreach other [all_clocks] {
+            unset_input_delay -clock $other $inputs
+        }
+        set_input_delay 0 -clock $clock $inputs
+        foreach port $inputs {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                foreach side {max min} type {setup_rising hold_rising} {
+                    set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $side \
+                        -group_path_count 1 -endpoint_path_count 1]
+                    set worst ""
+                    foreach end $ends {
+                        if {![$end is_check] || [$end target_clk] ne $clock} {
+                            continue
+                        }
+                        set arrival [$end data_arrival_time]
+                        set latency [$end target_clk_delay]
+                        set margin [$end margin]
+                        set arc [expr {$side eq "max" ? $arrival + $margin - $latency : $latency + $margin - $arrival}]
+                        if {$worst eq "" || $arc > $worst} {
+                            set worst $arc
+                        }
                     }
-                    set arrival [$end data_arrival_time]
-                    set latency [$end target_clk_delay]
-                    set margin [$end margin]
-                    set arc [expr {$side eq "max" ? $arrival + $margin - $latency : $latency + $margin - $arrival}]
-                    if {$worst eq "" || $arc > $worst} {
-                        set worst $arc
+                    if {$worst ne ""} {
+                        dict lappend constraints "$name $source $type $edge" [format %.5f [expr {$worst * 1e12}]]
                     }
-                }
-                if {$worst ne ""} {
-                    dict set constraints $name $source $type $edge [format %.5f [expr {$worst * 1e12}]]
                 }
             }
         }
     }
 }
+dict for {key values} $constraints {
+    if {[llength $values] != [llength $slews]} {
+        error "$key: measured at [llength $values] of [llength $slews] slews"
+    }
+}
 
-# the raw model with those arcs in place of its own
+# the raw model with those tables in place of its own scalars
 set file [open $raw_model]
 set lines [split [read $file] \n]
 close $file
@@ -106,21 +166,39 @@ set kept 0
 set pin ""
 set related ""
 set type ""
-set edge ""
+set key ""
 set written {}
+set template_written 0
 foreach line $lines {
+    if {!$template_written && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+        lappend written "${indent}lu_table_template(port_slew) \{" \
+            "${indent}  variable_1 : constrained_pin_transition;" \
+            "${indent}  index_1(\"[join $slews {, }]\");" \
+            "${indent}\}"
+        set template_written 1
+    }
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set related ""
         set type ""
+        set key ""
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
-    } elseif {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
-        if {$template ne "scalar" && $type in {setup_rising hold_rising}} {
-            error "$pin: $type has a $template table where a scalar was expected"
+    } elseif {[regexp {^(\s*)(rise|fall)_constraint\((\w+)\)(.*)$} $line -> indent edge template rest]} {
+        set key ""
+        if {$type in {setup_rising hold_rising}} {
+            if {$template ne "scalar"} {
+                error "$pin: $type has a $template table where a scalar was expected"
+            }
+            if {[dict exists $constraints "$pin $related $type $edge"]} {
+                set key "$pin $related $type $edge"
+                set line "${indent}${edge}_constraint(port_slew)$rest"
+            }
         }
     } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*)values\("[^"]*"\);} $line -> indent]} {
-        if {[dict exists $constraints $pin $related $type $edge]} {
-            set line "${indent}values(\"[dict get $constraints $pin $related $type $edge]\");"
+        if {$key ne ""} {
+            lappend written "${indent}index_1(\"[join $slews {, }]\");"
+            set line "${indent}values(\"[join [dict get $constraints $key] {, }]\");"
+            set key ""
             incr replaced
         } else {
             incr kept
@@ -128,10 +206,13 @@ foreach line $lines {
     }
     lappend written $line
 }
+if {!$template_written} {
+    error "$raw_model has no lu_table_template to place the slew table beside"
+}
 if {$replaced == 0} {
     error "no setup or hold arc of $raw_model was measured again"
 }
-puts "constraint arcs with derates: $replaced, kept as written: $kept"
+puts "constraint arcs with derates over [llength $slews] slews: $replaced, kept as written: $kept"
 set file [open $views/${block}_$corner.lib w]
 puts -nonewline $file [join $written \n]
 close $file
