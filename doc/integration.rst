@@ -305,6 +305,10 @@ Views
      - ``l1d/6_final.v``, ``l1d/6_final.spef``, and the same under
        ``l1d_quad/``
      - ``make top-final``, ``make quad-final``
+   * - Early derate of the quadrant's copies: lowest ratio of early to
+       late arrival at its outputs, one file a corner
+     - ``l1d_quad/views/l1d_quad_{slow,typical,fast}_early.tcl``
+     - ``make quad-views``, with the models
    * - Slews at the quadrant's ports, from the routed top
      - ``l1d_quad/views/l1d_quad_context_{slow,typical,fast}.tcl``
      - ``make quad-context``
@@ -318,54 +322,49 @@ hand-off.
 
 To rebuild the views after a change, run ``make quad-views`` and
 ``make top-views`` (each after its level's ``-gds`` target), then
-``make handoff-sdc`` and ``make handoff-check``. The quadrant's models depend
-on the slews that the routed top presents at its pins. A fresh build takes
-them from ``flow/lib/context/``, which was written from the top's second
-final build, before release 1.0. After the top is routed again, ``make quad-context`` writes
-them from it, and the next ``make quad-views`` writes the models again with
-them. ``make model-vs-flat`` then compares the top's timing with the models
+``make handoff-sdc`` and ``make handoff-check``. The quadrant's models
+depend on the slew that the routed top presents at its clock pin. A fresh
+build takes it from ``flow/lib/context/``, written from release 1.2's top.
+After the top is routed again, ``make quad-context`` writes it from that
+top, and the next ``make quad-views`` writes the models again with it.
+``make model-vs-flat`` then compares the top's timing with the models
 against flat timing on the worst port paths, and ``make budgets`` fills the
 measured columns of the Diamantina-L1D Budgets.
 
 Each timing model is written in an OpenROAD session of its own, with one
 corner loaded, from the routed database with its SPEF and from the
 constraints without their port driver, so that no arc counts the driver.
-``write_timing_model`` leaves out the constraints' derates, so the session
-measures every setup and hold arc of an input again with the derates in
-place and writes those values into the model. On the second top build, the
-top timed with those models agreed with flat timing within 2.3 ps on output
-setup and within 5 ps on input setup wherever the four copies saw similar
-slews (run record Quadrant timing model against flat timing). On release
-1.0, 76 of the 160 paths compared agree within 5 ps. Output setup agrees
-within 2.7 ps at both corners, while input setup at SS ranges from 32.3 ps
-pessimistic to 8.5 ps optimistic and input hold up to 23.2 ps optimistic,
-because the models were written with the port slews of the earlier top.
-Flat timing passes every one of these paths.
+``write_timing_model`` leaves out the constraints' derates and writes its
+setup and hold arcs as scalars, so the session measures every setup and
+hold arc of an input again with the derates in place, at twelve port slews
+from 10 to 1000 ps, and writes them as tables over the input's slew. Each
+copy of the quadrant is thus timed at the slew of its own spine wire.
+
+Each output has one clock-to-output arc, from the late path. The early
+path is shorter than the derates alone make it, since the kit's input pins
+take the low end of their capacitance range on early paths. The session
+writes the lowest ratio of early to late arrival at the outputs beside the
+model, and the top's constraints give the copies ``u_quad0`` to ``u_quad3``
+an early cell derate of 1.05 times that ratio where the quadrant is read as
+a model (0.904 at SS and 0.910 at FF in place of 0.95). A chip that times
+the block with the quadrant's models applies the same derate; one that
+reads the quadrant as a netlist leaves it out. On release 1.2's routed top,
+the top timed with these models agreed with flat timing within 2.8 ps on
+all 160 port paths compared (run record Quadrant timing model against flat
+timing).
 
 Known limitations
 =================
 
 All slacks rest on the typical-only SRAM views and are estimates.
 
-One quadrant model serves four placements whose spine wires differ. Its
-input arcs hold at the latest slew of the four copies for setup and the
-earliest for hold, so it is pessimistic on the other copies, by up to 10 ps
-for setup and 33 ps for hold on the paths compared with flat timing.
+The quadrant's clock-to-output arcs hold at the clock pin's slew of the
+context (53 ps at SS); a top whose clock tree presents another slew needs
+the models written again after ``make quad-context``.
 
-Each quadrant output has one clock-to-output arc, taken from the latest
-path. At the top the earliest arrival on a quadrant output is 15 to 18 ps
-later than in flat timing at SS and 7 to 8 ps later at FF, so the top's own
-hold slack on those paths is that much optimistic.
-
-The quadrant's models of release 1.0 were written with the slews of a top
-built on the previous models. Writing the context again from the release's
-top (``make quad-context``) and the models after it has not yet been done.
-
-In the latest flat timing, setup at SS misses by up to 25.3 ps on 16
-endpoints behind quadrant inputs (the write inputs of ``u_quad1`` and
-``u_quad3``, the load request inputs of ``u_quad0`` and ``u_quad2``), hold at
-FF misses by 2.3 ps at ``ld0_addr[3]``, and skew at SS is 120.1 ps. The top's own run
-misses hold at FF by 9.8 ps on five load inputs.
+Flat timing of release 1.2 (commit 8762bc8) passes every check, with thin
+margins: setup at SS +6.4 ps, hold at FF +5.9 ps, and skew at SS 99.4 ps
+against 100 ps.
 
 OpenSTA passes no clock edge through the kit's ICG while its test enable is
 held at 1. The checks here time ``shift`` on a copy of the sequential

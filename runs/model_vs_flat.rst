@@ -235,3 +235,68 @@ hold of the outputs, the known cause above. The new context is not in
 ``flow/lib/context/`` and release 1.2's top was built on the old models:
 taking it changes the quadrant's views and so rebuilds the top, which was
 not done in this release.
+
+Tables over the port slew and an early derate
+---------------------------------------------
+
+Commit 368699b changes how ``flow/lib/views.tcl`` writes the quadrant's
+models, for the two causes above.
+
+Inputs. Each setup and hold arc is now measured at twelve port slews, from
+10 to 1000 ps, and written as a table over the constrained pin's
+transition (``lu_table_template(port_slew)``). The top then looks up each
+copy at the slew of its own spine wire, so the four placements no longer
+share one slew, and the port context matters only at the clock pin.
+
+Outputs. The kit's input pins have a capacitance range
+(``rise_capacitance_range (1.64356, 2.25465)`` on ``BUFx16f_ASAP7_75t_L``
+at SS), and OpenSTA takes its low end on early paths. Inside the
+quadrant the early path from the clock pin to an output is therefore
+shorter than the 0.95 and 1.05 derates alone make it. Timed in the
+quadrant's own session at SS, the early arrival at an output is at
+least 0.8605 of the late one (``res0_data[156]``, rising), against 0.905
+from the derates. All 528 outputs start at a register. A first
+measurement, which paired each output's worse late edge with its worse
+early edge, put them between 0.853 and 0.875 at SS and between 0.866 and
+0.880 at FF. A model arc has only one
+delay, so the session now writes the lowest ratio of each corner beside
+the model (``l1d_quad_{slow,typical,fast}_early.tcl``: 0.8605, 0.8638 and
+0.8671). The top's constraints give the copies ``u_quad0`` to ``u_quad3``
+an early cell derate of 1.05 times that ratio (0.904 at SS, in place of
+0.95), where the quadrant is read as a model. Flat timing reads it as a
+netlist, and the derate on the hierarchical copies leaves it unchanged:
+on the 73 paths at SS and 70 at FF that both runs below timed, flat slack
+is the same to 0.1 ps.
+
+The ratio is measured over rise and fall edges apart. The time taken
+rose from about half a minute to about five minutes a corner.
+
+Run on release 1.2's routed top, not rebuilt: in a copy of its build
+folder and a checkout of commit 368699b's scripts, ``make quad-models``
+with the context now kept in ``flow/lib/context/`` (written from that
+top), then ``make model-vs-flat``:
+
+::
+
+   SS setup input: 20 paths, difference from 2.5 to 2.8 ps, 0 beyond 5 ps
+   SS hold input: 20 paths, difference from -1.7 to -0.8 ps, 0 beyond 5 ps
+   SS setup output: 20 paths, difference from -2.4 to 0.5 ps, 0 beyond 5 ps
+   SS hold output: 20 paths, difference from -1.1 to 2.1 ps, 0 beyond 5 ps
+   FF setup input: 20 paths, difference from 0.9 to 1.5 ps, 0 beyond 5 ps
+   FF hold input: 20 paths, difference from -1.2 to 0.3 ps, 0 beyond 5 ps
+   FF setup output: 20 paths, difference from -0.8 to 1.1 ps, 0 beyond 5 ps
+   FF hold output: 20 paths, difference from -1.0 to 0.6 ps, 0 beyond 5 ps
+   MODEL VS FLAT PASS: 160 of 160 paths within 5 ps
+
+The worst hold paths on outputs at SS, which differed by 15.1 to 18.6 ps:
+
+::
+
+   quadrant pin               other end                                       model     flat    diff
+   u_quad3/res1_data[113]     u_response.g_port[1].data[113]_reg/D             83.9     82.1     1.8
+   u_quad3/res1_data[105]     u_response.g_port[1].data[105]_reg/D             84.6     84.6     0.0
+   u_quad3/res1_data[94]      u_response.g_port[1].data[94]_reg/D              84.7     83.0     1.7
+
+Input setup at SS stays 2.5 to 2.8 ps optimistic on all 20 paths; the
+cause was not traced. The top in this run was built on the earlier
+models, so the comparison has to be made again on a top built with these.
