@@ -358,6 +358,14 @@ Known limitations
 
 All slacks rest on the typical-only SRAM views and are estimates.
 
+The top's own models give each output one clock-to-output arc from the late
+path as well, with no early derate beside them. The top's outputs gather
+paths of different lengths: at SS the early arrival at an output is as low
+as 0.47 of the late one (first run of commit 368699b's ``views.tcl`` on the
+top). A chip that times the block with ``l1d_{slow,typical,fast}.lib`` thus
+reads hold on the block's outputs optimistic, and should time those paths
+from the netlists and SPEF of both levels.
+
 The quadrant's clock-to-output arcs hold at the clock pin's slew of the
 context (53 ps at SS); a top whose clock tree presents another slew needs
 the models written again after ``make quad-context``.

@@ -65,46 +65,60 @@ write_timing_model -library_name ${block}_$corner -cell_name $block $raw_model
 # SS: 1.64 against 2.25 fF). The lowest ratio of early to late arrival over
 # the outputs goes beside the model, and the level above derates the model's
 # arcs early by it.
-set ratio ""
-set ratio_at ""
-set measured 0
-foreach port [all_outputs] {
-    foreach edge {rise fall} {
-        set arrival {}
-        foreach side {max min} {
-            set ends [find_timing_paths -${edge}_to $port -path_delay $side \
-                -group_path_count 1 -endpoint_path_count 1]
-            if {[llength $ends]} {
-                set start [get_property [lindex $ends 0] startpoint]
-                if {[get_property $start is_port]} {
-                    error "[get_full_name $port]: its $side path starts at [get_full_name $start], not at a register"
-                }
-                dict set arrival $side [[lindex $ends 0] data_arrival_time]
-            }
-        }
-        if {[dict size $arrival] == 0} {
-            continue
-        }
-        if {[dict size $arrival] != 2 || [dict get $arrival max] <= 0} {
-            error "[get_full_name $port]: no late and early path from a register ($edge)"
-        }
-        set value [expr {[dict get $arrival min] / [dict get $arrival max]}]
-        incr measured
-        if {$ratio eq "" || $value < $ratio} {
-            set ratio $value
-            set ratio_at "[get_full_name $port] ($edge)"
-        }
+# Only a block that another level of the project reads as a black box is
+# measured: no level above reads the top's models, and its outputs gather
+# paths of different lengths.
+set read_above 0
+foreach setup [glob flow/*/setup.tcl] {
+    set file [open $setup]
+    set text [read $file]
+    close $file
+    if {[regexp -line {^set blackboxes \{([^\}]*)\}} $text -> names] && $block in $names} {
+        set read_above 1
     }
 }
-if {$ratio eq "" || $ratio < 0.7 || $ratio > 1.0} {
-    error "early over late arrival at the outputs is '$ratio' on $measured edges"
+if {$read_above} {
+    set ratio ""
+    set ratio_at ""
+    set measured 0
+    foreach port [all_outputs] {
+        foreach edge {rise fall} {
+            set arrival {}
+            foreach side {max min} {
+                set ends [find_timing_paths -${edge}_to $port -path_delay $side \
+                    -group_path_count 1 -endpoint_path_count 1]
+                if {[llength $ends]} {
+                    set start [get_property [lindex $ends 0] startpoint]
+                    if {[get_property $start is_port]} {
+                        error "[get_full_name $port]: its $side path starts at [get_full_name $start], not at a register"
+                    }
+                    dict set arrival $side [[lindex $ends 0] data_arrival_time]
+                }
+            }
+            if {[dict size $arrival] == 0} {
+                continue
+            }
+            if {[dict size $arrival] != 2 || [dict get $arrival max] <= 0} {
+                error "[get_full_name $port]: no late and early path from a register ($edge)"
+            }
+            set value [expr {[dict get $arrival min] / [dict get $arrival max]}]
+            incr measured
+            if {$ratio eq "" || $value < $ratio} {
+                set ratio $value
+                set ratio_at "[get_full_name $port] ($edge)"
+            }
+        }
+    }
+    if {$ratio eq "" || $ratio < 0.7 || $ratio > 1.0} {
+        error "early over late arrival at the outputs is '$ratio' on $measured edges"
+    }
+    set file [open $views/${block}_${corner}_early.tcl w]
+    puts $file "# written by flow/lib/views.tcl from $out/6_final.odb at $corner: the lowest ratio of early to"
+    puts $file "# late arrival from the clock pin to an output, over $measured output edges (at $ratio_at)"
+    puts $file "set ${block}_early_ratio($corner) [format %.4f $ratio]"
+    close $file
+    puts "early over late arrival at the outputs: [format %.4f $ratio] at $ratio_at, $measured edges"
 }
-set file [open $views/${block}_${corner}_early.tcl w]
-puts $file "# written by flow/lib/views.tcl from $out/6_final.odb at $corner: the lowest ratio of early to"
-puts $file "# late arrival from the clock pin to an output, over $measured output edges (at $ratio_at)"
-puts $file "set ${block}_early_ratio($corner) [format %.4f $ratio]"
-close $file
-puts "early over late arrival at the outputs: [format %.4f $ratio] at $ratio_at, $measured edges"
 
 # port constraints with derates, as tables over the port's slew
 # write_timing_model leaves out the timing derates, about 15 ps on a port
