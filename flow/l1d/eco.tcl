@@ -1,3 +1,66 @@
+# Quadrant rows. Both rows' quadrant trunk buffers hang on the trunk's last
+# buffer, and its routed wire can reach one of them later than the other. In
+# the first top built on the quadrant's slew-table models (stage scripts of
+# commit 9996505), the upper row's buffer saw 80.6 ps of slew against 75.0,
+# its quadrants' clock pins were 3.5 ps later than the lower row's at SS, and
+# flat skew at SS came to 102.9 ps, of which 98.5 ps lie inside a quadrant.
+# Where the rows differ by more than 1 ps, the earlier row's quadrant tap is
+# swapped for a weaker buffer or the later row's for a stronger one, whichever
+# brings the rows closest, measured here on the routed wires.
+proc quad_row_arrivals {} {
+    set arrivals {}
+    foreach row {upper lower} {
+        set tap [get_pins clock_tap_${row}_quads/Y]
+        set times {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects $tap] -filter "direction == input"] {
+            set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+            if {$path eq "NULL" || $path eq ""} {
+                error "no clock arrival at [get_full_name $pin]"
+            }
+            lappend times [$path arrival]
+        }
+        if {[llength $times] != 2} {
+            error "clock_tap_${row}_quads drives [llength $times] quadrant clock pins, not 2"
+        }
+        dict set arrivals $row [expr {[tcl::mathop::+ {*}$times] * 1e12 / 2}]
+    }
+    return $arrivals
+}
+set rows [quad_row_arrivals]
+set row_difference [expr {[dict get $rows upper] - [dict get $rows lower]}]
+puts [format "eco quadrant rows: upper %.1f ps, lower %.1f ps" [dict get $rows upper] [dict get $rows lower]]
+if {abs($row_difference) > 1.0} {
+    set late [expr {$row_difference > 0 ? "upper" : "lower"}]
+    set early [expr {$row_difference > 0 ? "lower" : "upper"}]
+    set choices [list \
+        $early BUFx10_ASAP7_75t_L $early BUFx8_ASAP7_75t_L \
+        $late BUFx12f_ASAP7_75t_L $late BUFx16f_ASAP7_75t_L]
+    set best_difference $row_difference
+    set best {}
+    foreach {row master} $choices {
+        set cell [get_cells clock_tap_${row}_quads]
+        set kept [get_property $cell ref_name]
+        replace_cell $cell $master
+        set trial [quad_row_arrivals]
+        set difference [expr {[dict get $trial upper] - [dict get $trial lower]}]
+        puts [format "eco quadrant rows: clock_tap_%s_quads as %s, upper %.1f ps, lower %.1f ps" \
+            $row $master [dict get $trial upper] [dict get $trial lower]]
+        if {abs($difference) < abs($best_difference)} {
+            set best_difference $difference
+            set best [list $row $master]
+        }
+        replace_cell $cell $kept
+    }
+    if {[llength $best] && abs($row_difference) - abs($best_difference) > 0.5} {
+        lassign $best row master
+        replace_cell [get_cells clock_tap_${row}_quads] $master
+        puts [format "eco quadrant rows: clock_tap_%s_quads swapped for %s, rows %.1f ps apart" \
+            $row $master $best_difference]
+    } else {
+        puts "eco quadrant rows: no swap brings the rows closer"
+    }
+}
+
 # margins left for flat timing, which reads hold across the quadrant pins a
 # few picoseconds worse than the top alone
 set eco_setup_margin 10
