@@ -4,11 +4,16 @@
 # commit 9996505), the upper row's buffer saw 80.6 ps of slew against 75.0,
 # its quadrants' clock pins were 3.5 ps later than the lower row's at SS, and
 # flat skew at SS came to 102.9 ps, of which 98.5 ps lie inside a quadrant.
-# Where the rows differ by more than 1 ps, the earlier row's quadrant tap is
-# swapped for a weaker buffer or the later row's for a stronger one, whichever
-# brings the rows closest, measured here on the routed wires.
+# Where the rows differ by more than 1 ps, the rows' quadrant trunk buffers
+# and taps are tried with other buffers, one for each row or for one row
+# alone, and the pair that brings the rows closest without taking a quadrant
+# clock pin over the clock pin slew limit below is kept, measured here on
+# the routed wires. A single swap moved a row by 1.5 to 9 ps, so one swap
+# alone left the rows 1.2 ps apart on that top, and a pair 0.6 ps.
 proc quad_row_arrivals {} {
-    set arrivals {}
+    # brings the arrivals up to date after a swap
+    report_worst_slack -max -digits 1
+    set arrivals {slew_over 0}
     foreach row {upper lower} {
         set tap [get_pins clock_tap_${row}_quads/Y]
         set times {}
@@ -18,6 +23,10 @@ proc quad_row_arrivals {} {
                 error "no clock arrival at [get_full_name $pin]"
             }
             lappend times [$path arrival]
+            set slew [get_property $pin slew_max]
+            if {$slew > $::row_slew_limit} {
+                dict set arrivals slew_over 1
+            }
         }
         if {[llength $times] != 2} {
             error "clock_tap_${row}_quads drives [llength $times] quadrant clock pins, not 2"
@@ -26,36 +35,54 @@ proc quad_row_arrivals {} {
     }
     return $arrivals
 }
+set row_slew_limit 60
 set rows [quad_row_arrivals]
 set row_difference [expr {[dict get $rows upper] - [dict get $rows lower]}]
 puts [format "eco quadrant rows: upper %.1f ps, lower %.1f ps" [dict get $rows upper] [dict get $rows lower]]
 if {abs($row_difference) > 1.0} {
     set late [expr {$row_difference > 0 ? "upper" : "lower"}]
     set early [expr {$row_difference > 0 ? "lower" : "upper"}]
-    set choices [list \
-        $early BUFx10_ASAP7_75t_L $early BUFx8_ASAP7_75t_L \
-        $late BUFx12f_ASAP7_75t_L $late BUFx16f_ASAP7_75t_L]
+    set early_choices [list {} \
+        clock_trunk_${early}_quads:BUFx12_ASAP7_75t_L clock_trunk_${early}_quads:BUFx10_ASAP7_75t_L \
+        clock_trunk_${early}_quads:BUFx12f_ASAP7_75t_L]
+    set late_choices [list {} \
+        clock_trunk_${late}_quads:BUFx12f_ASAP7_75t_L clock_trunk_${late}_quads:BUFx12_ASAP7_75t_L \
+        clock_trunk_${late}_quads:BUFx10_ASAP7_75t_L clock_tap_${late}_quads:BUFx12f_ASAP7_75t_L]
     set best_difference $row_difference
     set best {}
-    foreach {row master} $choices {
-        set cell [get_cells clock_tap_${row}_quads]
-        set kept [get_property $cell ref_name]
-        replace_cell $cell $master
-        set trial [quad_row_arrivals]
-        set difference [expr {[dict get $trial upper] - [dict get $trial lower]}]
-        puts [format "eco quadrant rows: clock_tap_%s_quads as %s, upper %.1f ps, lower %.1f ps" \
-            $row $master [dict get $trial upper] [dict get $trial lower]]
-        if {abs($difference) < abs($best_difference)} {
-            set best_difference $difference
-            set best [list $row $master]
+    foreach early_choice $early_choices {
+        foreach late_choice $late_choices {
+            set swaps [concat $early_choice $late_choice]
+            if {![llength $swaps]} {
+                continue
+            }
+            set undo {}
+            foreach swap $swaps {
+                lassign [split $swap :] name master
+                set cell [get_cells $name]
+                lappend undo $cell [get_property $cell ref_name]
+                replace_cell $cell $master
+            }
+            set trial [quad_row_arrivals]
+            set difference [expr {[dict get $trial upper] - [dict get $trial lower]}]
+            puts [format "eco quadrant rows: %s, upper %.1f ps, lower %.1f ps%s" [join $swaps { and }] \
+                [dict get $trial upper] [dict get $trial lower] \
+                [expr {[dict get $trial slew_over] ? ", a quadrant clock pin over the slew limit" : ""}]]
+            if {![dict get $trial slew_over] && abs($difference) < abs($best_difference)} {
+                set best_difference $difference
+                set best $swaps
+            }
+            foreach {cell master} $undo {
+                replace_cell $cell $master
+            }
         }
-        replace_cell $cell $kept
     }
     if {[llength $best] && abs($row_difference) - abs($best_difference) > 0.5} {
-        lassign $best row master
-        replace_cell [get_cells clock_tap_${row}_quads] $master
-        puts [format "eco quadrant rows: clock_tap_%s_quads swapped for %s, rows %.1f ps apart" \
-            $row $master $best_difference]
+        foreach swap $best {
+            lassign [split $swap :] name master
+            replace_cell [get_cells $name] $master
+        }
+        puts [format "eco quadrant rows: kept %s, rows %.1f ps apart" [join $best { and }] $best_difference]
     } else {
         puts "eco quadrant rows: no swap brings the rows closer"
     }
