@@ -6,10 +6,14 @@
 # flat skew at SS came to 102.9 ps, of which 98.5 ps lie inside a quadrant.
 # Where the rows differ by more than 1 ps, the rows' quadrant trunk buffers
 # and taps are tried with other buffers, one for each row or for one row
-# alone, and the pair that brings the rows closest without taking a quadrant
-# clock pin over the clock pin slew limit below is kept, measured here on
-# the routed wires. A single swap moved a row by 1.5 to 9 ps, so one swap
-# alone left the rows 1.2 ps apart on that top, and a pair 0.6 ps.
+# alone, and the swaps that bring the rows closest without taking a quadrant
+# clock pin over the clock pin slew limit below are kept, measured here on
+# the wires routed for the old cells. Once routed again and timed flat, the
+# quadrants' clock pins moved about twice as far as this session shows: a
+# pair estimated here at +1.0 and +4.4 ps for the upper and lower rows moved
+# them by +3.1 and +9.6 ps, and turned 3.9 ps of difference into -2.7 where
+# +0.6 was expected. The swaps are therefore chosen for a flat difference
+# estimated as the present one plus twice the change seen here.
 proc quad_row_arrivals {} {
     # brings the arrivals up to date after a swap
     report_worst_slack -max -digits 1
@@ -65,8 +69,9 @@ if {abs($row_difference) > 1.0} {
             }
             set trial [quad_row_arrivals]
             set difference [expr {[dict get $trial upper] - [dict get $trial lower]}]
-            puts [format "eco quadrant rows: %s, upper %.1f ps, lower %.1f ps%s" [join $swaps { and }] \
-                [dict get $trial upper] [dict get $trial lower] \
+            set difference [expr {$row_difference + 2 * ($difference - $row_difference)}]
+            puts [format "eco quadrant rows: %s, upper %.1f ps, lower %.1f ps, flat difference about %+.1f ps%s" \
+                [join $swaps { and }] [dict get $trial upper] [dict get $trial lower] $difference \
                 [expr {[dict get $trial slew_over] ? ", a quadrant clock pin over the slew limit" : ""}]]
             if {![dict get $trial slew_over] && abs($difference) < abs($best_difference)} {
                 set best_difference $difference
@@ -82,7 +87,8 @@ if {abs($row_difference) > 1.0} {
             lassign [split $swap :] name master
             replace_cell [get_cells $name] $master
         }
-        puts [format "eco quadrant rows: kept %s, rows %.1f ps apart" [join $best { and }] $best_difference]
+        puts [format "eco quadrant rows: kept %s, rows about %.1f ps apart once routed" [join $best { and }] \
+            $best_difference]
     } else {
         puts "eco quadrant rows: no swap brings the rows closer"
     }
