@@ -126,12 +126,20 @@ if {$read_above} {
 # written with. Every setup and hold arc of an input is measured again here,
 # one clock at a time, from the port with no input delay, at each slew of
 # the table, so that each copy of the block is timed at its own slew.
-set slews {10 25 50 80 120 170 230 300 400 550 750 1000}
+# The top's models keep scalars at the slews of its context: with tables over
+# its 1,000 or so inputs and two clocks, one corner took over 15 minutes.
+if {$read_above} {
+    set slews {10 25 50 80 120 170 230 300 400 550 750 1000}
+} else {
+    set slews {context}
+}
 set inputs [all_inputs -no_clocks]
 set_clock_uncertainty 0 [all_clocks]
 set constraints {}
 foreach slew $slews {
-    set_input_transition $slew $inputs
+    if {$slew ne "context"} {
+        set_input_transition $slew $inputs
+    }
     foreach clock [all_clocks] {
         set source [get_full_name [lindex [get_property $clock sources] 0]]
         foreach other [all_clocks] {
@@ -184,7 +192,7 @@ set key ""
 set written {}
 set template_written 0
 foreach line $lines {
-    if {!$template_written && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
+    if {!$template_written && $read_above && [regexp {^(\s*)lu_table_template\(} $line -> indent]} {
         lappend written "${indent}lu_table_template(port_slew) \{" \
             "${indent}  variable_1 : constrained_pin_transition;" \
             "${indent}  index_1(\"[join $slews {, }]\");" \
@@ -205,12 +213,16 @@ foreach line $lines {
             }
             if {[dict exists $constraints "$pin $related $type $edge"]} {
                 set key "$pin $related $type $edge"
-                set line "${indent}${edge}_constraint(port_slew)$rest"
+                if {$read_above} {
+                    set line "${indent}${edge}_constraint(port_slew)$rest"
+                }
             }
         }
     } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*)values\("[^"]*"\);} $line -> indent]} {
         if {$key ne ""} {
-            lappend written "${indent}index_1(\"[join $slews {, }]\");"
+            if {$read_above} {
+                lappend written "${indent}index_1(\"[join $slews {, }]\");"
+            }
             set line "${indent}values(\"[join [dict get $constraints $key] {, }]\");"
             set key ""
             incr replaced
@@ -220,13 +232,13 @@ foreach line $lines {
     }
     lappend written $line
 }
-if {!$template_written} {
+if {$read_above && !$template_written} {
     error "$raw_model has no lu_table_template to place the slew table beside"
 }
 if {$replaced == 0} {
     error "no setup or hold arc of $raw_model was measured again"
 }
-puts "constraint arcs with derates over [llength $slews] slews: $replaced, kept as written: $kept"
+puts "constraint arcs with derates [expr {$read_above ? "over [llength $slews] slews" : "at the context slews"}]: $replaced, kept as written: $kept"
 set file [open $views/${block}_$corner.lib w]
 puts -nonewline $file [join $written \n]
 close $file
