@@ -30,8 +30,11 @@ OPEN_LIB := $(FLOW_LIB) flow/lib/open.tcl flow/lib/constraints.tcl
 define block_flow
 $(2)_DIR := $(BUILD)/$(2)
 $(2)_SETUP := flow/$(2)/setup.tcl flow/$(2)/$(2).sdc
-$(2)_VIEWS = $(foreach name,$(4),$(BUILD)/$(name)/views/$(name).lef $(BUILD)/$(name)/views/$(name)_*.lib \
-	$(BUILD)/$(name)/views/$(name)_*_early.tcl)
+# A pattern would also match a model being written (NAME_CORNER.raw.lib),
+# so the views are listed by corner, in the order that a pattern gave.
+$(2)_VIEWS = $(foreach name,$(4),$(BUILD)/$(name)/views/$(name).lef \
+	$(foreach corner,fast slow typical,$(BUILD)/$(name)/views/$(name)_$(corner).lib) \
+	$(foreach corner,fast slow typical,$(BUILD)/$(name)/views/$(name)_$(corner)_early.tcl))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-global-place $(1)-place $(1)-place-estimates
 $(1)-synth: $$($(2)_DIR)/1_synth.v
