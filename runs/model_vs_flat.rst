@@ -300,3 +300,41 @@ The worst hold paths on outputs at SS, which differed by 15.1 to 18.6 ps:
 Input setup at SS stays 2.5 to 2.8 ps optimistic on all 20 paths; the
 cause was not traced. The top in this run was built on the earlier
 models, so the comparison has to be made again on a top built with these.
+
+Release 1.3
+-----------
+
+Release 1.3 (commit ee7e37c) is the top built again from synthesis on
+these models (run record Top closure: the quadrant rows balanced after
+route). In its ``make signoff`` run (run record Release run, section
+Release 1.3) the comparison passes:
+
+::
+
+   SS setup input: 20 paths, difference from 2.5 to 3.1 ps, 0 beyond 5 ps
+   SS hold input: 20 paths, difference from -2.3 to -1.6 ps, 0 beyond 5 ps
+   SS setup output: 20 paths, difference from -2.7 to -1.6 ps, 0 beyond 5 ps
+   SS hold output: 20 paths, difference from -2.9 to 2.3 ps, 0 beyond 5 ps
+   FF setup input: 20 paths, difference from 1.1 to 1.9 ps, 0 beyond 5 ps
+   FF hold input: 20 paths, difference from -1.4 to 0.1 ps, 0 beyond 5 ps
+   FF setup output: 20 paths, difference from -0.9 to 1.7 ps, 0 beyond 5 ps
+   FF hold output: 20 paths, difference from -1.5 to 0.8 ps, 0 beyond 5 ps
+   MODEL VS FLAT PASS: 160 of 160 paths within 5 ps
+
+The worst setup paths into the quadrants at SS:
+
+::
+
+   quadrant pin               other end                                       model     flat    diff
+   u_quad3/rd0_valid          u_store_queue.input_addr[32]_reg/QN              30.6     27.5     3.1
+   u_quad1/wr_way             u_reload_link.beat_addr[6]_reg/QN                32.6     29.9     2.7
+   u_quad0/rd1_valid          u_store_queue.input_addr[32]_reg/QN              33.6     31.1     2.5
+
+Input setup at SS is 2.5 to 3.1 ps optimistic on all 20 paths, as on
+release 1.2's top; the cause was not traced, and it lies within the 5 ps
+of the comparison. The port context in ``flow/lib/context/`` comes from
+release 1.2's top; this top presents its own clock pin slews, which were
+not written back (``make quad-context``), since that would change the
+models and so the top once more.
+
+Not checked: the typical corner and the ``shift`` mode.

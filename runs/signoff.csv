@@ -5,21 +5,21 @@ l1d,bench_load_latency_q1_cycles,6
 l1d,bench_load_latency_q2_cycles,6
 l1d,bench_load_latency_q3_cycles,6
 l1d,bench_stores_per_cycle,1
-l1d,cell_area_um2,3157.46
+l1d,cell_area_um2,3158.19
 l1d,core_area_um2,81549.1
 l1d,die_area_um2,82101.5
 l1d,excepted_endpoints,1240
 l1d,exceptions,12
-l1d,hold_slack_ns,0.005939
+l1d,hold_slack_ns,0.005924
 l1d,load_latency_cycles,6
 l1d,load_latency_spread_cycles,0
 l1d,max_delays_ns,1.111
 l1d,period_ns,1.111
-l1d,power_mw,372.387
-l1d,setup_slack_ns,0.005429
+l1d,power_mw,372.367
+l1d,setup_slack_ns,0.008
 l1d,synth_cells,15733
 l1d,timed_endpoints,21498
-l1d,wire_length_um,691950
+l1d,wire_length_um,692122
 l1d_quad,bench_load_bytes_per_cycle,64
 l1d_quad,bench_load_latency_q0_cycles,6
 l1d_quad,bench_load_latency_q1_cycles,6

@@ -13,56 +13,105 @@ gather buffer, the link registers and the AHB-Lite register block.
 
 ![routed top level, quadrants outlined in black, data arrays in blue and tag arrays in red](doc/images/l1d_macros.png)
 
-The picture shows the routed top of release 1.2 with its signal wiring in
+The picture shows the routed top of release 1.3 with its signal wiring in
 grey. The SRAMs are black boxes without layout, so `scripts/macro_image.py`
 (`make top-macro-image`) draws each quadrant and its arrays as outlines
 through each copy's own placement.
 
-Release 1.2 (commit 8762bc8) is **SIGNOFF PASS** at both levels, the
+Release 1.3 (commit ee7e37c) is **SIGNOFF PASS** at both levels, the
 quadrant `l1d_quad` (28 checks) and the top `l1d` (29 checks), in one
 `SIGNOFF_RECORD=1 make THREADS=8 signoff` from a fresh clone with `build/`
-linked to a folder under `/var/cache` in which make had built both levels
-from synthesis (run record Release run, section Release 1.2). Flat timing
-across both levels passes all 28 of its checks, and the target scripts, the
-scan shift flush of both levels, the four-state simulation and the hand-off
-checks pass. One project check fails: the quadrant's timing model agrees
-with flat timing within 5 ps on 76 of 160 port paths, and stays in
-`signoff/pending`. `signoff run --release` passes at both levels on the
-same build, its record check included (see Release 1.2 below). All slacks rest on the typical-only SRAM
-views, so they are estimates.
+linked to a folder under `/var/cache` in which make had built the top from
+synthesis on the quadrant's new timing models (run record Release run,
+section Release 1.3). The quadrant's timing model now agrees with flat
+timing within 5 ps on all 160 port paths compared. One project check
+fails: flat timing across both levels misses the 100 ps skew limit at SS
+by 0.2 ps (100.2 ps, both modes), and stays in `signoff/pending`; its other
+26 checks pass. The target scripts, the scan shift flush of both levels,
+the four-state simulation and the hand-off checks pass. All slacks rest on
+the typical-only SRAM views, so they are estimates.
+
+Release 1.2 (commit 8762bc8) passed flat timing, with skew at SS 0.6 ps
+under the limit, and failed the model comparison (76 of 160 paths); the
+two releases share the quadrant, which was not rebuilt.
 
 ## Targets and results
 
-The figures below come from release 1.2 (commit 8762bc8), the run of
+The figures below come from release 1.3 (commit ee7e37c), the run of
 `make signoff` described above. All slacks rest on the typical-only SRAM
 views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns | quadrant +3.8 ps; top +5.4 ps with the quadrant models; flat across both levels +6.4 ps | sign-off of each level, flat timing |
+| core clock, setup at SS | 1.111 ns | quadrant +3.8 ps; top +8.0 ps with the quadrant models; flat across both levels +8.8 ps | sign-off of each level, flat timing |
 | hold at FF | closed | quadrant +6.1 ps, top +5.9 ps, flat +5.9 ps | sign-off of each level, flat timing |
 | fabric clock | 500 MHz | met in the top's sign-off | top sign-off |
-| clock insertion delay | at most 600 ps | 586.6 ps at SS, 393.1 ps at FF, corner pin to every flop and SRAM | flat timing |
-| clock skew across both levels | at most 100 ps | 99.4 ps at SS, 79.3 ps at FF, in both modes | flat timing |
-| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 55.1 ps at SS (`u_channel_even/written[6]_reg`), top 17.2 ps | sign-off of each level |
-| clock pin slew at typical | at most 60 ps | quadrant 47.7 ps, top 58.5 ps | sign-off of each level |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst slew at SS 320.0 ps in the quadrant and 309.1 ps at the top (limit 320) | sign-off of each level |
+| clock insertion delay | at most 600 ps | 592.1 ps at SS, 396.2 ps at FF, corner pin to every flop and SRAM | flat timing |
+| clock skew across both levels | at most 100 ps | **100.2 ps at SS, fails**; 79.4 ps at FF; both modes | flat timing |
+| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 55.1 ps at SS (`u_channel_even/written[6]_reg`), top 25.4 ps | sign-off of each level |
+| clock pin slew at typical | at most 60 ps | quadrant 47.7 ps, top 49.3 ps | sign-off of each level |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst slew at SS 320.0 ps in the quadrant and 304.5 ps at the top (limit 320) | sign-off of each level |
 | load latency | at most 7 cycles, identical in every quadrant | 6 cycles in quadrants 0 to 3 | workload run, bench of each level |
 | load bandwidth | 64 bytes per cycle | 64.0 | workload run |
 | store throughput | 1 per cycle at every gather depth | 1.000 at depths 1, 2, 3 and 4 | `scripts/gather_depths.py` |
 | gather buffer depth | 1 to 4, set by trial synthesis | 1 (top 15,739 cells at depth 1, 16,495 at 2, 17,380 at 3, 17,816 at 4) | trial synthesis, Design Specification |
-| cells | quadrant about 22,000, top about 14,000 | quadrant 14,259 synthesized, 16,197 in the final database; top 15,733 synthesized, 22,195 in the final database; 86,983 cells at both levels (four quadrants and the top) | sign-off of each level, `make slvt` |
+| cells | quadrant about 22,000, top about 14,000 | quadrant 14,259 synthesized, 16,197 in the final database; top 15,733 synthesized, 22,225 in the final database; 87,013 cells at both levels (four quadrants and the top) | sign-off of each level, `make slvt` |
 | die area | quadrant at most 14,100 um2, top at most 82,200 um2 | 14,071.4 and 82,101.5 um2 | sign-off goals of each level |
-| starting utilization | 54% | quadrant 54.9% with its SRAMs (28.1% of the rows outside them at placement); top 73.0% with the quadrants (12.4% of the spine's rows) | sign-off of each level, `make utilization` |
+| starting utilization | 54% | quadrant 54.9% with its SRAMs (28.1% of the rows outside them at placement); top 73.0% with the quadrants (12.3% of the spine's rows) | sign-off of each level, `make utilization` |
 | channels between quadrants | at most 12 um | 8.02 um between the stacked quadrants, spine 55.3 um | `make channels` |
 | layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set, checked by sign-off's routing check | sign-off of each level |
-| SLVT share | at most 32% of cells | quadrant 1.4%, top 0.2% | `make slvt` |
-| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.43% on VDD, 0.44% on VSS; top 1.39% and 1.27%; sum 1.82% and 1.71% | sign-off of each level, `make ir-sum` |
+| SLVT share | at most 32% of cells | quadrant 1.4%, top 0.1% | `make slvt` |
+| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.43% on VDD, 0.44% on VSS; top 1.39% and 1.29%; sum 1.82% and 1.73% | sign-off of each level, `make ir-sum` |
 | DRC, LVS | no class of error beyond a stock block's | clean at both levels (the decks ran on 36 of the quadrant's 165 windows and 172 of the top's 858); LVS by trace passes at both levels | sign-off of each level |
 | coverage | 90% of lines and branches | top bench 99.0% of lines, 97.6% of branches; quadrant 100% and 100% | sign-off of each level |
 | mutants | 85% of 30, 70% of 20 in control logic | top 96.7% and 100%; quadrant 100% and 95% in its sign-off run | sign-off of each level |
 | scan | every chain shifts | quadrant 8 chains, flattened top with its quadrants 40 chains, all flushed | `make scan-shift`, `make scan-shift-top` |
 | power | reported | quadrant 91.0 mW, top 372.4 mW with the quadrants, typical corner, workload run | sign-off of each level |
+| quadrant timing model against flat timing | within 5 ps on the worst 20 port paths of each direction and check at SS and FF | 160 of 160, differences -2.9 to +3.1 ps | `make model-vs-flat` |
+
+## Release 1.3
+
+Release 1.3 is commit ee7e37c. Its quadrant is release 1.2's: make found
+every stage of it up to date by content and wrote only its views again,
+with the new timing models. The top was built by make from synthesis on
+those models, in a copy of release 1.2's build folder under `/var/cache`,
+at 8 threads, and its ECO stage and everything after it three times more
+while the row balance of the ECO was worked out (run record Top closure:
+the quadrant rows balanced after route). One `SIGNOFF_RECORD=1 make
+THREADS=8 signoff` in a fresh clone of ee7e37c, with `build/` linked to
+that folder, an empty `HOME` and the locked limits beside the clone, judged
+it from 03:16 to 04:11 UTC on 2026-12-23. Make wrote the quadrant's models
+again (their script had changed since they were written, their content
+had not), ran the top's synthesis again with the same netlist, and found
+every other stage up to date by content. Its figures are in
+`runs/signoff.csv`.
+
+| check | release 1.3 |
+|---|---|
+| quadrant sign-off | SIGNOFF PASS: 28 passed; setup at SS +3.8 ps, hold +6.1 ps |
+| top sign-off | SIGNOFF PASS: 29 passed; setup at SS +8.0 ps, hold +5.9 ps, clock pin slew at TT 49.3 ps |
+| flat timing | 26 of 28 checks pass; skew at SS 100.2 ps fails in both modes; setup at SS +8.8 ps, hold at FF +5.9 ps, insertion 592.1 and 396.2 ps, skew at FF 79.4 ps |
+| timing model against flat | passes: 160 of 160 port paths within 5 ps |
+| scan shift flush of both levels, four-state simulation, hand-off SDC check and self-test, budget tables, target scripts | pass |
+
+Changes from release 1.2, each with its run record:
+
+- The quadrant's models measure each input's setup and hold arcs at twelve
+  port slews and write them as tables over the slew, so each copy of the
+  quadrant is timed at the slew of its own spine wire (Quadrant timing
+  model against flat timing).
+- Beside each model, the views give the lowest ratio of early to late
+  arrival at the quadrant's outputs (0.8605 at SS), and the top's
+  constraints give the quadrant's copies an early derate of 1.05 times it
+  where the quadrant is read as a model. The kit's input pins take the low
+  end of their capacitance range on early paths, so the early path inside
+  the quadrant is shorter than the derates alone make it; with one
+  clock-to-output arc the top had read hold on the quadrant's outputs 15
+  to 18.6 ps optimistic at SS.
+- The port context in `flow/lib/context/` comes from release 1.2's top.
+- The top's ECO balances the two rows of quadrants by swapping their
+  trunk buffers or taps (Top closure: the quadrant rows balanced after
+  route). It left the rows 1.4 ps apart, and flat skew at SS 0.2 ps over.
 
 ## Release 1.2
 
@@ -225,7 +274,7 @@ check compares later runs with.
 | `make quad-place`, `make top-place` | synthesis, floorplan, scan and placement of each level under `build/` |
 | `make quad-gds`, `make top-gds` | clock tree, global and detailed route, post-route repair, final database and GDS (the top's GDS holds the quadrant's) |
 | `make quad-eco`, `make top-eco` | the ECO stage on the repaired database, with each level's edits in `flow/BLOCK/eco.tcl` |
-| `make quad-views`, `make top-views` | hand-off views of each level: abstract LEF, Liberty at the slow, typical and fast corners (one session each, written without the port driver and with the port slews of `flow/lib/context/`), stand-alone SDC of each mode, netlist `6_final.v`, SPEF `6_final.spef` and GDS |
+| `make quad-views`, `make top-views` | hand-off views of each level: abstract LEF, Liberty at the slow, typical and fast corners (one session each, written without the port driver and with the clock pin slew of `flow/lib/context/`; the quadrant's input arcs as tables over the port slew, and beside each of its models the early derate ratio that the top applies), stand-alone SDC of each mode, netlist `6_final.v`, SPEF `6_final.spef` and GDS |
 | `make handoff-check`, `make model-vs-flat`, `make budgets`, `make flat-excerpts` | the hand-off SDCs read back with the views, the quadrant model against flat timing, the budget tables of Diamantina-L1D Budgets, and the committed flat timing excerpts |
 | `make top-macro-image` | the picture above |
 | `make flat-timing` | setup, hold, insertion and skew across both levels with each level's SPEF, at SS and FF in both modes |
@@ -236,18 +285,20 @@ check compares later runs with.
 
 ## Open items
 
-- The quadrant's timing model agrees with flat timing within 5 ps on 76 of
-  160 port paths (`signoff/pending`). It is optimistic by 13.1 to 16.5 ps at
-  SS on the hold of the outputs, one clock-to-output arc serving both
-  checks, and its inputs' setup differs by -67.0 to +25.7 ps at SS. The
-  port slews it was written with (`flow/lib/context/`) come from an earlier
-  top, and the input differences were not traced in this release. Flat
-  timing passes setup and hold on every one of these paths.
-- Flat skew at SS passes by 0.6 ps; nearly all of it is the quadrant's own
-  spread, from its early bank channel registers to the later clocks of the
-  captures of its tight inputs. A bound of 30 ps on those later clocks (45
-  ps now) was built once as a trial and left 51 slew pins after route, so
+- Flat skew at SS is 100.2 ps against 100 ps in release 1.3
+  (`signoff/pending`). The quadrant's own tree spreads over 98.5 ps, from
+  its early bank channel registers to the later clocks of the captures of
+  its tight inputs (45 ps later), which leaves the top 1.5 ps for the
+  difference between its rows of quadrants, less than one routing of the
+  trunk gave. The fix is a smaller spread inside the quadrant, which needs
+  the quadrant and the top built again. A bound of 30 ps on those later
+  clocks was built once as a trial and left 51 slew pins after route, so
   it is not on the main line.
+- The top's own timing models keep one clock-to-output arc per output, and
+  its outputs gather paths of different lengths (early arrival down to 0.47
+  of the late at SS), so a chip reading hold on the block's outputs from
+  them reads it optimistic (Integration Notes, Known limitations).
+- The quadrant's port register skew passes by 0.4 ps (55.1 of 55.5 ps).
 - The quadrant mutant 94 changes only reads that no output uses; mutants 28,
   95, 108 and 109 are caught only by the quadrant's port bench, which
   sign-off does not count at a release.
