@@ -188,6 +188,105 @@ tables in Diamantina-L1D Budgets and the flat timing excerpts now come from
 this release. Both sign-off runs failed in part on pending rows that nothing
 fails under any more, and were not repeated with the updated list.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ee7e37c. It changes the quadrant's timing models and
+the top built on them; the quadrant's layout is release 1.2's. The builds
+were made by make in a copy of release 1.2's build folder under
+``/var/cache``, all with committed scripts (the commits named are the
+state of the flow at each run, the working tree having matched it):
+
+- the quadrant: ``make THREADS=8 signoff-builds`` found every stage up to
+  date by content and wrote its views again with commit 368699b's models
+  (input arcs as tables over the port slew, and the ratio of early to late
+  arrival at the outputs beside each model; run record Quadrant timing
+  model against flat timing);
+- the top, from synthesis on those views, in the same command. Its first
+  views stopped on the ratio of early to late arrival, which
+  ``views.tcl`` then measured at the top too (0.47); commit 9996505
+  measures it only for a block that another level reads as a black box;
+- the top's ECO stage and everything after it three times more, while the
+  ECO's balance of the two rows of quadrants was worked out (commits
+  c14d12a, e878527 and 77d3587; run record Top closure: the quadrant rows
+  balanced after route), and the top's views once more with commit
+  ee7e37c, which writes the top's input arcs as scalars again (tables took
+  over 15 minutes a corner there).
+
+It was then judged by one ``SIGNOFF_RECORD=1 make THREADS=8 signoff`` in a
+fresh clone of commit ee7e37c with an empty ``HOME``, its ``build/``
+linked to that folder and the locked limits beside the clone, from 03:16 to
+04:11 UTC on 2026-12-23 (55 minutes). Make wrote the quadrant's three
+models again, since their script had changed since they were written; the
+models came out the same to the byte. A second make
+in the same build folder, ``make top-macro-image`` started a minute into
+the run, disturbed it twice. It recorded the stamp of the top's synthesis
+while the run's slow model was being written, and the model's temporary
+file (``l1d_quad_slow.raw.lib``) matched the pattern of the hardened
+block's views, so it synthesized the top again and started a slow model of
+its own. The run's slow model was written whole (the same bytes as
+before), and only its log was overwritten. The run then found that stamp
+changed and synthesized the top once more, with the same netlist, and
+found every later stage up to date by content. Make now lists the views
+by corner (commit 6284984). All slacks rest on the
+typical-only SRAM views and are estimates.
+
+The step verdicts:
+
+::
+
+   FAIL flat_timing (334 s)
+   PASS flat_excerpts (1 s)
+   PASS handoff_sdc (71 s)
+   PASS handoff_check (156 s)
+   PASS handoff_check_selftest (75 s)
+   PASS model_vs_flat (158 s)
+   PASS scan_shift_quad (135 s)
+   PASS scan_shift_top (965 s)
+   PASS four_state (2 s)
+   PASS signoff_quad (344 s)
+   PASS signoff_top (1137 s)
+   PASS budgets (173 s)
+   PASS targets (22 s)
+   12 passed, 1 failed
+   SIGNOFF PASS l1d_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l1d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING FAIL: 2 of 28 checks failed, 28 expected
+   MODEL VS FLAT PASS: 160 of 160 paths within 5 ps
+   SCAN-SHIFT PASS: 8 chains, 566 shift cycles
+   SCAN-SHIFT PASS: 40 chains, 1140 shift cycles
+   PASS ir VDD: 0.43% in l1d_quad + 1.39% in l1d = 1.82% (limit 3%)
+   PASS ir VSS: 0.44% in l1d_quad + 1.29% in l1d = 1.73% (limit 3%)
+
+The figures of the two sign-off runs:
+
+::
+
+   l1d_quad: synth_cells=14259 die_area_um2=14071 power_mw=90.991 period_ns=1.111 setup_slack_ns=0.003797 hold_slack_ns=0.00609 timed_endpoints=13974
+   l1d: synth_cells=15733 die_area_um2=82101 power_mw=372.37 period_ns=1.111 setup_slack_ns=0.008 hold_slack_ns=0.005924 timed_endpoints=21498
+
+The top's clock pin slew at TT is 49.3 ps (58.5 in release 1.2), its port
+registers' skew 25.4 ps, its worst slew at SS 304.5 ps. Its global route
+had no overflow and its detailed route no marker; the ECO added or resized
+63 cells, among them the lower row's quadrant trunk buffer, now
+``BUFx10``.
+
+Flat timing fails on one figure, in both modes:
+
+::
+
+   PASS func_SS setup: WNS 8.8 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 17.6 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS insertion: min 491.9, mean 553.4, max 592.1 ps at u_quad1/rd_valid_q[0]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   FAIL func_SS skew: 100.2 ps, 491.9 to 592.1 ps (limit 100 ps)
+   PASS func_FF hold: WNS 5.9 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_FF insertion: min 316.7, mean 357.2, max 396.2 ps at u_quad0/align_data[364]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_FF skew: 79.4 ps, 316.7 to 396.2 ps (limit 100 ps)
+
+It replaces the model comparison as the one row of ``signoff/pending``.
+The comparison itself passes, with differences of -2.9 to +3.1 ps (run
+record Quadrant timing model against flat timing, section Release 1.3).
+
 Release 1.2
 -----------
 

@@ -262,3 +262,43 @@ slow and fast corners.
      - not applicable
      - not applicable
      - Release run
+   * - top on the slew-table models, ECO without a row swap (c14d12a); flat skew at SS 102.9 ps
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +10.8
+     - 0
+     - +5.9
+     - not applicable
+     - not applicable
+     - not applicable
+     - Top closure: the quadrant rows balanced after route
+   * - the same top, ECO with a pair of row swaps (e878527); flat skew at SS 101.4 ps
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +6.3
+     - 0
+     - +5.8
+     - not applicable
+     - not applicable
+     - not applicable
+     - Top closure: the quadrant rows balanced after route
+   * - release 1.3, make signoff from a clean clone of ee7e37c
+     - ``l1d``
+     - GDS, views, whole sign-off
+     - +8.0
+     - 0
+     - +5.9
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,158
+     - Top closure: the quadrant rows balanced after route; Release run
+   * - release 1.3, both routed levels with their SPEF; flat skew at SS 100.2 ps
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +8.8
+     - 0
+     - +5.9
+     - not applicable
+     - not applicable
+     - not applicable
+     - Release run
