@@ -411,6 +411,12 @@ builder grows the leaves below the taps only. The spine's taps are delayed
 by chains of buffers so that the spine's registers arrive as late as the
 quadrant's registers behind their own tree, whose latency is read from the
 quadrant's timing model.
+The routed trunk's last net can reach one row's quadrant trunk buffer
+later than the other's, by 4 ps in one build. The top's ECO stage
+therefore times both rows' quadrant clock pins on the routed wires and,
+where they differ by more than 1 ps, swaps a row's quadrant trunk buffer
+or tap for another buffer (run record Top closure: the quadrant rows
+balanced after route).
 
 Inside the quadrant the register tree is grown from the clock pin. The 34
 SRAM clock pins (two on each data array, one on each tag array), 25 fF
