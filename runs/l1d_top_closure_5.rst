@@ -59,10 +59,12 @@ quadrant clock pin over 60 ps of slew.
 
 - Commit c14d12a tried the taps alone. The measurement did not yet bring
   the timing up to date after each trial swap, and every trial read as
-  the base; no swap was kept.
+  the base; no swap was kept. The run was stopped in the ECO.
 - With the timing brought up to date, one tap or trunk buffer alone moved
-  a row by 1.5 to 9 ps in the session. The best single swap (the lower
-  trunk buffer as ``BUFx12``) was estimated to leave the rows 1.2 ps apart.
+  a row by 1.5 to 9 ps in the session. A weaker tap took the quadrant
+  clock pins over 60 ps of slew, and the best single swap (the lower trunk
+  buffer as ``BUFx12``) was estimated to leave the rows 1.2 ps apart. These
+  two runs were stopped in the ECO once its log showed the choice.
 - Commit e878527 tried pairs. It kept the lower trunk buffer as ``BUFx12``
   and the upper as ``BUFx10``, estimated at 0.6 ps apart. Flat timing of
   the routed result:
@@ -116,7 +118,7 @@ sinks (ps); the spread inside a quadrant is 98.5 to 98.6 ps in every run:
      - 548.4
      - -0.6
      - 99.4
-   * - first build, no swap (c14d12a)
+   * - first build, ECO without the row balance (scripts of 9996505)
      - 551.8
      - 551.4
      - 547.7

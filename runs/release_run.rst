@@ -206,12 +206,13 @@ state of the flow at each run, the working tree having matched it):
   views stopped on the ratio of early to late arrival, which
   ``views.tcl`` then measured at the top too (0.47); commit 9996505
   measures it only for a block that another level reads as a black box;
-- the top's ECO stage and everything after it three times more, while the
-  ECO's balance of the two rows of quadrants was worked out (commits
-  c14d12a, e878527 and 77d3587; run record Top closure: the quadrant rows
-  balanced after route), and the top's views once more with commit
-  ee7e37c, which writes the top's input arcs as scalars again (tables took
-  over 15 minutes a corner there).
+- the top's ECO stage and everything after it twice more, with commits
+  e878527 and 77d3587, while the ECO's balance of the two rows of
+  quadrants was worked out (three further tries, at c14d12a and between,
+  were stopped within the ECO; run record Top closure: the quadrant rows
+  balanced after route). The top's views of the last one were written with
+  commit ee7e37c, which gives the top's input arcs as scalars again (tables
+  took over 15 minutes a corner there).
 
 It was then judged by one ``SIGNOFF_RECORD=1 make THREADS=8 signoff`` in a
 fresh clone of commit ee7e37c with an empty ``HOME``, its ``build/``

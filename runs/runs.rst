@@ -262,7 +262,7 @@ slow and fast corners.
      - not applicable
      - not applicable
      - Release run
-   * - top on the slew-table models, ECO without a row swap (c14d12a); flat skew at SS 102.9 ps
+   * - top on the slew-table models, ECO without the row balance (scripts of 9996505); flat skew at SS 102.9 ps
      - ``l1d`` with ``l1d_quad``
      - flat timing at SS and FF
      - +10.8

@@ -75,8 +75,9 @@ Release 1.3 is commit ee7e37c. Its quadrant is release 1.2's: make found
 every stage of it up to date by content and wrote only its views again,
 with the new timing models. The top was built by make from synthesis on
 those models, in a copy of release 1.2's build folder under `/var/cache`,
-at 8 threads, and its ECO stage and everything after it three times more
-while the row balance of the ECO was worked out (run record Top closure:
+at 8 threads, and its ECO stage and everything after it twice more while
+the row balance of the ECO was worked out (three further tries were
+stopped within the ECO) (run record Top closure:
 the quadrant rows balanced after route). One `SIGNOFF_RECORD=1 make
 THREADS=8 signoff` in a fresh clone of ee7e37c, with `build/` linked to
 that folder, an empty `HOME` and the locked limits beside the clone, judged
