@@ -44,8 +44,10 @@ if {[llength $srams]} {
 # Its views give the lowest ratio of early to late arrival at its outputs for
 # each corner, and its copies take the late derate times that ratio as their
 # early derate. The flow, with slow and fast loaded together, takes the lower
-# of the two. Flat timing reads the quadrant as a netlist and has no such cell.
-if {[llength [get_lib_cells -quiet */l1d_quad]]} {
+# of the two. Flat timing reads the quadrant as a netlist and has no such cell,
+# and an early sign-off run before the quadrant is built reads a stand-in of
+# its own, whose library is not one of the quadrant's (l1d_quad_CORNER).
+if {[llength [get_lib_cells -quiet l1d_quad_*/l1d_quad]]} {
     set quad_views build/l1d_quad/views
     if {[info exists ::env(BUILD)]} {
         set quad_views $::env(BUILD)/l1d_quad/views
