@@ -114,6 +114,13 @@ Changes from release 1.2, each with its run record:
   trunk buffers or taps (Top closure: the quadrant rows balanced after
   route). It left the rows 1.4 ps apart, and flat skew at SS 0.2 ps over.
 
+Commit b9cd826, after the release, changes the top's constraints only in how
+they recognise the quadrant's models (by their library names), since the
+early sign-off run of the test command, which reads a stand-in for the
+unbuilt quadrant, stopped on the missing ratio file. The release's build
+was not redone with it; for the built top the constraints resolve the
+same, but make will build the top again from its floorplan.
+
 ## Release 1.2
 
 Release 1.2 is commit 8762bc8. Make built both levels in one build folder
