@@ -288,6 +288,18 @@ It replaces the model comparison as the one row of ``signoff/pending``.
 The comparison itself passes, with differences of -2.9 to +3.1 ps (run
 record Quadrant timing model against flat timing, section Release 1.3).
 
+After the run, ``signoff run --release`` of each level ran in the same
+clone on the same build (04:11 to 04:32 UTC, both at once, each with an
+``--out`` of its own), with the figures that the run had just recorded,
+so the record check compared them:
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Release 1.2
 -----------
 

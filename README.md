@@ -114,6 +114,13 @@ Changes from release 1.2, each with its run record:
   trunk buffers or taps (Top closure: the quadrant rows balanced after
   route). It left the rows 1.4 ps apart, and flat skew at SS 0.2 ps over.
 
+After the run, `signoff run --release` of each level, in the same clone
+and on the same build, with the figures that the run had just recorded
+(the pending list holds no row of either level), ended:
+
+    SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Commit b9cd826, after the release, changes the top's constraints only in how
 they recognise the quadrant's models (by their library names), since the
 early sign-off run of the test command, which reads a stand-in for the
