@@ -183,3 +183,226 @@ if {$registers_swapped} {
 }
 puts "eco slew: $registers_swapped register swaps"
 
+
+# Late captures trimmed to the block's latest register. The clock tree stage
+# gives each register or clock gate that captures a tight input clock buffers
+# of its own (late_capture_*), one whole buffer at a time and on estimates
+# from placement. After route they stood apart from the rest of the tree: in
+# release 1.3, rd_valid_q[0] and rd_valid_q[1] were clocked 6.7 and 4.3 ps
+# after the latest other register at SS, and so set the block's part of the
+# 100 ps skew across both levels, which flat timing missed by 0.2 ps. Each
+# capture whose registers come later than the latest register outside the
+# late captures, less late_capture_guard, gets another master for one of its
+# buffers, or for two if one is not enough: of those that bring it under that
+# bound, the one that keeps the most setup slack. Where the setup slack is
+# then under the ECO's margin, each cell of the capture's worst setup path
+# takes its SLVT twin while that gains slack and hold keeps its margin.
+set late_capture_guard 1.0
+set late_capture_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L}
+
+# clock arrival at the slow corner of every register and macro clock pin, by
+# pin name; with -registers, of register clock pins only
+proc slow_arrivals {{kind all}} {
+    set arrivals {}
+    set macros [::clock_arrival::macros]
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        if {$kind eq "-registers" && [[[$pin instance] cell] name] in $macros} {
+            continue
+        }
+        dict set arrivals [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+    }
+    return $arrivals
+}
+# the timing name of a database pin
+proc pin_name {iterm} {
+    return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+# worst slack of one kind over some pins
+proc worst_slack {pins kind} {
+    set worst 1e9
+    foreach pin $pins {
+        set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths]} {
+            set worst [expr {min($worst, [sta::time_sta_ui [[lindex $paths 0] slack]])}]
+        }
+    }
+    return $worst
+}
+# the late capture chains: capture instance, its buffers from the tree
+# outwards, the register clock pins that it clocks and its data pins
+proc late_capture_chains {} {
+    set block_db [ord::get_db_block]
+    set chains {}
+    foreach inst [$block_db getInsts] {
+        if {![string match late_capture_* [$inst getName]]} {
+            continue
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match late_capture_* [[$driver getInst] getName]]} {
+            continue
+        }
+        # the first buffer of a chain: follow it to the capture
+        set buffers [list $inst]
+        while {1} {
+            set loads {}
+            foreach iterm [[[[lindex $buffers end] getFirstOutput] getNet] getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength $loads] != 1} {
+                error "late capture buffer [[lindex $buffers end] getName] drives [llength $loads] pins"
+            }
+            set load [[lindex $loads 0] getInst]
+            if {[string match late_capture_* [$load getName]]} {
+                lappend buffers $load
+            } else {
+                break
+            }
+        }
+        set capture $load
+        if {[string match ICG* [[$capture getMaster] getName]]} {
+            set clock_pins [lmap iterm [gated_register_pins $capture] {pin_name $iterm}]
+            set data_pins [list [pin_name [$capture findITerm ENA]]]
+        } else {
+            set clock_pins [list [pin_name [$capture findITerm CLK]]]
+            set data_pins [list [pin_name [$capture findITerm D]]]
+        }
+        lappend chains [list [string map {\\ {}} [$capture getName]] $buffers $clock_pins $data_pins]
+    }
+    return $chains
+}
+# register clock pins below a clock gate, through buffers
+proc gated_register_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV)} [$master getName]]} {
+                lappend nets [[[$iterm getInst] getFirstOutput] getNet]
+            } elseif {[$master isSequential]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
+set trim_report [open $reports/late_capture.txt w]
+report_worst_slack > /dev/null
+set chains [late_capture_chains]
+set arrivals [slow_arrivals -registers]
+set late_pins {}
+foreach chain $chains {
+    lappend late_pins {*}[lindex $chain 2]
+}
+set bound ""
+dict for {pin time} $arrivals {
+    if {$pin ni $late_pins} {
+        if {$bound eq "" || $time > $bound} {
+            set bound $time
+            set bound_pin $pin
+        }
+    }
+}
+puts $trim_report [format "latest register outside the late captures at SS: %.1f ps (%s), bound %.1f ps" \
+    $bound $bound_pin [expr {$bound - $late_capture_guard}]]
+set bound [expr {$bound - $late_capture_guard}]
+proc chain_latest {clock_pins} {
+    set arrivals [slow_arrivals]
+    return [tcl::mathfunc::max {*}[lmap pin $clock_pins {dict get $arrivals $pin}]]
+}
+foreach chain $chains {
+    lassign $chain capture buffers clock_pins data_pins
+    set latest [chain_latest $clock_pins]
+    set setup [worst_slack $data_pins max]
+    set line [format "%s: %d buffers, latest register %.1f ps, setup %.1f ps" $capture [llength $buffers] $latest $setup]
+    if {$latest <= $bound} {
+        puts $trim_report "$line, kept"
+        continue
+    }
+    set masters [lmap buffer $buffers {[$buffer getMaster] getName}]
+    # one buffer changed, then two
+    set tries {}
+    foreach index [lsearch -all $buffers *] {
+        foreach master $late_capture_masters {
+            if {$master ne [lindex $masters $index]} {
+                lappend tries [list $index $master]
+            }
+        }
+    }
+    set best ""
+    foreach width {1 2} {
+        if {$width == 2} {
+            if {$best ne "" || [llength $buffers] < 2} {
+                break
+            }
+            set tries [concat {*}[lmap first [lsearch -all -inline -index 0 $tries 0] {
+                lmap second [lsearch -all -inline -index 0 $tries 1] {concat $first $second}
+            }]]
+        }
+        foreach try $tries {
+            foreach {index master} $try {
+                replace_cell [get_cells [[lindex $buffers $index] getName]] $master
+            }
+            report_worst_slack > /dev/null
+            set try_latest [chain_latest $clock_pins]
+            set try_setup [worst_slack $data_pins max]
+            if {$try_latest <= $bound && ($best eq "" || $try_setup > [lindex $best 1])} {
+                set best [list $try $try_setup $try_latest]
+            }
+            foreach index [lsearch -all $buffers *] {
+                replace_cell [get_cells [[lindex $buffers $index] getName]] [lindex $masters $index]
+            }
+        }
+    }
+    if {$best eq ""} {
+        puts $trim_report "$line, no master brings it under the bound, kept"
+        continue
+    }
+    lassign $best try try_setup try_latest
+    set changes {}
+    foreach {index master} $try {
+        replace_cell [get_cells [[lindex $buffers $index] getName]] $master
+        lappend changes "[[lindex $buffers $index] getName] [lindex $masters $index] to $master"
+    }
+    report_worst_slack > /dev/null
+    puts $trim_report [format "%s, trimmed to %.1f ps, setup %.1f ps: %s" $line $try_latest $try_setup [join $changes {, }]]
+
+    # setup regained on the data path where it fell under the margin
+    if {$try_setup >= $eco_setup_margin} {
+        continue
+    }
+    set paths [find_timing_paths -to [get_pins [lindex $data_pins 0]] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    foreach pin [[[lindex $paths 0] path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [$pin instance]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]} {
+            continue
+        }
+        set before [worst_slack $data_pins max]
+        replace_cell $cell ${base}_ASAP7_75t_SL
+        report_worst_slack > /dev/null
+        set after [worst_slack $data_pins max]
+        if {$after > $before && [worst_slack $data_pins min] >= $eco_hold_margin} {
+            puts $trim_report [format "  %s %s to %s_ASAP7_75t_SL: setup %.1f to %.1f ps" \
+                [get_full_name $cell] $master $base $before $after]
+        } else {
+            replace_cell $cell $master
+            report_worst_slack > /dev/null
+        }
+    }
+}
+close $trim_report
+puts [exec cat $reports/late_capture.txt]
