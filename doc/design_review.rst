@@ -137,7 +137,7 @@ First review
        straps and trunk at 70% use.
      - Track budget in the Design Specification (section Top level). The
        top's global route report, overflow by layer and by spine band
-       (``make top-route-trial``). The routed top of release 1.3 (Release
+       (``make top-route-trial``). The routed top of release 1.4 (Release
        run): global route with no overflow, detailed route with no marker.
    * - B2
      - 940 bottom pins spread along 230 um send about 410 wires across each
@@ -149,7 +149,7 @@ First review
        load-store unit's order, and the strips are 16 um high. The die is
        about 255 x 321 um.
      - Pin placement and target check in CI. The top's global route report
-       (``make top-route-trial``). The routed top of release 1.3 (Release
+       (``make top-route-trial``). The routed top of release 1.4 (Release
        run): global route with no overflow, detailed route with no marker.
    * - B3
      - The SRAMs alone draw 216 mW, 2.6 W/mm² over the die and 6 W/mm²
@@ -164,8 +164,8 @@ First review
        at 7.7 mW. With the M8 and M9 straps sized from the current density
        (Top level closure) and each SRAM at its kit view's own figure on
        the workload (about 4.7 mW, still above the 3 mW of the budget's
-       basis), release 1.3 drops 0.43% and 0.44% in the quadrant and 1.39%
-       and 1.29% at the top, 1.82% and 1.73% summed, all within their
+       basis), release 1.4 drops 0.43% and 0.44% in the quadrant and 1.34%
+       and 1.20% at the top, 1.78% and 1.64% summed, all within their
        limits (Release run).
 
 Second review
@@ -239,5 +239,5 @@ Second review
        placed top (``make top-place``), where every path from ``wt_ready``
        ends in the write-through queue with at least 288 ps of slack at the
        slow corner (an estimate with ideal clocks). The routed top of
-       release 1.3 meets setup at the slow corner in its own sign-off
-       (+8.0 ps) and in flat timing (+8.8 ps) (Release run).
+       release 1.4 meets setup at the slow corner in its own sign-off
+       (+23.8 ps) and in flat timing (+20.3 ps) (Release run).

@@ -348,10 +348,9 @@ model, and the top's constraints give the copies ``u_quad0`` to ``u_quad3``
 an early cell derate of 1.05 times that ratio where the quadrant is read as
 a model (0.904 at SS and 0.910 at FF in place of 0.95). A chip that times
 the block with the quadrant's models applies the same derate; one that
-reads the quadrant as a netlist leaves it out. On release 1.3's top, built
+reads the quadrant as a netlist leaves it out. On release 1.4's top, built
 on these models, the top timed with them agreed with flat timing within
-3.1 ps on all 160 port paths compared (run record Quadrant timing model
-against flat timing).
+2.8 ps on all 160 port paths compared (run record Release run).
 
 Known limitations
 =================
@@ -370,11 +369,11 @@ The quadrant's clock-to-output arcs hold at the clock pin's slew of the
 context (53 ps at SS); a top whose clock tree presents another slew needs
 the models written again after ``make quad-context``.
 
-Flat timing of release 1.3 (commit ee7e37c) passes every check but skew at
-SS, 100.2 ps against 100 ps in both modes: setup at SS +8.8 ps, hold at FF
-+5.9 ps, insertion at SS 592.1 ps. The quadrant's own tree spreads over
-98.5 ps of it. Release 1.2 (commit 8762bc8), on the same quadrant, passed
-with skew at SS 99.4 ps.
+Flat timing of release 1.4 (commit db00125) passes every check, with
+little margin on skew at SS: 99.1 ps against 100 ps in both modes. Each
+quadrant spreads over about 93 ps of it and the top's lower row of
+quadrants is clocked about 6 ps after the upper row. Setup at SS is
++20.3 ps, hold at FF +5.8 ps and insertion at SS 585.0 ps.
 
 OpenSTA passes no clock edge through the kit's ICG while its test enable is
 held at 1. The checks here time ``shift`` on a copy of the sequential

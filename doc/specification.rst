@@ -686,6 +686,27 @@ arrival of the quadrant's registers at SS is taken out again, which leaves
 routing, and bounds the growth of the quadrant's skew within the 100 ps
 across both levels.
 
+The clock stage adds these buffers whole and on estimates from placement,
+so after route the captures can stand apart from the rest of the tree. In
+release 1.3 the read valid registers were clocked 6.7 and 4.3 ps after the
+latest other register at SS (291.3 and 289.0 ps against 284.6 ps), and so
+set the quadrant's part of the skew across both levels, which flat timing
+missed by 0.2 ps. The quadrant's ECO stage therefore trims each capture
+that comes later than the latest register outside the captures, less 1 ps
+for the change of wiring: one of its buffers, or two if one is not enough,
+takes the buffer master that brings it under that bound with the most setup
+slack. Where the setup slack then falls under the ECO's 10 ps margin, each
+cell of the capture's worst setup path takes its SLVT twin while that gains
+slack and hold keeps its margin. On release 1.3's repaired quadrant,
+``rd_valid_q[0]`` went to 283.3 ps (one BUFx12 to BUFx6f, setup 30.1 to
+22.7 ps at the ECO's estimate) and ``rd_valid_q[1]`` to 283.0 ps (one
+BUFx12 to BUFx3, then its port buffer and AND gate to SLVT, setup 15.2 to
+17.7 ps). The quadrant's spread at SS went from 92.1 to 84.9 ps, its latest
+register is now ``align_data[382]_reg`` (284.6 ps), and its port registers
+stand at most 54.6 ps from their mean (55.1 ps before). These figures are
+from the quadrant's own final report in the build of release 1.4, on the
+typical-only SRAM views, and are estimates.
+
 ``scan_en`` is held by case analysis in both modes and keeps 20 and
 778 ps. The figures come from flat timing of the top's second build with
 the quadrant it was built on, both with extracted parasitics, and rest on

@@ -338,3 +338,28 @@ not written back (``make quad-context``), since that would change the
 models and so the top once more.
 
 Not checked: the typical corner and the ``shift`` mode.
+
+Release 1.4
+-----------
+
+Release 1.4 (commit db00125) changes the quadrant only in its ECO stage
+(run record Quadrant closure: late captures trimmed after route), and the
+top was built again from synthesis on the quadrant's new models. In its
+``make signoff`` run (run record Release run, section Release 1.4) the
+comparison passes:
+
+::
+
+   SS setup input: 20 paths, difference from 2.2 to 2.8 ps, 0 beyond 5 ps
+   SS hold input: 20 paths, difference from -1.4 to -0.7 ps, 0 beyond 5 ps
+   SS setup output: 20 paths, difference from -2.2 to -1.0 ps, 0 beyond 5 ps
+   SS hold output: 20 paths, difference from -0.7 to 1.8 ps, 0 beyond 5 ps
+   FF setup input: 20 paths, difference from 0.6 to 1.0 ps, 0 beyond 5 ps
+   FF hold input: 20 paths, difference from -1.1 to 0.5 ps, 0 beyond 5 ps
+   FF setup output: 20 paths, difference from -0.6 to 1.2 ps, 0 beyond 5 ps
+   FF hold output: 20 paths, difference from -1.1 to 0.4 ps, 0 beyond 5 ps
+   MODEL VS FLAT PASS: 160 of 160 paths within 5 ps
+
+Input setup at SS stays 2.2 to 2.8 ps optimistic on all 20 paths; the
+cause was not traced. Not checked: the typical corner and the ``shift``
+mode.

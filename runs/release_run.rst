@@ -188,6 +188,91 @@ tables in Diamantina-L1D Budgets and the flat timing excerpts now come from
 this release. Both sign-off runs failed in part on pending rows that nothing
 fails under any more, and were not repeated with the updated list.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit db00125. It adds the trim of the quadrant's late
+captures to the quadrant's ECO stage (run record Quadrant closure: late
+captures trimmed after route). It was built and judged by one
+``SIGNOFF_RECORD=1 make THREADS=8 signoff`` in a fresh clone of db00125
+with an empty ``HOME``, its ``build/`` linked to a copy of release 1.3's
+build folder under ``/var/cache`` and the locked limits beside the clone,
+from 05:13 to 07:44 UTC on 2026-12-23 (151 minutes). Make found the
+quadrant up to date by content up to its repair stages, ran its ECO stage
+and every later stage, and then built the top from synthesis, since the
+quadrant's models and the top's constraints (commit b9cd826) had changed.
+No other make ran in the build folder during the run. All slacks rest on
+the typical-only SRAM views and are estimates.
+
+The step verdicts:
+
+::
+
+   PASS flat_timing (352 s)
+   PASS flat_excerpts (1 s)
+   PASS handoff_sdc (94 s)
+   PASS handoff_check (156 s)
+   PASS handoff_check_selftest (93 s)
+   PASS model_vs_flat (204 s)
+   PASS scan_shift_quad (135 s)
+   PASS scan_shift_top (875 s)
+   PASS four_state (1 s)
+   PASS signoff_quad (338 s)
+   PASS signoff_top (1186 s)
+   PASS budgets (117 s)
+   PASS targets (17 s)
+   13 passed, 0 failed
+   SIGNOFF PASS l1d_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l1d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS: 28 checks in 4 sessions
+   MODEL VS FLAT PASS: 160 of 160 paths within 5 ps
+   SCAN-SHIFT PASS: 8 chains, 566 shift cycles
+   SCAN-SHIFT PASS: 40 chains, 1140 shift cycles
+   FOUR-STATE PASS: 32 control outputs known for 528 clk and 294 hclk cycles after reset
+   PASS ir VDD: 0.43% in l1d_quad + 1.34% in l1d = 1.78% (limit 3%)
+   PASS ir VSS: 0.44% in l1d_quad + 1.20% in l1d = 1.64% (limit 3%)
+
+The figures of the two sign-off runs:
+
+::
+
+   l1d_quad: synth_cells=14259 die_area_um2=14071 power_mw=90.984 period_ns=1.111 setup_slack_ns=0.003938 hold_slack_ns=0.00609 timed_endpoints=13974
+   l1d: synth_cells=15733 die_area_um2=82101 power_mw=372.40 period_ns=1.111 setup_slack_ns=0.023761 hold_slack_ns=0.006103 timed_endpoints=21498
+
+The quadrant's port registers stand at most 54.6 ps from their mean at SS
+(limit 55.5). The top's clock pin slew at TT is 53.4 ps, its port
+registers' skew 25.1 ps and its worst slew at SS 314.8 ps. The top's
+global route had no overflow and its detailed route no marker; its ECO
+added or resized 94 cells, among them the upper row's quadrant trunk
+buffer, now ``BUFx10``.
+
+Flat timing passes all 28 checks:
+
+::
+
+   PASS func_SS setup: WNS 20.3 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 15.2 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS insertion: min 485.9, mean 546.7, max 585.0 ps at u_quad3/align_data[377]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_SS skew: 99.1 ps, 485.9 to 585.0 ps (limit 100 ps)
+   PASS func_FF hold: WNS 5.8 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_FF insertion: min 310.7, mean 351.5, max 395.4 ps at u_quad3/align_data[364]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_FF skew: 84.6 ps, 310.7 to 395.4 ps (limit 100 ps)
+
+The model comparison passes with differences of -2.2 to +2.8 ps. The row
+of ``signoff/pending`` is removed, and the list is empty.
+
+After the run, ``signoff run --release`` of each level ran in the same
+clone on the same build (07:45 to 08:03 UTC, both at once, each with an
+``--out`` of its own), with the figures that the run had just recorded,
+so the record check compared them:
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Release 1.3
 -----------
 

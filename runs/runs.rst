@@ -302,3 +302,33 @@ slow and fast corners.
      - not applicable
      - not applicable
      - Release run
+   * - release 1.4, quadrant from its ECO stage with the late captures trimmed (db00125)
+     - ``l1d_quad``
+     - GDS, views, whole sign-off
+     - +3.9
+     - 0
+     - +6.1
+     - 0
+     - 0 router markers, 0 DRC
+     - 2,137
+     - Quadrant closure: late captures trimmed after route; Release run
+   * - release 1.4, top from synthesis on the new quadrant models (db00125)
+     - ``l1d``
+     - GDS, views, whole sign-off
+     - +23.8
+     - 0
+     - +6.1
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,163
+     - Release run
+   * - release 1.4, both routed levels with their SPEF; flat skew at SS 99.1 ps
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +20.3
+     - 0
+     - +5.8
+     - not applicable
+     - not applicable
+     - not applicable
+     - Quadrant closure: late captures trimmed after route; Release run

@@ -13,61 +13,94 @@ gather buffer, the link registers and the AHB-Lite register block.
 
 ![routed top level, quadrants outlined in black, data arrays in blue and tag arrays in red](doc/images/l1d_macros.png)
 
-The picture shows the routed top of release 1.3 with its signal wiring in
+The picture shows the routed top of release 1.4 with its signal wiring in
 grey. The SRAMs are black boxes without layout, so `scripts/macro_image.py`
 (`make top-macro-image`) draws each quadrant and its arrays as outlines
 through each copy's own placement.
 
-Release 1.3 (commit ee7e37c) is **SIGNOFF PASS** at both levels, the
-quadrant `l1d_quad` (28 checks) and the top `l1d` (29 checks), in one
-`SIGNOFF_RECORD=1 make THREADS=8 signoff` from a fresh clone with `build/`
-linked to a folder under `/var/cache` in which make had built the top from
-synthesis on the quadrant's new timing models (run record Release run,
-section Release 1.3). The quadrant's timing model now agrees with flat
-timing within 5 ps on all 160 port paths compared. One project check
-fails: flat timing across both levels misses the 100 ps skew limit at SS
-by 0.2 ps (100.2 ps, both modes), and stays in `signoff/pending`; its other
-26 checks pass. The target scripts, the scan shift flush of both levels,
-the four-state simulation and the hand-off checks pass. All slacks rest on
-the typical-only SRAM views, so they are estimates.
+Release 1.4 (commit db00125) is **SIGNOFF PASS** at both levels, the
+quadrant `l1d_quad` (28 checks) and the top `l1d` (29 checks), and every
+project check passes: flat timing across both levels at SS and FF in both
+modes (28 of 28), the quadrant's timing model against flat timing (160 of
+160 port paths within 5 ps), the scan shift flush of both levels, the
+four-state simulation, the hand-off checks, the budget tables and the
+target scripts. It was judged by one `SIGNOFF_RECORD=1 make THREADS=8
+signoff` from a fresh clone with `build/` linked to a folder under
+`/var/cache`, in which make rebuilt the quadrant from its ECO stage and the
+top from synthesis (run record Release run, section Release 1.4), and
+`signoff run --release` then passed at both levels. The design is signed
+off. Flat skew at SS passes by 0.9 ps (99.1 ps) and the quadrant's port
+register skew by 0.9 ps (54.6 of 55.5 ps). All slacks rest on the
+typical-only SRAM views, so they are estimates.
 
-Release 1.2 (commit 8762bc8) passed flat timing, with skew at SS 0.6 ps
-under the limit, and failed the model comparison (76 of 160 paths); the
-two releases share the quadrant, which was not rebuilt.
+Release 1.3 (commit ee7e37c) missed flat skew at SS by 0.2 ps (100.2 ps);
+release 1.4 trims the quadrant's late captures after route (run record
+Quadrant closure: late captures trimmed after route).
 
 ## Targets and results
 
-The figures below come from release 1.3 (commit ee7e37c), the run of
+The figures below come from release 1.4 (commit db00125), the run of
 `make signoff` described above. All slacks rest on the typical-only SRAM
 views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns | quadrant +3.8 ps; top +8.0 ps with the quadrant models; flat across both levels +8.8 ps | sign-off of each level, flat timing |
-| hold at FF | closed | quadrant +6.1 ps, top +5.9 ps, flat +5.9 ps | sign-off of each level, flat timing |
+| core clock, setup at SS | 1.111 ns | quadrant +3.9 ps; top +23.8 ps with the quadrant models; flat across both levels +20.3 ps | sign-off of each level, flat timing |
+| hold at FF | closed | quadrant +6.1 ps, top +6.1 ps, flat +5.8 ps | sign-off of each level, flat timing |
 | fabric clock | 500 MHz | met in the top's sign-off | top sign-off |
-| clock insertion delay | at most 600 ps | 592.1 ps at SS, 396.2 ps at FF, corner pin to every flop and SRAM | flat timing |
-| clock skew across both levels | at most 100 ps | **100.2 ps at SS, fails**; 79.4 ps at FF; both modes | flat timing |
-| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 55.1 ps at SS (`u_channel_even/written[6]_reg`), top 25.4 ps | sign-off of each level |
-| clock pin slew at typical | at most 60 ps | quadrant 47.7 ps, top 49.3 ps | sign-off of each level |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst slew at SS 320.0 ps in the quadrant and 304.5 ps at the top (limit 320) | sign-off of each level |
+| clock insertion delay | at most 600 ps | 585.0 ps at SS, 395.4 ps at FF, corner pin to every flop and SRAM | flat timing |
+| clock skew across both levels | at most 100 ps | 99.1 ps at SS, 84.6 ps at FF, both modes | flat timing |
+| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 54.6 ps at SS (`u_channel_even/written[6]_reg`), top 25.1 ps | sign-off of each level |
+| clock pin slew at typical | at most 60 ps | quadrant 47.7 ps, top 53.4 ps | sign-off of each level |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst slew at SS 320.0 ps in the quadrant and 314.8 ps at the top (limit 320) | sign-off of each level |
 | load latency | at most 7 cycles, identical in every quadrant | 6 cycles in quadrants 0 to 3 | workload run, bench of each level |
 | load bandwidth | 64 bytes per cycle | 64.0 | workload run |
 | store throughput | 1 per cycle at every gather depth | 1.000 at depths 1, 2, 3 and 4 | `scripts/gather_depths.py` |
 | gather buffer depth | 1 to 4, set by trial synthesis | 1 (top 15,739 cells at depth 1, 16,495 at 2, 17,380 at 3, 17,816 at 4) | trial synthesis, Design Specification |
-| cells | quadrant about 22,000, top about 14,000 | quadrant 14,259 synthesized, 16,197 in the final database; top 15,733 synthesized, 22,225 in the final database; 87,013 cells at both levels (four quadrants and the top) | sign-off of each level, `make slvt` |
+| cells | quadrant about 22,000, top about 14,000 | quadrant 14,259 synthesized, 16,197 in the final database; top 15,733 synthesized, 22,239 in the final database; 87,027 cells at both levels (four quadrants and the top) | sign-off of each level, `make slvt` |
 | die area | quadrant at most 14,100 um2, top at most 82,200 um2 | 14,071.4 and 82,101.5 um2 | sign-off goals of each level |
 | starting utilization | 54% | quadrant 54.9% with its SRAMs (28.1% of the rows outside them at placement); top 73.0% with the quadrants (12.3% of the spine's rows) | sign-off of each level, `make utilization` |
 | channels between quadrants | at most 12 um | 8.02 um between the stacked quadrants, spine 55.3 um | `make channels` |
 | layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set, checked by sign-off's routing check | sign-off of each level |
 | SLVT share | at most 32% of cells | quadrant 1.4%, top 0.1% | `make slvt` |
-| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.43% on VDD, 0.44% on VSS; top 1.39% and 1.29%; sum 1.82% and 1.73% | sign-off of each level, `make ir-sum` |
+| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.43% on VDD, 0.44% on VSS; top 1.34% and 1.20%; sum 1.78% and 1.64% | sign-off of each level, `make ir-sum` |
 | DRC, LVS | no class of error beyond a stock block's | clean at both levels (the decks ran on 36 of the quadrant's 165 windows and 172 of the top's 858); LVS by trace passes at both levels | sign-off of each level |
 | coverage | 90% of lines and branches | top bench 99.0% of lines, 97.6% of branches; quadrant 100% and 100% | sign-off of each level |
 | mutants | 85% of 30, 70% of 20 in control logic | top 96.7% and 100%; quadrant 100% and 95% in its sign-off run | sign-off of each level |
 | scan | every chain shifts | quadrant 8 chains, flattened top with its quadrants 40 chains, all flushed | `make scan-shift`, `make scan-shift-top` |
 | power | reported | quadrant 91.0 mW, top 372.4 mW with the quadrants, typical corner, workload run | sign-off of each level |
-| quadrant timing model against flat timing | within 5 ps on the worst 20 port paths of each direction and check at SS and FF | 160 of 160, differences -2.9 to +3.1 ps | `make model-vs-flat` |
+| quadrant timing model against flat timing | within 5 ps on the worst 20 port paths of each direction and check at SS and FF | 160 of 160, differences -2.2 to +2.8 ps | `make model-vs-flat` |
+
+## Release 1.4
+
+Release 1.4 is commit db00125. Its quadrant is release 1.3's up to the
+repair stages. The quadrant's ECO stage now trims the clock buffers of the
+registers that capture its tight inputs (`rd0_valid`, `rd1_valid`), which
+the clock stage adds whole and which after route stood 6.7 and 4.3 ps after
+the quadrant's latest other register at SS (run record Quadrant closure:
+late captures trimmed after route). The quadrant's spread at SS went from
+92.1 to 84.9 ps in its own report, and flat skew at SS from 100.2 to
+99.1 ps. One `SIGNOFF_RECORD=1 make THREADS=8 signoff` in a fresh clone of
+db00125, with `build/` linked to a copy of release 1.3's build folder, an
+empty `HOME` and the locked limits beside the clone, rebuilt the quadrant
+from its ECO stage and the top from synthesis and judged both, from 05:13
+to 07:44 UTC on 2026-12-23 (151 minutes). Its figures are in
+`runs/signoff.csv`.
+
+| check | release 1.4 |
+|---|---|
+| quadrant sign-off | SIGNOFF PASS: 28 passed; setup at SS +3.9 ps, hold +6.1 ps |
+| top sign-off | SIGNOFF PASS: 29 passed; setup at SS +23.8 ps, hold +6.1 ps, clock pin slew at TT 53.4 ps |
+| flat timing | 28 of 28 checks pass; setup at SS +20.3 ps, hold at FF +5.8 ps, insertion 585.0 and 395.4 ps, skew 99.1 and 84.6 ps at SS and FF |
+| timing model against flat | passes: 160 of 160 port paths within 5 ps (-2.2 to +2.8 ps) |
+| scan shift flush of both levels, four-state simulation, hand-off SDC check and self-test, budget tables, target scripts | pass |
+
+After the run, `signoff run --release` of each level, in the same clone
+and on the same build, with the figures that the run had just recorded and
+an empty pending list, ended:
+
+    SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ## Release 1.3
 
@@ -300,20 +333,17 @@ check compares later runs with.
 
 ## Open items
 
-- Flat skew at SS is 100.2 ps against 100 ps in release 1.3
-  (`signoff/pending`). The quadrant's own tree spreads over 98.5 ps, from
-  its early bank channel registers to the later clocks of the captures of
-  its tight inputs (45 ps later), which leaves the top 1.5 ps for the
-  difference between its rows of quadrants, less than one routing of the
-  trunk gave. The fix is a smaller spread inside the quadrant, which needs
-  the quadrant and the top built again. A bound of 30 ps on those later
-  clocks was built once as a trial and left 51 slew pins after route, so
-  it is not on the main line.
+- Flat skew at SS passes by 0.9 ps (99.1 ps in release 1.4). Each
+  quadrant spreads over about 93 ps, and the top's lower row of quadrants
+  is clocked about 6 ps after the upper row. The top's ECO chose its row
+  balance for an expected 0.2 ps between the rows once routed, from twice
+  the change that its own session measures; in this build that estimate
+  was off by about 6 ps, so the row balance is a weakness of the top's ECO.
 - The top's own timing models keep one clock-to-output arc per output, and
   its outputs gather paths of different lengths (early arrival down to 0.47
   of the late at SS), so a chip reading hold on the block's outputs from
   them reads it optimistic (Integration Notes, Known limitations).
-- The quadrant's port register skew passes by 0.4 ps (55.1 of 55.5 ps).
+- The quadrant's port register skew passes by 0.9 ps (54.6 of 55.5 ps).
 - The quadrant mutant 94 changes only reads that no output uses; mutants 28,
   95, 108 and 109 are caught only by the quadrant's port bench, which
   sign-off does not count at a release.
