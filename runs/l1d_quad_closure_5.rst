@@ -115,11 +115,28 @@ Flat timing at SS now passes, by 0.9 ps:
 
 Each quadrant spreads over about 93 ps in flat timing, and the lower row
 (``u_quad1``, ``u_quad3``) comes about 6 ps after the upper row. The top's
-ECO chose its row balance (``clock_trunk_upper_quads`` to BUFx10) for an
-expected 0.2 ps between the rows once routed; its estimate of the flat
-difference from the session's own change (twice that change) was off by
-about 6 ps in this build. The margin of 0.9 ps at SS therefore rests on
-the quadrant's smaller spread, and the row balance of the top's ECO is
-listed as a weakness.
+ECO chose its row balance for an expected 0.2 ps between the rows once
+routed: before any swap its session read the upper row's quadrant clock
+pins 3.6 ps before the lower row's, and with ``clock_trunk_upper_quads``
+changed to BUFx10 it read 1.7 ps, which the ECO counts twice for the
+change once routed. After the ECO's routing the rows are 5.5 ps apart in
+the other direction from the estimate, alike in the top's own final timing
+with the quadrant's models and in flat timing, at the quadrant clock pins
+and at their first buffers:
+
+::
+
+   row                        ECO session, before   ECO session, swap   top final   flat
+   u_quad0, u_quad2           300.0                 301.6               293.5       298.0
+   u_quad1, u_quad3           303.6                 303.3               299.0       303.5
+
+(mean arrival of each row at SS in ps; the top's final timing reads the
+quadrant's clock pin, flat timing the first buffer inside the quadrant).
+The swap changed the cell and so the routing of the trunk nets of both
+rows, and the ECO measures on the wires routed before it. The margin of
+0.9 ps at SS therefore rests on the quadrant's smaller spread. A row
+balance measured on the wires routed after the swap would need the ECO to
+route and extract each candidate; it is not built, and the row balance of
+the top's ECO is listed as a weakness.
 
 Not checked: the typical corner in flat timing.

@@ -335,10 +335,11 @@ check compares later runs with.
 
 - Flat skew at SS passes by 0.9 ps (99.1 ps in release 1.4). Each
   quadrant spreads over about 93 ps, and the top's lower row of quadrants
-  is clocked about 6 ps after the upper row. The top's ECO chose its row
-  balance for an expected 0.2 ps between the rows once routed, from twice
-  the change that its own session measures; in this build that estimate
-  was off by about 6 ps, so the row balance is a weakness of the top's ECO.
+  is clocked 5.5 ps after the upper row. The top's ECO chooses its row
+  balance on the wires routed before its swaps, and in this build the
+  routing after the swap moved the rows the other way (run record Quadrant
+  closure: late captures trimmed after route), so the row balance is a
+  weakness of the top's ECO.
 - The top's own timing models keep one clock-to-output arc per output, and
   its outputs gather paths of different lengths (early arrival down to 0.47
   of the late at SS), so a chip reading hold on the block's outputs from
