@@ -258,8 +258,9 @@ Flat timing passes all 28 checks:
    PASS func_FF insertion: min 310.7, mean 351.5, max 395.4 ps at u_quad3/align_data[364]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
    PASS func_FF skew: 84.6 ps, 310.7 to 395.4 ps (limit 100 ps)
 
-The model comparison passes with differences of -2.2 to +2.8 ps. The row
-of ``signoff/pending`` is removed, and the list is empty.
+The model comparison passes with differences of -2.2 to +2.8 ps. Commit
+d657c27 removes the one row of ``signoff/pending``, flat timing's, and
+with it the list.
 
 After the run, ``signoff run --release`` of each level ran in the same
 clone on the same build (07:45 to 08:03 UTC, both at once, each with an

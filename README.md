@@ -96,8 +96,9 @@ to 07:44 UTC on 2026-12-23 (151 minutes). Its figures are in
 | scan shift flush of both levels, four-state simulation, hand-off SDC check and self-test, budget tables, target scripts | pass |
 
 After the run, `signoff run --release` of each level, in the same clone
-and on the same build, with the figures that the run had just recorded and
-an empty pending list, ended:
+and on the same build, with the figures that the run had just recorded (the
+pending list of db00125 holds no row of either level, only flat timing's,
+which commit d657c27 removes), ended:
 
     SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
