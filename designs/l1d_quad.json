@@ -2,6 +2,7 @@
   "top": "l1d_quad",
   "files": [
     "rtl/l1d_clock_gate.sv",
+    "rtl/l1d_sram_clock_gate.sv",
     "rtl/l1d_data_ram.sv",
     "rtl/l1d_tag_ram.sv",
     "rtl/l1d_sync.sv",

@@ -190,3 +190,25 @@ flat-timing-selftest:
 	$(call expect_failure,flat_dropped_net,\
 		FLAT_QUAD_SPEF_SS=$(SELFTEST)/flat_dropped_net.spef FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) \
 		scripts/flat_timing.sh $(SELFTEST)/flat_dropped_net func_SS,^FAIL func_SS annotation: .* ([1-9][0-9]* in the quadrants))
+
+# The data arrays' clock gates clock nothing but their own array pins: on
+# the routed quadrant, and on that netlist with a channel flop moved behind a
+# gate, which must fail.
+.PHONY: sram-gates sram-gates-selftest
+SRAM_GATES := $(CHECKS)/sram_gates
+sram-gates:
+	@mkdir -p $(SRAM_GATES)
+	scripts/sram_gate_check.py $(BUILD)/l1d_quad/6_final.v 32
+	awk -f tests/cases/sram_gate_flop.awk $(BUILD)/l1d_quad/6_final.v $(BUILD)/l1d_quad/6_final.v \
+		> $(SRAM_GATES)/flop_behind_gate.v
+	@! cmp -s $(BUILD)/l1d_quad/6_final.v $(SRAM_GATES)/flop_behind_gate.v \
+		|| { echo "selftest sram_gate_flop: FAIL, the recipe no longer changes the netlist"; exit 1; }
+	@mkdir -p $(SELFTEST)
+	$(call expect_failure,sram_gate_flop,\
+		scripts/sram_gate_check.py $(SRAM_GATES)/flop_behind_gate.v 32,written.*is clocked through the array gate)
+
+sram-gates-selftest:
+	@mkdir -p $(SELFTEST)
+	scripts/sram_gate_check.py tests/cases/sram_gate_good.v 2
+	$(call expect_failure,sram_gate_case,\
+		scripts/sram_gate_check.py tests/cases/sram_gate_flop.v 2,is clocked through the array gate)

@@ -85,7 +85,7 @@ endef
 
 # quadrant
 QUAD_FILES := $(if $(wildcard designs/l1d_quad.json),$(call design_files,designs/l1d_quad.json),\
-	$(filter-out rtl/l1d.sv,$(wildcard rtl/l1d_quad*.sv) rtl/l1d_data_ram.sv rtl/l1d_tag_ram.sv rtl/l1d_clock_gate.sv))
+	$(filter-out rtl/l1d.sv,$(wildcard rtl/l1d_quad*.sv) rtl/l1d_data_ram.sv rtl/l1d_sram_clock_gate.sv rtl/l1d_tag_ram.sv rtl/l1d_clock_gate.sv))
 $(eval $(call block_flow,quad,l1d_quad,$(QUAD_FILES)))
 
 .PHONY: quad-check-floorplan

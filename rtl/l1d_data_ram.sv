@@ -1,20 +1,40 @@
 module l1d_data_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_row,
   output logic [63:0] read_data,
+  input  logic        write_clock_enable,
   input  logic        write_enable,
   input  logic [6:0]  write_row,
   input  logic [63:0] write_data,
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  // array clocks
+  l1d_sram_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  l1d_sram_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_row),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_row),
     .wdata_in  (write_data),

@@ -112,6 +112,7 @@ module l1d_quad (
   logic [1:0][63:0]   tag_row;
   logic [1:0]         store_way;
   logic [1:0]         write_way_enable;
+  logic [1:0][7:0]    write_clock_enable;
   logic [1:0][1:0]    way_select;
   logic [1:0][1:0][63:0] even_result;
   logic [1:0][1:0][63:0] odd_result;
@@ -295,36 +296,49 @@ module l1d_quad (
   assign way_select[0] = (lookup_load_enable[0] & match[0]) | lookup_force_way;
   assign way_select[1] = lookup_load_enable[1] & match[1];
 
+  // Array write clocks open on the registered decode. A store's way comes
+  // from the tag compare late in the cycle, so a store opens both enabled ways
+  // of its banks and the hit stays on the arrays' write enables.
+  for (genvar way = 0; way < 2; way++) begin : g_write_clock
+    assign write_clock_enable[way] = lookup_write_bank & {8{lookup_write_way[way] | lookup_store_enable[way]}};
+  end
+
   l1d_quad_channel u_channel_even (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .read_enable       ({read_enable[1][6], read_enable[1][4], read_enable[1][2], read_enable[1][0],
-                         read_enable[0][6], read_enable[0][4], read_enable[0][2], read_enable[0][0]}),
-    .read_row          ({read_row[6], read_row[4], read_row[2], read_row[0]}),
-    .write_row         (lookup_write_row),
-    .write_data        ({write_data[2], write_data[0]}),
-    .write_byte_enable ({write_byte_enable[2], write_byte_enable[0]}),
-    .write_bank_enable ({lookup_write_bank[6], lookup_write_bank[4], lookup_write_bank[2], lookup_write_bank[0]}),
-    .write_way_enable  (write_way_enable),
-    .way_select        (way_select),
-    .half_select       (lookup_half),
-    .read_result       (even_result)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read_enable        ({read_enable[1][6], read_enable[1][4], read_enable[1][2], read_enable[1][0],
+                          read_enable[0][6], read_enable[0][4], read_enable[0][2], read_enable[0][0]}),
+    .read_row           ({read_row[6], read_row[4], read_row[2], read_row[0]}),
+    .write_row          (lookup_write_row),
+    .write_data         ({write_data[2], write_data[0]}),
+    .write_byte_enable  ({write_byte_enable[2], write_byte_enable[0]}),
+    .write_clock_enable ({write_clock_enable[1][6], write_clock_enable[1][4], write_clock_enable[1][2], write_clock_enable[1][0],
+                          write_clock_enable[0][6], write_clock_enable[0][4], write_clock_enable[0][2], write_clock_enable[0][0]}),
+    .write_bank_enable  ({lookup_write_bank[6], lookup_write_bank[4], lookup_write_bank[2], lookup_write_bank[0]}),
+    .write_way_enable   (write_way_enable),
+    .way_select         (way_select),
+    .half_select        (lookup_half),
+    .read_result        (even_result)
   );
 
   l1d_quad_channel u_channel_odd (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .read_enable       ({read_enable[1][7], read_enable[1][5], read_enable[1][3], read_enable[1][1],
-                         read_enable[0][7], read_enable[0][5], read_enable[0][3], read_enable[0][1]}),
-    .read_row          ({read_row[7], read_row[5], read_row[3], read_row[1]}),
-    .write_row         (lookup_write_row),
-    .write_data        ({write_data[3], write_data[1]}),
-    .write_byte_enable ({write_byte_enable[3], write_byte_enable[1]}),
-    .write_bank_enable ({lookup_write_bank[7], lookup_write_bank[5], lookup_write_bank[3], lookup_write_bank[1]}),
-    .write_way_enable  (write_way_enable),
-    .way_select        (way_select),
-    .half_select       (lookup_half),
-    .read_result       (odd_result)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read_enable        ({read_enable[1][7], read_enable[1][5], read_enable[1][3], read_enable[1][1],
+                          read_enable[0][7], read_enable[0][5], read_enable[0][3], read_enable[0][1]}),
+    .read_row           ({read_row[7], read_row[5], read_row[3], read_row[1]}),
+    .write_row          (lookup_write_row),
+    .write_data         ({write_data[3], write_data[1]}),
+    .write_byte_enable  ({write_byte_enable[3], write_byte_enable[1]}),
+    .write_clock_enable ({write_clock_enable[1][7], write_clock_enable[1][5], write_clock_enable[1][3], write_clock_enable[1][1],
+                          write_clock_enable[0][7], write_clock_enable[0][5], write_clock_enable[0][3], write_clock_enable[0][1]}),
+    .write_bank_enable  ({lookup_write_bank[7], lookup_write_bank[5], lookup_write_bank[3], lookup_write_bank[1]}),
+    .write_way_enable   (write_way_enable),
+    .way_select         (way_select),
+    .half_select        (lookup_half),
+    .read_result        (odd_result)
   );
 
   // tag array reads share the port 0 result path

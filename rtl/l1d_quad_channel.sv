@@ -1,11 +1,13 @@
 module l1d_quad_channel (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [1:0][3:0]      read_enable,
   input  logic [3:0][6:0]      read_row,
   input  logic [6:0]           write_row,
   input  logic [1:0][63:0]     write_data,
   input  logic [1:0][7:0]      write_byte_enable,
+  input  logic [1:0][3:0]      write_clock_enable,
   input  logic [3:0]           write_bank_enable,
   input  logic [1:0]           write_way_enable,
   input  logic [1:0][1:0]      way_select,
@@ -34,96 +36,114 @@ module l1d_quad_channel (
 
   // arrays, bank i holds line bank 2i of the even channel or 2i+1 of the odd one
   l1d_data_ram u_way0_bank0 (
-    .clk          (clk),
-    .read_enable  (read_enable[0][0]),
-    .read_row     (read_row[0]),
-    .read_data    (ram_data[0][0]),
-    .write_enable (write_enable[0][0]),
-    .write_row    (write_row),
-    .write_data   (write_data[0]),
-    .write_mask   (write_mask[0])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (read_enable[0][0]),
+    .read_row           (read_row[0]),
+    .read_data          (ram_data[0][0]),
+    .write_clock_enable (write_clock_enable[0][0]),
+    .write_enable       (write_enable[0][0]),
+    .write_row          (write_row),
+    .write_data         (write_data[0]),
+    .write_mask         (write_mask[0])
   );
 
   l1d_data_ram u_way0_bank1 (
-    .clk          (clk),
-    .read_enable  (read_enable[0][1]),
-    .read_row     (read_row[1]),
-    .read_data    (ram_data[0][1]),
-    .write_enable (write_enable[0][1]),
-    .write_row    (write_row),
-    .write_data   (write_data[1]),
-    .write_mask   (write_mask[1])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (read_enable[0][1]),
+    .read_row           (read_row[1]),
+    .read_data          (ram_data[0][1]),
+    .write_clock_enable (write_clock_enable[0][1]),
+    .write_enable       (write_enable[0][1]),
+    .write_row          (write_row),
+    .write_data         (write_data[1]),
+    .write_mask         (write_mask[1])
   );
 
   l1d_data_ram u_way0_bank2 (
-    .clk          (clk),
-    .read_enable  (read_enable[0][2]),
-    .read_row     (read_row[2]),
-    .read_data    (ram_data[0][2]),
-    .write_enable (write_enable[0][2]),
-    .write_row    (write_row),
-    .write_data   (write_data[0]),
-    .write_mask   (write_mask[0])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (read_enable[0][2]),
+    .read_row           (read_row[2]),
+    .read_data          (ram_data[0][2]),
+    .write_clock_enable (write_clock_enable[0][2]),
+    .write_enable       (write_enable[0][2]),
+    .write_row          (write_row),
+    .write_data         (write_data[0]),
+    .write_mask         (write_mask[0])
   );
 
   l1d_data_ram u_way0_bank3 (
-    .clk          (clk),
-    .read_enable  (read_enable[0][3]),
-    .read_row     (read_row[3]),
-    .read_data    (ram_data[0][3]),
-    .write_enable (write_enable[0][3]),
-    .write_row    (write_row),
-    .write_data   (write_data[1]),
-    .write_mask   (write_mask[1])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (read_enable[0][3]),
+    .read_row           (read_row[3]),
+    .read_data          (ram_data[0][3]),
+    .write_clock_enable (write_clock_enable[0][3]),
+    .write_enable       (write_enable[0][3]),
+    .write_row          (write_row),
+    .write_data         (write_data[1]),
+    .write_mask         (write_mask[1])
   );
 
   l1d_data_ram u_way1_bank0 (
-    .clk          (clk),
-    .read_enable  (read_enable[1][0]),
-    .read_row     (read_row[0]),
-    .read_data    (ram_data[1][0]),
-    .write_enable (write_enable[1][0]),
-    .write_row    (write_row),
-    .write_data   (write_data[0]),
-    .write_mask   (write_mask[0])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (read_enable[1][0]),
+    .read_row           (read_row[0]),
+    .read_data          (ram_data[1][0]),
+    .write_clock_enable (write_clock_enable[1][0]),
+    .write_enable       (write_enable[1][0]),
+    .write_row          (write_row),
+    .write_data         (write_data[0]),
+    .write_mask         (write_mask[0])
   );
 
   l1d_data_ram u_way1_bank1 (
-    .clk          (clk),
-    .read_enable  (read_enable[1][1]),
-    .read_row     (read_row[1]),
-    .read_data    (ram_data[1][1]),
-    .write_enable (write_enable[1][1]),
-    .write_row    (write_row),
-    .write_data   (write_data[1]),
-    .write_mask   (write_mask[1])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (read_enable[1][1]),
+    .read_row           (read_row[1]),
+    .read_data          (ram_data[1][1]),
+    .write_clock_enable (write_clock_enable[1][1]),
+    .write_enable       (write_enable[1][1]),
+    .write_row          (write_row),
+    .write_data         (write_data[1]),
+    .write_mask         (write_mask[1])
   );
 
   l1d_data_ram u_way1_bank2 (
-    .clk          (clk),
-    .read_enable  (read_enable[1][2]),
-    .read_row     (read_row[2]),
-    .read_data    (ram_data[1][2]),
-    .write_enable (write_enable[1][2]),
-    .write_row    (write_row),
-    .write_data   (write_data[0]),
-    .write_mask   (write_mask[0])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (read_enable[1][2]),
+    .read_row           (read_row[2]),
+    .read_data          (ram_data[1][2]),
+    .write_clock_enable (write_clock_enable[1][2]),
+    .write_enable       (write_enable[1][2]),
+    .write_row          (write_row),
+    .write_data         (write_data[0]),
+    .write_mask         (write_mask[0])
   );
 
   l1d_data_ram u_way1_bank3 (
-    .clk          (clk),
-    .read_enable  (read_enable[1][3]),
-    .read_row     (read_row[3]),
-    .read_data    (ram_data[1][3]),
-    .write_enable (write_enable[1][3]),
-    .write_row    (write_row),
-    .write_data   (write_data[1]),
-    .write_mask   (write_mask[1])
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .read_enable        (read_enable[1][3]),
+    .read_row           (read_row[3]),
+    .read_data          (ram_data[1][3]),
+    .write_clock_enable (write_clock_enable[1][3]),
+    .write_enable       (write_enable[1][3]),
+    .write_row          (write_row),
+    .write_data         (write_data[1]),
+    .write_mask         (write_mask[1])
   );
 
   // forwarding
   // A read at the edge of a write to the same row returns the old word, so the
   // written bytes are merged in here from the still-held write registers.
+  // These flops record every write of the channel, so they must stay on the
+  // free-running clock and never on an array's gated clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written <= '0;

@@ -44,6 +44,7 @@ landing() {
     step quad_scan_shift 20 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/3_place.odb
     step target_scripts_selftest 10 make checks-selftest-ci
     step model_vs_flat_selftest 5 make model-vs-flat-selftest
+    step sram_gates_selftest 5 make sram-gates-selftest
 
     # top level from its netlist
     step top_synth 30 make top-synth
@@ -77,6 +78,7 @@ signoff() {
     step handoff_check_selftest 20 make handoff-check-selftest
     step model_vs_flat 40 make model-vs-flat
     step scan_shift_quad 30 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/6_final.odb
+    step sram_gates 5 make sram-gates
     step scan_shift_top 60 make scan-shift-top
     step four_state 10 make four-state
     wait $runs

@@ -9,8 +9,12 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# No macro_mw: the command adds it to each SRAM's own power from the kit view,
-# which on the workload is already above the 3 mW per SRAM of the specification.
+# The static drop is judged with each SRAM drawing 3 mW above its own power
+# from the kit view, since a gated array's own power on the workload falls
+# below the 3 mW per SRAM of the specification.
+[power.macro_mw]
+fakeregfile_128x64 = 3.0
+fakeram7_128x64 = 3.0
 
 [[timing.clock]]
 name = ["clk"]

@@ -38,6 +38,15 @@ set late_capture_window 45
 # the tag arrays' clock ahead of the data arrays', in ps
 set sram_tag_lead 0
 
+# The worst paths start at the arrays and take part of their time from an
+# early array clock. Release 1.4's tree, whose leaves were buffers, put the
+# arrays 27 ps ahead of the mean flop at this stage's estimate (53 ps in flat
+# timing), and the gated tree is fed for the same lead.
+set sram_lead 27
+
+# a chain buffer at the fast corner is about 11 ps
+set chain_trim_offset 5
+
 # A BUFx2 that repair puts on a long routed wire broke the slew limit once
 # extracted, so repair after route uses stronger buffers only.
 set routed_dont_use {BUFx2_ASAP7_75t_*}

@@ -8,24 +8,44 @@ set block_db [ord::get_db_block]
 # The tree builder gives macros a tree of their own and clocks them well
 # ahead of the flops. Built with the gated trees instead, the sram tree spread
 # over 240 ps. The sram clock pins therefore leave the clock net while the
-# register tree is built, and get a tree of their own below.
+# register tree is built, and get a tree of their own below: a tag array's
+# pin directly, a data array's pin with the clock gate in front of it.
+proc sram_clock_pin {iterm} {
+    global sram_clock_pins
+    return [expr {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in $sram_clock_pins}]
+}
 set clock_net [[$block_db findBTerm clk] getNet]
 set sram_pins {}
+set sram_gates {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in $sram_clock_pins} {
+    set inst [$iterm getInst]
+    if {[sram_clock_pin $iterm]} {
         $iterm disconnect
         lappend sram_pins $iterm
+    } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set gated_pins [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![sram_clock_pin $load]} continue
+            set load
+        }]
+        if {[llength $gated_pins]} {
+            $iterm disconnect
+            lappend sram_pins {*}$gated_pins
+            foreach pin $gated_pins {
+                dict set sram_gates [$pin getName] $inst
+            }
+        }
     }
 }
-puts "sram clock pins taken off the tree: [llength $sram_pins]"
+puts "sram clock pins taken off the tree: [llength $sram_pins], [dict size $sram_gates] of them behind a clock gate"
 
 # The few flops of each bank channel stretched the register tree across the
 # columns, and its routed nets came out twice as slow as estimated. They are
-# clocked from the sram leaf beside them instead.
+# clocked from free-running leaves of the sram tree beside them instead.
 set channel_flops {}
 foreach iterm [$clock_net getITerms] {
-    set group [[$iterm getInst] getGroup]
-    if {$group ne "NULL" && [[[$iterm getInst] getMaster] isSequential]} {
+    set inst [$iterm getInst]
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
         $iterm disconnect
         dict lappend channel_flops [$group getName] $iterm
     }
@@ -42,7 +62,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -libr
 # chain of delay buffers, and left them about 7 ps after the mean at the fast
 # corner, where the inputs, whose registers are mostly ungated, see only 20 ps
 # of minimum delay. Buffers come off the end of the chain while those
-# registers arrive after the mean of all flops.
+# registers arrive more than chain_trim_offset after the mean of all flops.
+# Taken off at a smaller offset, a buffer of about 11 ps left them further
+# before the mean than they had been after it, and the gated port registers
+# then missed hold on their inputs.
 set chain {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -89,7 +112,7 @@ foreach inst [lreverse $chain] {
     set offset [expr {[tcl::mathop::+ {*}$ungated_times] / [llength $ungated_times]
         - [tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
     puts [format "ungated registers %.1f ps after the mean at the fast corner" $offset]
-    if {$offset <= 0} {
+    if {$offset <= $chain_trim_offset} {
         break
     }
     remove_buffers [$inst getName]
@@ -196,8 +219,9 @@ proc clock_buffer {name x y input} {
 }
 
 # The sram tree is one root beside the tag arrays, a driver for each bank
-# channel and one for the tags, and a leaf buffer beside each macro's clock
-# pins. The root starts on the clock net and is moved to its feed below.
+# channel and one for the tags, and beside each macro's clock pins either a
+# leaf buffer (tag arrays) or the clock gate of each pin (data arrays). The
+# root starts on the clock net and is moved to its feed below.
 set core [$block_db getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set channels {}
@@ -208,11 +232,14 @@ foreach region [$block_db getRegions] {
 set macros {}
 foreach iterm $sram_pins {
     set box [$iterm getBBox]
-    dict lappend macros [[$iterm getInst] getName] $iterm
-    set pin_x([[$iterm getInst] getName]) [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y([[$iterm getInst] getName]) [expr {([$box yMin] + [$box yMax]) / 2}]
+    set macro [[$iterm getInst] getName]
+    dict lappend macros $macro $iterm
+    set pin_x($macro) [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y($macro) [expr {([$box yMin] + [$box yMax]) / 2}]
+    set pin_y([$iterm getName]) $pin_y($macro)
 }
 set branches {}
+set channel_leaves {}
 set step [ord::microns_to_dbu 1.0]
 dict for {macro pins} $macros {
     set branch tags
@@ -235,33 +262,56 @@ dict for {branch leaves} $branches {
     set y [tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]]
     set branch_net [clock_buffer sram_clock_$branch [expr {$x / [llength $leaves]}] \
         [expr {$y / [llength $leaves]}] $root_net]
-    set leaf_nets {}
     foreach leaf $leaves {
         lassign $leaf macro x y
-        set leaf_net [clock_buffer sram_clock_[regsub -all {[^A-Za-z0-9]+} $macro _] $x $y $branch_net]
-        foreach iterm [dict get $macros $macro] {
-            $iterm connect $leaf_net
+        set gated [lmap iterm [dict get $macros $macro] {
+            if {![dict exists $sram_gates [$iterm getName]]} continue
+            set iterm
+        }]
+        if {![llength $gated]} {
+            set leaf_net [clock_buffer sram_clock_[regsub -all {[^A-Za-z0-9]+} $macro _] $x $y $branch_net]
+            foreach iterm [dict get $macros $macro] {
+                $iterm connect $leaf_net
+            }
+            continue
         }
-        lappend leaf_nets [list $leaf_net $x $y]
+        foreach iterm $gated {
+            set gate [dict get $sram_gates [$iterm getName]]
+            $gate setLocation [expr {round($x)}] [expr {round($pin_y([$iterm getName]))}]
+            $gate setPlacementStatus PLACED
+            [$gate findITerm CLK] connect $branch_net
+        }
     }
 
-    # channel flops on the nearest leaf of their channel
+    # channel flops on leaves of their own, one for each cluster along the channel
     if {![dict exists $channel_flops $branch]} {
         continue
     }
-    foreach iterm [dict get $channel_flops $branch] {
-        lassign [[$iterm getInst] getLocation] flop_x flop_y
-        set nearest ""
-        foreach leaf $leaf_nets {
-            lassign $leaf leaf_net x y
-            set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-            if {$nearest eq "" || $distance < $nearest_distance} {
-                set nearest $leaf_net
-                set nearest_distance $distance
-            }
+    set flops [lmap iterm [dict get $channel_flops $branch] {
+        list $iterm {*}[[$iterm getInst] getLocation]
+    }]
+    set flops [lsort -integer -index 2 $flops]
+    set parts {}
+    set part {}
+    foreach flop $flops {
+        if {[llength $part] && [lindex $flop 2] - [lindex $part end 2] > $span_limit / 2} {
+            lappend parts $part
+            set part {}
         }
-        $iterm connect $nearest
+        lappend part $flop
     }
+    lappend parts $part
+    set count 0
+    foreach part $parts {
+        lassign [centre $part] x y
+        set leaf_net [clock_buffer sram_clock_${branch}_flops_$count $x $y $branch_net]
+        foreach flop $part {
+            [lindex $flop 0] connect $leaf_net
+        }
+        dict lappend channel_leaves $branch [$block_db findInst sram_clock_${branch}_flops_$count]
+        incr count
+    }
+    puts "channel $branch: [llength $flops] flops on $count free-running leaves"
 }
 set root [$block_db findInst sram_clock_root]
 
@@ -329,7 +379,8 @@ while {[llength $nets]} {
 }
 
 # The root is fed from the net, on the path to the leaf nearest to it, that
-# brings the srams closest to the mean arrival of the flops at the slow corner.
+# brings the srams closest to sram_lead ahead of the mean arrival of the flops
+# at the slow corner.
 lassign [$root getLocation] x y
 set nearest ""
 foreach leaf $leaves {
@@ -367,9 +418,9 @@ dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
 set sram_mean [expr {[tcl::mathop::+ {*}$sram_times] / [llength $sram_times]}]
 set feed [lindex $feeds 0]
-set best_error [expr {abs($sram_mean - $flop_mean)}]
+set best_error [expr {abs($sram_mean + $sram_lead - $flop_mean)}]
 foreach net $feeds {
-    set error [expr {abs([slow_arrival $net] + $sram_mean - $flop_mean)}]
+    set error [expr {abs([slow_arrival $net] + $sram_mean + $sram_lead - $flop_mean)}]
     if {$error < $best_error} {
         set feed $net
         set best_error $error
@@ -379,6 +430,60 @@ puts [format "sram tree %.1f ps below the clock pin, flops %.1f ps; root fed fro
 [$root findITerm A] disconnect
 [$root findITerm A] connect [$block_db findNet $feed]
 global_connect
+
+# The channel flops' leaves hang from their branch and arrived 60 ps ahead of
+# the mean flop, beyond the port register skew, where the array clock pins
+# arrive later behind their gates. A buffer goes in front of a channel's
+# leaves as long as it brings the channel's flops closer to the mean flop
+# arrival at the slow corner.
+proc slow_means {channel_pins} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set flop_times {}
+    set channel_times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+            continue
+        }
+        set time [sta::time_sta_ui [dict get $corners slow]]
+        lappend flop_times $time
+        if {[sta::sta_to_db_pin $pin] in $channel_pins} {
+            lappend channel_times $time
+        }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}] \
+        [expr {[tcl::mathop::+ {*}$channel_times] / [llength $channel_times]}]]
+}
+dict for {branch leaves} $channel_leaves {
+    set pins [dict get $channel_flops $branch]
+    lassign [slow_means $pins] flop_mean channel_mean
+    set lag [expr {$flop_mean - $channel_mean}]
+    for {set count 1} {$count <= 8 && $lag > 0} {incr count} {
+        set feed [[[lindex $leaves 0] findITerm A] getNet]
+        lassign [[lindex $leaves 0] getLocation] x y
+        set delay_net [clock_buffer sram_clock_${branch}_flops_delay_$count $x $y $feed]
+        foreach leaf $leaves {
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $delay_net
+        }
+        lassign [slow_means $pins] flop_mean channel_mean
+        set next_lag [expr {$flop_mean - $channel_mean}]
+        if {abs($next_lag) >= $lag} {
+            foreach leaf $leaves {
+                [$leaf findITerm A] disconnect
+                [$leaf findITerm A] connect $feed
+            }
+            set buffer [$block_db findInst sram_clock_${branch}_flops_delay_$count]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $delay_net
+            lassign [slow_means $pins] flop_mean channel_mean
+            break
+        }
+        set lag $next_lag
+    }
+    puts [format "channel %s flops %.1f ps ahead of the mean flop at the slow corner, %d delay buffers" \
+        $branch [expr {$flop_mean - $channel_mean}] [expr {$count - 1}]]
+}
 
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
