@@ -21,6 +21,26 @@ four-state-selftest:
 	  echo "four-state selftest: FAIL, the missing reset was not reported"; exit 1; \
 	fi
 
+# data array clock edges of the quadrant against its operations
+.PHONY: sram-clock sram-clock-selftest
+sram-clock:
+	scripts/sram_clock.sh $(CHECKS)/sram_clock
+
+# a write clock gate whose way term is held at 1 must be reported
+SRAM_CLOCK_CASE := $(CHECKS)/sram_clock_selftest
+sram-clock-selftest:
+	@mkdir -p $(SRAM_CLOCK_CASE)
+	sed -f tests/cases/sram_clock_write_enable.sed rtl/l1d_quad.sv > $(SRAM_CLOCK_CASE)/l1d_quad.sv
+	@! cmp -s rtl/l1d_quad.sv $(SRAM_CLOCK_CASE)/l1d_quad.sv \
+		|| { echo "sram-clock selftest: FAIL, the recipe no longer changes rtl/l1d_quad.sv"; exit 1; }
+	@scripts/sram_clock.sh $(SRAM_CLOCK_CASE) $(SRAM_CLOCK_CASE)/l1d_quad.sv > $(SRAM_CLOCK_CASE)/result.txt; \
+	status=$$?; cat $(SRAM_CLOCK_CASE)/result.txt; \
+	if [ $$status -ne 0 ] && grep -q "^SRAM-CLOCK FAIL: [1-9][0-9]* of [0-9]* cases: .*idle" $(SRAM_CLOCK_CASE)/result.txt; then \
+	  echo "sram-clock selftest: PASS, the open write clock was reported"; \
+	else \
+	  echo "sram-clock selftest: FAIL, the open write clock was not reported"; exit 1; \
+	fi
+
 # scan shift through every chain of a stitched database
 BLOCK ?= l1d_quad
 DB ?= $(BUILD)/$(BLOCK)/3_place.odb
