@@ -36,6 +36,8 @@ landing() {
     step gather_depths 20 scripts/gather_depths.py
     step four_state 10 make four-state
     step four_state_selftest 10 make four-state-selftest
+    step sram_clock 10 make sram-clock
+    step sram_clock_selftest 10 make sram-clock-selftest
 
     # partition through global placement
     step quad_place 60 make quad-global-place
