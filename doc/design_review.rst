@@ -5,7 +5,8 @@ Diamantina-L1D Design Review
 The plan was reviewed before design work against the requirements alone,
 by working concrete cases through it. Findings O1 to O5 concern ordinary
 operation, E1 to E5 limits, errors and mode changes, and B1 to B3 budgets.
-A second review of the revised plan found the six cases R1 to R6. Every fix
+A second review of the revised plan found the six cases R1 to R6, and the
+review of the SRAM clock gating G1 to G5. Every fix
 is part of the Design Specification and the Interface Specification.
 Testbench runs are those of the Design Specification (section Verification
 plan), and the Murphi runs are those of ``make model``.
@@ -241,3 +242,76 @@ Second review
        slow corner (an estimate with ideal clocks). The routed top of
        release 1.4 meets setup at the slow corner in its own sign-off
        (+23.8 ps) and in flat timing (+20.3 ps) (Release run).
+
+Review of the SRAM clock gating
+===============================
+
+The plan's clock gating of the data arrays (Design Specification, section
+Clocking) was reviewed against the requirements, the plan and the
+release 1.4 sources, constraints and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The channel flops ``written`` and ``row_match`` were clocked from the
+       nearest SRAM leaf buffer. With a gate in place of that leaf, a store
+       to way 0 of set 9 is not recorded when the flop sits on way 1's
+       ``wclk`` gate, and the next load of that row returns the bytes from
+       before the store. On way 0's own gate the flop rises but never
+       falls, and a later load returns another way's bytes.
+     - High
+     - The channel flops hang on free-running leaves of their channel's
+       driver.
+     - The bench's forwarding cases (``+test=stores``, ``+test=random``)
+       on the final netlist in sign-off, and ``make sram-gates``: every data
+       array clock pin has its own gate and no other pin is clocked through
+       one, on the routed quadrant, and the check fails on that netlist
+       with a channel flop moved behind a gate.
+   * - G2
+     - The smallest ICG, which repair may not resize, gives about 210 ps of
+       slew into a 25 fF pin at TT and 157 ps of delay at SS, against the
+       60 ps clock pin slew and about 105 ps more than the leaf buffer it
+       replaces.
+     - High
+     - The array gates use ICGx5 (about 43 ps into 25 fF at TT), placed
+       beside their pins.
+     - Sign-off's clock pin slew and electrical checks at the quadrant.
+   * - G3
+     - A store's way is the hit of the tag compare, so a gate enabled by the
+       final write enable sits behind the worst path with a few tens of ps
+       of setup to the gate, and a gate that misses it loses the write.
+     - High
+     - A store opens the gates of both enabled ways of its banks from the
+       registered decode, and the hit stays on ``wen_in``.
+     - Sign-off's clock gating checks at SS and FF, and the store cases of
+       the bench on the final netlist.
+   * - G4
+     - A fallback cut to a latency of 7 cycles would fail every bench run,
+       which checks 6.
+     - High
+     - No fallback cut. The tag arrays, which start the worst path, stay on
+       the free-running tree.
+     - The bench's latency checks, and quadrant setup at SS in sign-off.
+   * - G5
+     - At the power target a gated data array draws about 2 mW on the
+       workload, so the static drop would be judged below the requirement's
+       3 mW per SRAM.
+     - Medium
+     - Sign-off adds 3 mW to each SRAM's own power for the drop, and the
+       power target is counted without it.
+     - Sign-off's IR check at both levels and ``make ir-sum``.
+
+The same review worked through paired loads, direct array access, both
+reload beats, the clear walk, way disable, parity and poison, the skew
+between one array's ``rclk`` and ``wclk`` gates, scan shift (the test
+enable opens every gate) and hold on the gate enables, and found no fault
+there. A mutant that holds a write gate's enable at 1 changes no array
+access, so it survives the testbench. The SRAM clock bench
+(``make sram-clock``) checks every array clock edge and fails on it.

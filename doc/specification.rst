@@ -201,7 +201,8 @@ are estimates.
      - Count
      - Organization
    * - Data
-     - ``fakeregfile_128x64``, 1R1W, both clocks on ``clk``, bit write mask
+     - ``fakeregfile_128x64``, 1R1W, each clock behind a clock gate of
+       its own, bit write mask
      - ``l1d_data_ram``
      - 16
      - One per way and 8-byte bank, row = set. Even banks in channel c1,
@@ -420,12 +421,17 @@ balanced after route).
 
 Inside the quadrant the register tree is grown from the clock pin. The 34
 SRAM clock pins (two on each data array, one on each tag array), 25 fF
-each, get a tree of their own (a root, a driver for
-each channel and for the tag arrays, and a leaf buffer for each macro). It
-is fed from the register tree's net whose arrival brings the mean SRAM
-arrival closest to the mean flop arrival. The 24 ungated flops of the bank
-channels are clocked from the SRAM leaf beside them, so the register tree
-stays in the logic region.
+each, get a tree of their own: a root, a driver for each channel and for
+the tag arrays, a leaf buffer beside each tag array and, beside each data
+array clock pin, that pin's clock gate. The tree is fed from the register
+tree's net that brings the mean SRAM arrival closest to 27 ps ahead of the
+mean flop arrival at the slow corner, the lead that release 1.4's tree
+gave and that the paths from the arrays count on. The 24 ungated flops of
+the bank channels (``written`` and ``row_match``) record every write of
+their channel and must never sit behind an array's gate. They hang on
+free-running leaves of the channel's driver, one for each cluster of them,
+which keeps the register tree in the logic region. Buffers go in front of those leaves as long as they bring
+the channel's flops closer to the mean flop arrival at the slow corner.
 
 The tree builder's sink clustering leaves a few leaves whose registers lie
 far apart along the spine edge. A leaf whose registers span more than 40 um
@@ -462,6 +468,39 @@ see the same arrival, and hold between them is closed with the minimum port
 delays below. ``hclk`` gets a plain tree from its pin
 beside the AHB-Lite pins. Wide data registers are clock gated with the kit's
 ICG cell behind ``l1d_clock_gate``, whose test enable is ``scan_en``.
+
+Each data array clock pin has a gate of its own behind
+``l1d_sram_clock_gate``, 32 in each quadrant, with ``scan_en`` as test
+enable. The kit's charge for an array clock edge does not depend on the
+array's enables, and in release 1.4 the 136 array clock pins on the free
+clock were about 338 mW of the cache's 372.4 mW. The gates use ICGx5,
+whose output slew into one 25 fF pin is about 43 ps at the typical corner,
+where the smallest ICG gives about 190 ps. Every enable is a register
+output or a few gates behind one, so the gates' enables have most of the
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pin
+     - Gate enabled by
+   * - Data array ``rclk``
+     - The array's read enable (``ren_in``): a load port's bank, or a direct
+       data read, from the quadrant's input registers.
+   * - Data array ``wclk``
+     - The registered write decode of the array's bank: both enabled ways of
+       the bank for a store, the way and bank for a reload beat or a direct
+       data write. A store's way is known only from the tag compare late in
+       the cycle of the write, so its hit stays on the array's ``wen_in``.
+   * - Tag array ``clk``
+     - Not gated. The tag arrays start the quadrant's worst path, and the
+       load stream reads them on most cycles.
+
+A gate is open on every edge at which its array's enable is set, and the
+arrays keep ``ren_in`` and ``wen_in``, so an array sees the same accesses
+as on a free clock. A read and a write of one row at one edge still return
+the old word, and the forwarding in the channel replaces the written bytes.
 
 Timing budgets
 ==============
@@ -1125,3 +1164,14 @@ control output is unknown after reset, flat timing of the assembled top
 with the quadrant netlists and parasitics, the sum of both levels' IR
 drops per rail against 3%, and a check of the placed design against the
 floorplan and scan targets in CI.
+
+Two own checks cover the data arrays' clock gates. The SRAM clock bench
+(``tests/sram_clock_tb.sv``, ``make sram-clock``) drives the quadrant's RTL
+and counts every array clock edge against the operations of the Interface
+Specification: no edge on idle cycles, one ``rclk`` edge at each array of
+a bank that a load reads, one ``wclk`` edge at each array that a store,
+reload beat or direct write may write, and every clock in scan shift. It
+catches a write gate whose enable is held at 1, which changes no array
+access and so survives the testbench's mutants. ``make sram-gates`` reads
+the routed quadrant's netlist and fails unless each data array clock pin
+has its own gate and the gates clock nothing else.
