@@ -243,3 +243,122 @@ set file [open $views/${block}_$corner.lib w]
 puts -nonewline $file [join $written \n]
 close $file
 file delete $raw_model
+
+# early library of a block that no level reads as a black box
+# The model gives each output one clock-to-output arc, from the late path, and
+# OpenSTA keeps only the first of two arcs between the same pins. A second
+# library, which a level above reads with read_liberty -min beside the model,
+# holds the same cell with each arc moved down by the output's late less its
+# early arrival. Both are measured without the constraints' own derates, as
+# the model's arcs are written; the quadrant copies keep their early derate,
+# which stands for the quadrant's early paths.
+# The early arcs hold the clock net's wire delay from an ideal clock at the
+# pin, so the library gives the clock pins no capacitance and a level above
+# adds no driver delay there. With the whole net as the pin's capacitance, the
+# driver's delay on hclk's 110 um net read its outputs up to 4.3 ps late.
+proc output_arrivals {sides} {
+    set arrivals {}
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+        foreach side $sides {
+            foreach edge {rise fall} {
+                set paths [$vertex path_iterator $edge $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) \^ } [$path tag] -> clock]} {
+                        error "$name: a path from '[$path tag]' has no rising clock edge"
+                    }
+                    set time [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
+                    set key [list $name $clock $edge]
+                    if {[dict exists $arrivals $key $side]} {
+                        set time [tcl::mathfunc::$side $time [dict get $arrivals $key $side]]
+                    }
+                    dict set arrivals $key $side $time
+                }
+                $paths finish
+            }
+        }
+    }
+    return $arrivals
+}
+
+if {!$read_above} {
+    set_timing_derate -early 1
+    set_timing_derate -late 1
+    report_worst_slack -max
+    report_worst_slack -min
+    set arrivals [output_arrivals {max min}]
+
+    set sources {}
+    foreach clock [all_clocks] {
+        dict set sources [get_name $clock] [get_full_name [lindex [get_property $clock sources] 0]]
+    }
+    set shifts {}
+    set least ""
+    dict for {key sides} $arrivals {
+        lassign $key name clock edge
+        if {[dict size $sides] != 2} {
+            error "$name: $edge from $clock has a path on one side only"
+        }
+        set shift [expr {[dict get $sides max] - [dict get $sides min]}]
+        if {$shift < 0} {
+            error "$name: the early arrival from $clock is later than the late one"
+        }
+        dict set shifts [list $name [dict get $sources $clock] $edge] $shift
+        set ratio [expr {[dict get $sides min] / [dict get $sides max]}]
+        if {$least eq "" || $ratio < [lindex $least 0]} {
+            set least [list $ratio $name $edge]
+        }
+    }
+
+    set early {}
+    set moved 0
+    set unloaded 0
+    set clock_pin 0
+    set pin ""
+    set related ""
+    set type ""
+    set key ""
+    foreach line $written {
+        if {[regexp {^library \(([^)]+)\)} $line -> name]} {
+            set line "library (${name}_early) \{"
+        } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
+            set line "${indent}comment : \"early clock-to-output arcs, written by flow/lib/views.tcl\";"
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set clock_pin 0
+            set related ""
+            set type ""
+            set key ""
+        } elseif {[regexp {^\s*clock\s*:\s*true;} $line]} {
+            set clock_pin 1
+        } elseif {$clock_pin && [regexp {^(\s*)capacitance\s*:} $line -> indent]} {
+            set line "${indent}capacitance : 0.0000;"
+            incr unloaded
+        } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {$type eq "rising_edge" && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+            set key [list $pin $related $edge]
+            if {![dict exists $shifts $key]} {
+                error "$pin: the model's $edge arc from $related has no measured early arrival"
+            }
+        } elseif {$key ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent values]} {
+            set shift [dict get $shifts $key]
+            set line "${indent}values(\"[join [lmap value [split $values ,] {format %.5f [expr {$value - $shift}]}] ,]\");"
+            dict unset shifts $key
+            set key ""
+            incr moved
+        }
+        lappend early $line
+    }
+    if {[dict size $shifts]} {
+        error "[dict size $shifts] measured edges have no arc in the model, first [lindex [dict keys $shifts] 0]"
+    }
+    if {$unloaded != [llength [all_clocks]]} {
+        error "$unloaded clock pins in the model for [llength [all_clocks]] clocks"
+    }
+    set file [open $views/${block}_${corner}_early.lib w]
+    puts -nonewline $file [join $early \n]
+    close $file
+    puts "early clock-to-output arcs: $moved, lowest early over late arrival [format %.4f [lindex $least 0]] at [lindex $least 1] ([lindex $least 2])"
+}
