@@ -78,6 +78,35 @@ model-vs-flat-selftest:
 	  echo "model-vs-flat selftest: FAIL, status $$status"; exit 1; \
 	fi
 
+# hold at the top's outputs from its models with their early libraries,
+# against the top's own timing
+TMH_OUT ?= $(BUILD)/handoff/top_model_hold
+.PHONY: top-model-hold top-model-hold-selftest
+top-model-hold:
+	FLOW_HOME=$(FLOW_HOME) scripts/top_model_hold.sh $(TMH_OUT)
+
+# The late model read as its own early library, the single arc of before,
+# must fail the comparison at every corner.
+TMH_CASE := $(BUILD)/handoff/top_model_hold_selftest
+top-model-hold-selftest:
+	@rm -rf $(TMH_CASE)
+	@mkdir -p $(TMH_CASE)/models
+	@for role in slow typical fast; do \
+	  cp $(BUILD)/l1d/views/l1d_$$role.lib $(TMH_CASE)/models/ || exit 1; \
+	  sed -f tests/cases/top_model_late_as_early.sed $(BUILD)/l1d/views/l1d_$$role.lib \
+	    > $(TMH_CASE)/models/l1d_$${role}_early.lib || exit 1; \
+	  ! cmp -s $(BUILD)/l1d/views/l1d_$$role.lib $(TMH_CASE)/models/l1d_$${role}_early.lib \
+	    || { echo "top-model-hold selftest: FAIL, tests/cases/top_model_late_as_early.sed no longer changes the model"; exit 1; }; \
+	done
+	@TMH_MODELS=$(TMH_CASE)/models FLOW_HOME=$(FLOW_HOME) scripts/top_model_hold.sh $(TMH_CASE)/run > $(TMH_CASE).txt; \
+	status=$$?; grep -E "^(SS|TT|FF) hold:|^TOP MODEL HOLD" $(TMH_CASE).txt; \
+	failed=$$(grep -cE "^(SS|TT|FF) hold: [0-9]+ outputs, .* [1-9][0-9]* later than the top$$" $(TMH_CASE).txt); \
+	if [ $$status -eq 1 ] && [ $$failed -eq 3 ] && grep -qE "^TOP MODEL HOLD FAIL: [0-9]+ of [0-9]+ outputs" $(TMH_CASE).txt; then \
+	  echo "top-model-hold selftest: PASS, the single late arc reads hold late at all three corners"; \
+	else \
+	  echo "top-model-hold selftest: FAIL, status $$status and $$failed corners with outputs later than the top"; exit 1; \
+	fi
+
 # measured columns of the budgets document
 BUDGETS_SIGNOFF ?= $(BUILD)/signoff
 BUDGETS_OUT ?= $(BUILD)/handoff/budgets

@@ -79,6 +79,8 @@ signoff() {
     step handoff_check 40 make handoff-check
     step handoff_check_selftest 20 make handoff-check-selftest
     step model_vs_flat 40 make model-vs-flat
+    step top_model_hold 30 make top-model-hold
+    step top_model_hold_selftest 30 make top-model-hold-selftest
     step scan_shift_quad 30 make scan-shift BLOCK=l1d_quad DB=build/l1d_quad/6_final.odb
     step sram_gates 5 make sram-gates
     step scan_shift_top 60 make scan-shift-top
