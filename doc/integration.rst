@@ -294,6 +294,11 @@ Views
      - ``l1d/views/l1d_{slow,typical,fast}.lib``,
        ``l1d_quad/views/l1d_quad_{slow,typical,fast}.lib``
      - ``make top-views``, ``make quad-views``
+   * - Early libraries of the top's models, read with
+       ``read_liberty -min`` beside them
+     - ``l1d/views/l1d_{slow,typical,fast}_early.lib``
+     - ``make top-views``, with the models, checked by
+       ``make top-model-hold``
    * - Stand-alone constraints by level and mode
      - ``l1d/views/l1d_{func,shift}.sdc``,
        ``l1d_quad/views/l1d_quad_{func,shift}.sdc``
@@ -328,8 +333,10 @@ build takes it from ``flow/lib/context/``, written from release 1.2's top.
 After the top is routed again, ``make quad-context`` writes it from that
 top, and the next ``make quad-views`` writes the models again with it.
 ``make model-vs-flat`` then compares the top's timing with the models
-against flat timing on the worst port paths, and ``make budgets`` fills the
-measured columns of the Diamantina-L1D Budgets.
+against flat timing on the worst port paths, ``make top-model-hold``
+compares hold at the top's outputs from its models with the top's own
+timing, and ``make budgets`` fills the measured columns of the
+Diamantina-L1D Budgets.
 
 Each timing model is written in an OpenROAD session of its own, with one
 corner loaded, from the routed database with its SPEF and from the
@@ -352,18 +359,67 @@ reads the quadrant as a netlist leaves it out. On release 1.4's top, built
 on these models, the top timed with them agreed with flat timing within
 2.8 ps on all 160 port paths compared (run record Release run).
 
+The top's models also give each output one clock-to-output arc, from the
+late path, and OpenSTA keeps only the first of two arcs between the same
+pins. The early arrivals are therefore written to a second library for each
+corner, ``l1d_{slow,typical,fast}_early.lib``, which holds the same cell
+with each arc moved down by the output's late less its early arrival. Both
+arrivals are measured in the model's session without the constraints'
+derates, as the model's arcs are, and the quadrant copies keep their early
+derate. The early library gives the clock pins no capacitance, because its
+arcs already hold the delay of the block's clock nets from an ideal clock at
+the pin. With the whole net as the pin's load, the port driver of the
+constraints read the outputs of ``hclk``, whose net runs about 110 um to its
+first buffer, up to 4.3 ps late. A chip reads the early library with
+``read_liberty -min`` beside the model and applies its own derates to both.
+A timer that reads the model alone takes the late arc for hold as well.
+
+``make top-model-hold`` times each corner twice in OpenSTA with the top's
+constraints, once on the routed top with the quadrant's models and once on
+the top's model and early library as one cell of a wrapper with the top's
+ports. At every output it takes the earliest arrival from each clock and
+edge, and the model's may be no later than the top's. On release 1.4's
+routed top (the build of commit 45b2066), with the models and early
+libraries written again from it, every output passes at each corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 28 46
+
+   * - Corner
+     - Outputs
+     - Model less top (ps)
+     - Closest output
+   * - SS
+     - 921
+     - -27.3 to -8.4
+     - ``ld0_resp_data[100]``, fall
+   * - TT
+     - 921
+     - -20.0 to -5.6
+     - ``scan_out[32]``, fall
+   * - FF
+     - 921
+     - -16.1 to -4.2
+     - ``scan_out[34]``, fall
+
+``make top-model-hold-selftest`` reads the late model as its own early
+library, as a chip read the models before, and requires the comparison to
+fail. On the same build all 921 outputs then read late at each corner, by up
+to 301.2 ps at SS, 216.8 ps at TT and 169.8 ps at FF.
+
 Known limitations
 =================
 
 All slacks rest on the typical-only SRAM views and are estimates.
 
-The top's own models give each output one clock-to-output arc from the late
-path as well, with no early derate beside them. The top's outputs gather
-paths of different lengths: at SS the early arrival at an output is as low
-as 0.47 of the late one (first run of commit 368699b's ``views.tcl`` on the
-top). A chip that times the block with ``l1d_{slow,typical,fast}.lib`` thus
-reads hold on the block's outputs optimistic, and should time those paths
-from the netlists and SPEF of both levels.
+The top's models give hold at its outputs only with the early libraries
+read beside them. The top's outputs gather paths of different lengths, and
+without the derates the early arrival at an output is as low as 0.525 of
+the late one at SS (``ahb_hrdata[30]``), so a timer that reads
+``l1d_{slow,typical,fast}.lib`` alone reads hold there optimistic. The
+early libraries keep the late arcs' output slews. The models and their
+early libraries are written in ``func`` mode only.
 
 The quadrant's clock-to-output arcs hold at the clock pin's slew of the
 context (53 ps at SS); a top whose clock tree presents another slew needs
