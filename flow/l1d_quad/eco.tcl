@@ -4,169 +4,6 @@ set eco_setup_margin 10
 set eco_hold_margin 6
 set eco_buffer_percent 2
 
-# worst slack of one kind over some pins
-proc worst_slack {pins kind} {
-    set worst 1e9
-    foreach pin $pins {
-        set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
-        if {[llength $paths]} {
-            set worst [expr {min($worst, [sta::time_sta_ui [[lindex $paths 0] slack]])}]
-        }
-    }
-    return $worst
-}
-proc stronger_cell {master} {
-    global dont_use_cells
-    if {![regexp {^(.*x)([0-9p]+)(f?)_(ASAP7_75t_\w+)$} $master -> base drive suffix flavor]} {
-        return ""
-    }
-    set strength [string map {p .} $drive]
-    set best ""
-    foreach cell [get_lib_cells */${base}*_$flavor] {
-        set name [get_name $cell]
-        if {![regexp "^[string map {. \\.} $base](\[0-9p\]+)f?_$flavor\$" $name -> other]} {
-            continue
-        }
-        set other [string map {p .} $other]
-        set barred 0
-        foreach pattern $dont_use_cells {
-            if {[string match $pattern $name]} {
-                set barred 1
-            }
-        }
-        if {!$barred && $other > $strength && ($best eq "" || $other < $best_strength)} {
-            set best $name
-            set best_strength $other
-        }
-    }
-    return $best
-}
-
-# SRAM clock against the block's skew
-# With the channel flops balanced to the mean register, the SRAMs are the
-# block's earliest clock pins. In the first build with gated array clocks they
-# arrived from 189.6 ps at SS and the latest register at 291.5 ps, 101.9 ps
-# apart, which leaves nothing of the 100 ps across both levels, where flat
-# timing adds about 6 ps between the quadrant rows and the top's registers.
-# The root of the SRAM tree takes the strongest of sram_root_masters that
-# brings the earliest SRAM clock pin within sram_skew_limit of the latest
-# register at SS, or else the weakest. The swap keeps the routed wires, and
-# the setup step below regains the time that the paths from the SRAMs lose.
-set sram_skew_limit 90.0
-set sram_root_masters {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
-proc sram_spread {} {
-    set sram_times {}
-    set register_times {}
-    set macros [::clock_arrival::macros]
-    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
-        set time [sta::time_sta_ui [dict get $corners slow]]
-        if {[[[$pin instance] cell] name] in $macros} {
-            lappend sram_times $time
-        } else {
-            lappend register_times $time
-        }
-    }
-    return [list [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$register_times]]
-}
-set root [get_cells sram_clock_root]
-set root_master [get_property $root ref_name]
-report_worst_slack > /dev/null
-lassign [sram_spread] earliest latest
-set sram_report [open $reports/sram_root.txt w]
-puts $sram_report [format "%s: earliest sram %.1f ps, latest register %.1f ps, %.1f ps apart at SS" \
-    $root_master $earliest $latest [expr {$latest - $earliest}]]
-if {$latest - $earliest > $sram_skew_limit} {
-    set chosen ""
-    foreach master [lrange $sram_root_masters [expr {[lsearch $sram_root_masters $root_master] + 1}] end] {
-        replace_cell $root $master
-        report_worst_slack > /dev/null
-        lassign [sram_spread] earliest latest
-        puts $sram_report [format "%s: earliest sram %.1f ps, latest register %.1f ps, %.1f ps apart at SS" \
-            $master $earliest $latest [expr {$latest - $earliest}]]
-        if {$latest - $earliest <= $sram_skew_limit} {
-            set chosen $master
-            break
-        }
-    }
-    if {$chosen eq ""} {
-        puts $sram_report "no master of the list brings the srams within $sram_skew_limit ps"
-    }
-}
-close $sram_report
-puts [exec cat $reports/sram_root.txt]
-
-# Setup misses on the extracted wires
-# The repair below reads no parasitics of the routed wires (EST-0027) and
-# passed over a path that extraction shows failing: in the first build with
-# gated array clocks, align_data[286] missed by 44.9 ps at SS before the ECO
-# and by 19.4 ps after it, behind a way select AO22x1 that drives 19 fF of
-# routed wire. So first, while every net has its extracted parasitics, each
-# endpoint under the setup margin has every cell of its worst path tried one
-# step stronger in its own kind, and the swap that gains most is kept if the
-# endpoint keeps its hold margin. This repeats while an endpoint gains.
-set upsize_report [open $reports/setup_upsize.txt w]
-for {set round 1} {$round <= 8} {incr round} {
-    set end_pins [lmap end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-        -slack_max $eco_setup_margin] {$end pin}]
-    set gained 0
-    foreach end_pin $end_pins {
-        set before [worst_slack [list $end_pin] max]
-        if {$before >= $eco_setup_margin} {
-            continue
-        }
-        set hold_floor [expr {min($eco_hold_margin, [worst_slack [list $end_pin] min])}]
-
-        # the path's cells, taken before any swap changes its pins
-        set path [find_timing_paths -to $end_pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
-        set cells {}
-        foreach pin [[[lindex $path 0] path] pins] {
-            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-                continue
-            }
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isSequential] || [$net getSigType] eq "CLOCK"} {
-                continue
-            }
-            lappend cells [$pin instance]
-        }
-
-        set best ""
-        set best_slack $before
-        foreach cell $cells {
-            set master [get_property $cell ref_name]
-            set stronger [stronger_cell $master]
-            if {$stronger eq ""} {
-                continue
-            }
-            replace_cell $cell $stronger
-            report_worst_slack > /dev/null
-            set slack [worst_slack [list $end_pin] max]
-            if {$slack > $best_slack && [worst_slack [list $end_pin] min] >= $hold_floor} {
-                set best [list $cell $master $stronger]
-                set best_slack $slack
-            }
-            replace_cell $cell $master
-            report_worst_slack > /dev/null
-        }
-        if {$best ne ""} {
-            lassign $best cell master stronger
-            replace_cell $cell $stronger
-            report_worst_slack > /dev/null
-            puts $upsize_report [format "round %d: %s %s to %s, %s setup %.1f to %.1f ps" \
-                $round [get_full_name $cell] $master $stronger [get_full_name $end_pin] $before $best_slack]
-            incr gained
-        }
-    }
-    if {!$gained} {
-        break
-    }
-}
-set worst [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
-puts $upsize_report [format "worst setup after the swaps: %.1f ps" [sta::time_sta_ui [[lindex $worst 0] slack]]]
-close $upsize_report
-puts [exec cat $reports/setup_upsize.txt]
-
 # A BUFx2 on a long routed wire breaks the slew limit, so the ECO repeats with
 # stronger buffers only.
 set_dont_use {BUFx2_ASAP7_75t_*}
@@ -276,6 +113,32 @@ proc stronger_register {master} {
     }
     return $best
 }
+proc stronger_cell {master} {
+    global dont_use_cells
+    if {![regexp {^(.*x)([0-9p]+)(f?)_(ASAP7_75t_\w+)$} $master -> base drive suffix flavor]} {
+        return ""
+    }
+    set strength [string map {p .} $drive]
+    set best ""
+    foreach cell [get_lib_cells */${base}*_$flavor] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $base](\[0-9p\]+)f?_$flavor\$" $name -> other]} {
+            continue
+        }
+        set other [string map {p .} $other]
+        set barred 0
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred && $other > $strength && ($best eq "" || $other < $best_strength)} {
+            set best $name
+            set best_strength $other
+        }
+    }
+    return $best
+}
 
 set registers_swapped 0
 for {set round 1} {$round <= 6} {incr round} {
@@ -355,6 +218,17 @@ proc slow_arrivals {{kind all}} {
 # the timing name of a database pin
 proc pin_name {iterm} {
     return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+# worst slack of one kind over some pins
+proc worst_slack {pins kind} {
+    set worst 1e9
+    foreach pin $pins {
+        set paths [find_timing_paths -to $pin -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths]} {
+            set worst [expr {min($worst, [sta::time_sta_ui [[lindex $paths 0] slack]])}]
+        }
+    }
+    return $worst
 }
 # the late capture chains: capture instance, its buffers from the tree
 # outwards, the register clock pins that it clocks and its data pins
