@@ -439,9 +439,15 @@ far apart along the spine edge. A leaf whose registers span more than 40 um
 that span, and each part gets a leaf buffer of its own from the same net.
 The tag arrays stand beside the root of the SRAM tree, so their branch is
 delayed by buffers until they arrive with the data arrays at the slow
-corner. The quadrant's own skew over every flop and SRAM clock pin is held
-to 75 ps at each corner, which leaves 25 ps of the 100 ps across both
-levels for the spread of the top's taps (about 10 ps) and for extraction.
+corner. The quadrant's own skew over every flop and SRAM clock pin is budgeted at
+93 ps at SS, the figure that flat timing measured in each copy of release
+1.4's quadrant (84.9 ps in the quadrant's own final report). An earlier
+budget of 75 ps left out the two ends that the design sets on purpose: the
+SRAMs are clocked about 50 ps ahead of the mean register for the paths that
+start at them, and the registers behind the wide clock gates, with the late
+captures of the tight inputs, arrive up to 45 ps after it. That leaves
+7 ps of the 100 ps across both levels for the offset between the quadrant
+rows and the top's taps (5.5 ps in release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -459,6 +465,12 @@ levels for the spread of the top's taps (about 10 ps) and for extraction.
    * - Quadrant tree, clock pin to every flop and macro
      - 300 ps
      - Up to about 170 um of Manhattan distance from the pin
+   * - Skew inside a quadrant
+     - 93 ps
+     - SRAMs early for their paths, gated registers late
+   * - Offset of the quadrant rows and the top's taps
+     - 7 ps
+     - Both rows and the spine's registers
    * - Skew across both levels
      - 100 ps
      - Every flop and macro of ``clk``
@@ -761,13 +773,23 @@ and its shortest path after an output, counted the same way, was 30 ps.
 Power grid and IR drop
 ======================
 
-Sign-off counts each SRAM at its kit view's own power on the workload: 4.97
-mW for a data array and 2.55 mW for a tag array, 84.6 mW in each quadrant
-and 339 mW for all 72. With the quadrant's logic (6.2 mW) a quadrant draws
-about 91 mW, and the top about 372 mW, 530 mA in each rail at the nominal
-0.7 V. These figures rest on the typical-only SRAM views and are
-estimates. A quadrant's data columns with their channels (55.5 x 137.3 um
-holding 16 arrays) draw 79.5 mW, 14.9 uA/um² in each rail.
+The kit's SRAM views charge a fixed energy for every clock edge, whatever
+the enables say. In release 1.4, with every array clock free-running, the
+72 SRAMs drew 339 mW of the cache's 372.4 mW at the typical corner on the
+workload run, a quadrant about 91 mW. With the data arrays' clocks gated, a
+quadrant draws 33.8 mW of its own on the same run (macros 27.8 mW, clock
+tree 1.2 mW, the rest 4.8 mW; sign-off of the gated quadrant's second ECO
+attempt), and four of them with release 1.4's top logic about 144 mW
+against the target of 200 mW. The top has not been built on the gated
+quadrant yet, so the figure for the whole cache is an estimate, and all
+of them rest on the typical-only SRAM views.
+
+For the static drop, sign-off adds 3 mW to each SRAM's own power, since a
+gated array draws less than the requirement's 3 mW per SRAM on the
+workload. Counted so, a quadrant draws 87.8 mW. A quadrant's data columns
+with their channels (55.5 x 137.3 um holding 16 arrays) drew 79.5 mW in
+release 1.4, 14.9 uA/um² in each rail, and the grid below is sized for
+that density.
 
 The static drop is held to 3% per rail, 21 mV at 0.7 V. The quadrant's
 grid hangs below the top's, so their drops add, and the limit is shared as
@@ -861,6 +883,10 @@ this grid, it was 1.27% on VDD (8.9 mV at a clock tap beside the upper
 quadrants) and 1.25% on VSS (8.8 mV at a response register by the bottom
 edge). The quadrants' own pins are then at 8.7 and 7.7 mV, and the worst
 point lies in the spine.
+
+The gated quadrant, with 3 mW added to each SRAM, dropped 0.37% on VDD
+and 0.36% on VSS in its own sign-off (second ECO attempt), against 0.43%
+and 0.44% in release 1.4. The top's drop on it has not been run.
 
 Scan
 ====

@@ -332,3 +332,33 @@ slow and fast corners.
      - not applicable
      - not applicable
      - Quadrant closure: late captures trimmed after route; Release run
+   * - gated array clocks (63bdd38), clock stage with the channel flops balanced to the mean; quadrant skew 71.3 ps
+     - ``l1d_quad``
+     - clock tree
+     - +5.3
+     - 0
+     - +4.2
+     - 0
+     - not applicable
+     - not applicable
+     - Quadrant with gated array clocks: first builds
+   * - gated array clocks, release 1.4's ECO stage; quadrant skew 101.9 ps
+     - ``l1d_quad``
+     - final report
+     - -19.4
+     - -19.4
+     - +5.9
+     - 0
+     - 0 router markers
+     - not applicable
+     - Quadrant with gated array clocks: first builds
+   * - gated array clocks, ECO with a slower SRAM root and swaps on the extracted wires (06294c9); quadrant skew 83.5 ps
+     - ``l1d_quad``
+     - GDS, sign-off without the locked limits
+     - -37.8
+     - -116.9
+     - +6.0
+     - 0
+     - 0 router markers, 0 DRC
+     - 2,144
+     - Quadrant with gated array clocks: first builds

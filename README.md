@@ -33,6 +33,18 @@ off. Flat skew at SS passes by 0.9 ps (99.1 ps) and the quadrant's port
 register skew by 0.9 ps (54.6 of 55.5 ps). All slacks rest on the
 typical-only SRAM views, so they are estimates.
 
+The head of `main` carries release 1.5's work, which is not signed off.
+Each data array's `rclk` and `wclk` now has a clock gate of its own (32 in
+each quadrant), since the kit's views charge every array clock edge and
+the free-running array clocks were about 338 mW of release 1.4's 372.4 mW.
+The quadrant built on it draws 33.8 mW of its own on the workload run,
+against 91.0 mW, and passes every bench run on its RTL and netlists, but
+misses setup at SS by 19.4 ps and spreads its clock over 101.9 ps (run
+record Quadrant with gated array clocks: first builds). The top has not
+been built on it. `tb/pending` lists each open item. The top's timing
+models now come with an early library for hold (`l1d_CORNER_early.lib`),
+checked by `make top-model-hold` on release 1.4's routed top.
+
 Release 1.3 (commit ee7e37c) missed flat skew at SS by 0.2 ps (100.2 ps);
 release 1.4 trims the quadrant's late captures after route (run record
 Quadrant closure: late captures trimmed after route).
@@ -330,6 +342,8 @@ check compares later runs with.
 | `make targets` | utilization, channel widths, SLVT share and the sum of both levels' IR drops |
 | `make scan-shift BLOCK=... DB=...`, `make scan-shift-top` | scan shift flush of one level, or of the flattened routed top with its quadrants (40 chains) |
 | `make four-state` | four-state simulation of the RTL after reset |
+| `make sram-clock`, `make sram-gates` | every data array clock edge against the operations, on the RTL; each array clock pin behind its own gate and nothing else behind one, on the routed quadrant |
+| `make top-model-hold` | hold at every output of `l1d` read from the top's models with their early libraries, against the top's own timing |
 | `make model` | the Murphi models of the links and the slot pipeline, outside CI |
 
 ## Open items
@@ -341,11 +355,22 @@ check compares later runs with.
   routing after the swap moved the rows the other way (run record Quadrant
   closure: late captures trimmed after route), so the row balance is a
   weakness of the top's ECO.
-- The top's own timing models keep one clock-to-output arc per output, and
-  its outputs gather paths of different lengths (early arrival down to 0.47
-  of the late at SS), so a chip reading hold on the block's outputs from
-  them reads it optimistic (Integration Notes, Known limitations).
-- The quadrant's port register skew passes by 0.9 ps (54.6 of 55.5 ps).
+- Release 1.5 on `main`: the gated quadrant misses setup at SS by 19.4 ps
+  (`align_data[286]` from the tag arrays through a way select that drives
+  a long routed wire) and spreads its clock over 101.9 ps at SS, because
+  the SRAMs arrive 12 ps earlier and the latest registers 7 ps later than
+  in release 1.4. Two ECO attempts were taken out (run record Quadrant
+  with gated array clocks: first builds). The top, flat timing, the power
+  of the whole cache and `make signoff` from a fresh clone have not run
+  on it (`tb/pending`).
+- A trial top on an earlier gated quadrant stopped on DRT-1231 in its
+  first repair after route, which the flow does not retry.
+- The top's early libraries were checked on release 1.4's routed top
+  only (921 outputs at SS, TT and FF: the model's early arrival 4.2 to
+  27.3 ps before the top's own).
+- Two mutants that hold a write gate open survive the testbench, since
+  they change no array access; `make sram-clock` fails on both edits.
+- The quadrant's port register skew passes by 0.9 ps in release 1.4 (54.6 of 55.5 ps); the gated quadrant's sign-off gave 37.5 ps.
 - The quadrant mutant 94 changes only reads that no output uses; mutants 28,
   95, 108 and 109 are caught only by the quadrant's port bench, which
   sign-off does not count at a release.
