@@ -122,11 +122,14 @@ Open
 ----
 
 The quadrant's spread and its worst path pull the SRAM clock in opposite
-directions. The ECO stage is release 1.4's again. The next build moves the
-SRAMs about 10 ps later at the clock stage (``sram_lead``), back to release
-1.4's SRAM arrival, pulls the write data gate's far leaf in, and buffers the
-way select nets of channel c1 at the tree stage rather than after route,
-where the ECO cannot read their wires. The top was not built on this
+directions. The ECO stage is release 1.4's again. A clock stage with a lead of
+17 ps in place of 27 ps built the same tree: the SRAM root is already fed
+from the clock pin's net, and the next feed is 33 ps later. The SRAMs
+therefore need about 10 ps of delay of their own in the tree, as the tag
+branch has, to come back to release 1.4's arrival. The write data gate's
+far leaf has to come in, and the way select nets of channel c1 need
+buffering at the tree stage rather than after route, where the ECO cannot
+read their wires. The top was not built on this
 quadrant: a trial top on the second attempt's views stopped in its first
 repair after route on DRT-1231 (a scan pin of the store queue without an
 access point).
