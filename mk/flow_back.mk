@@ -37,26 +37,26 @@ $$($(2)_DIR)/5_route.odb: $$($(2)_DIR)/stamps/route
 	@cat $$($(2)_DIR)/reports/route_summary.txt
 
 $$($(2)_DIR)/stamps/repair: FORCE $$($(2)_DIR)/5_route.odb
-	$$(call stamp,$$($(2)_DIR)/5_route.odb flow/lib/extract.tcl flow/lib/route_repair.tcl flow/lib/incremental.tcl flow/lib/groups.tcl \
+	$$(call stamp,$$($(2)_DIR)/5_route.odb flow/lib/extract.tcl flow/lib/route_repair.tcl flow/lib/incremental.tcl flow/lib/route_retry.sh flow/lib/groups.tcl \
 		$(OPEN_LIB) $$($(2)_SETUP) flow/$(2)/clock.tcl $$(wildcard $$($(2)_VIEWS)))
 $$($(2)_DIR)/5_repair.odb: $$($(2)_DIR)/stamps/repair
 	$$(call run_stage,$(2),extract_route,EXTRACT_INPUT=5_route.odb $(OPENROAD) -no_init -no_splash -exit flow/lib/extract.tcl)
 	$$(call run_stage,$(2),repair_1,REPAIR_INPUT=5_route.odb REPAIR_OUTPUT=5_repair_1.odb \
-		$(OPENROAD) -no_init -no_splash -exit flow/lib/route_repair.tcl)
+		sh flow/lib/route_retry.sh $(OPENROAD) -no_init -no_splash -exit flow/lib/route_repair.tcl)
 	@cat $$($(2)_DIR)/reports/5_repair_1/repair_summary.txt
 	$$(call run_stage,$(2),extract_repair,EXTRACT_INPUT=5_repair_1.odb $(OPENROAD) -no_init -no_splash -exit flow/lib/extract.tcl)
 	$$(call run_stage,$(2),repair_2,REPAIR_INPUT=5_repair_1.odb REPAIR_OUTPUT=5_repair.odb \
-		$(OPENROAD) -no_init -no_splash -exit flow/lib/route_repair.tcl)
+		sh flow/lib/route_retry.sh $(OPENROAD) -no_init -no_splash -exit flow/lib/route_repair.tcl)
 	@cat $$($(2)_DIR)/reports/5_repair/repair_summary.txt
 
 # Last fixes on the routed block, with the edits in the block's own
 # flow/BLOCK/eco.tcl. A block without one passes through unchanged.
 $$($(2)_DIR)/stamps/eco: FORCE $$($(2)_DIR)/5_repair.odb
-	$$(call stamp,$$($(2)_DIR)/5_repair.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/incremental.tcl \
+	$$(call stamp,$$($(2)_DIR)/5_repair.odb flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/incremental.tcl flow/lib/route_retry.sh \
 		flow/lib/groups.tcl $(OPEN_LIB) $$($(2)_SETUP) $$(wildcard flow/$(2)/eco.tcl) $$(wildcard $$($(2)_VIEWS)))
 $$($(2)_DIR)/5_eco.odb: $$($(2)_DIR)/stamps/eco
 	$$(call run_stage,$(2),extract_eco,EXTRACT_INPUT=5_repair.odb $(OPENROAD) -no_init -no_splash -exit flow/lib/extract.tcl)
-	$$(call run_stage,$(2),eco,$(OPENROAD) -no_init -no_splash -exit flow/lib/eco.tcl)
+	$$(call run_stage,$(2),eco,sh flow/lib/route_retry.sh $(OPENROAD) -no_init -no_splash -exit flow/lib/eco.tcl)
 	@cat $$($(2)_DIR)/reports/5_eco/eco_summary.txt
 
 $$($(2)_DIR)/stamps/final: FORCE $$($(2)_DIR)/5_eco.odb

@@ -118,6 +118,41 @@ workload run, against 91.0 mW in release 1.4.
    SRAM GATES PASS: every data array clock pin has its own gate, and the gates clock nothing else
    selftest sram_gate_flop: PASS, the bad input was reported
 
+Router stops on DRT-1231
+------------------------
+
+The trial top's first repair after route (on the second ECO attempt's
+views, eight threads) stopped in its detailed route on
+``[ERROR DRT-1231] Pin u_store_queue.head_data\[82\]_reg/SE does not have
+access point``. Three ways of going on were tried on that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - retry
+     - result
+   * - in the same session, the wires of the five nets on the named cell
+       cleared and ``detailed_route`` called again
+     - the router started again from the stopped attempt's 226 violations
+       and ended with them after 64 rounds; its violation report was not
+       written (the report path did not reach the router through ``tee``)
+       and the stage's summary read 0 violations
+   * - in the same session, the wires of every net that the stopped attempt
+       had routed cleared as well
+     - the same 226 violations at the start of the second attempt (stopped)
+   * - a new session of the whole stage with the named cell's nets cleared
+       before the route (``flow/lib/route_retry.sh``)
+     - 0 violations after the fourth round; setup at SS before the repair
+       -17.8 ps, 86 cells added or resized, 108 nets routed again
+
+The flow now runs each stage that edits a routed block (both repair rounds
+and the ECO) through ``flow/lib/route_retry.sh``, which runs the stage once
+more in a new session with ``DRT_CLEAR_CELLS`` when the router stops on
+DRT-1231, and the stage's violation count is the router's own last count
+from its log, not the report alone. In the quadrant builds of this section,
+DRT-1231 stopped the first repair round of both (on
+``align_data\[118\]_reg/D`` and ``align_data\[319\]_reg/SE``).
+
 Open
 ----
 

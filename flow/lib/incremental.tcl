@@ -74,14 +74,42 @@ proc edit_finish {drc_report} {
             incr rerouted
         }
     }
-    global_route -end_incremental
-    if {[dict size $edited] || $rerouted || $unrouted} {
-        detailed_route -output_drc $drc_report -verbose 1
-    }
 
+    # The incremental detailed route stopped three times with DRT-1231 on a
+    # scan pin of a register (run records Top level closure: spine repeaters
+    # along the route; Quadrant closure: register drivers over the slew
+    # limit; Quadrant with gated array clocks). flow/lib/route_retry.sh then
+    # runs the stage again with the cells that the router named, and their
+    # nets are routed again from scratch, as the one retry that passed did.
+    if {[info exists ::env(DRT_CLEAR_CELLS)]} {
+        # names as the router printed them, with their escapes
+        foreach name [regexp -all -inline {\S+} $::env(DRT_CLEAR_CELLS)] {
+            set inst NULL
+            foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]] {
+                if {$inst eq "NULL"} {
+                    set inst [$block_db findInst $form]
+                }
+            }
+            if {$inst eq "NULL"} {
+                error "DRT_CLEAR_CELLS names $name, which the block does not have"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr rerouted
+                    puts "wires of [$net getName] cleared for [$inst getName]"
+                }
+            }
+        }
+    }
+    global_route -end_incremental
     set violations 0
+    if {[dict size $edited] || $rerouted || $unrouted} {
+        set violations [route_counted $drc_report]
+    }
     if {[file exists $drc_report]} {
-        set violations [regexp -all -line {^violation type} [exec cat $drc_report]]
+        set violations [expr {max($violations, [regexp -all -line {^violation type} [exec cat $drc_report]])}]
     }
     if {![design_is_routed]} {
         error "the block has unrouted nets"
@@ -89,4 +117,20 @@ proc edit_finish {drc_report} {
     check_placement -verbose
     global_connect
     return [list [dict size $edited] $rerouted $violations]
+}
+
+# The detailed route of the edits, with its log kept beside its violation
+# report. Returns the violations that the router counted at its end: after a
+# stop inside the router, a retry in the same session kept 226 violations
+# and wrote no report, so the count does not rest on the report alone.
+proc route_counted {drc_report} {
+    set log [file rootname $drc_report]_route.log
+    file delete $log
+    # tee runs its command as given, so the report path goes in as a value
+    tee -file $log [list detailed_route -output_drc $drc_report -verbose 1]
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} [exec cat $log]]
+    if {![llength $counts]} {
+        error "the router logged no count of violations in $log"
+    }
+    return [lindex $counts end]
 }
