@@ -439,7 +439,21 @@ far apart along the spine edge. A leaf whose registers span more than 40 um
 that span, and each part gets a leaf buffer of its own from the same net.
 The tag arrays stand beside the root of the SRAM tree, so their branch is
 delayed by buffers until they arrive with the data arrays at the slow
-corner. The quadrant's own skew over every flop and SRAM clock pin is budgeted at
+corner; a buffer stays only where it brings them closer. Each channel's
+gates then hang from one branch driver, and with a BUFx12 there the gates
+of the middle banks, nearest the driver, arrived about 12 ps ahead of the
+ends and became the quadrant's earliest sinks after route (189.6 ps at SS,
+12 ps earlier than release 1.4's arrays). The late captures stay where
+their input budgets put them, so that lead widened the quadrant's spread by
+as much. The two channel drivers therefore take the buffer master (BUFx12
+down to BUFx4f) that brings the earliest data array closest to the tag
+arrays at the slow corner, where the tag arrays start the worst paths and
+the data arrays' own paths keep over 130 ps of setup slack. The clock stage
+chose BUFx8, and after route the data arrays arrive from 201.0 ps and all
+SRAMs at 208.2 ps on average at SS (release 1.4: 202.1 and 206.4 ps).
+A delay buffer in front of the near gates alone was tried at the clock
+stage and rejected by it, since any buffer of the kit put them 20 ps behind
+the ends. The quadrant's own skew over every flop and SRAM clock pin is budgeted at
 93 ps at SS, the figure that flat timing measured in each copy of release
 1.4's quadrant (84.9 ps in the quadrant's own final report). An earlier
 budget of 75 ps left out the two ends that the design sets on purpose: the
@@ -757,6 +771,21 @@ register is now ``align_data[382]_reg`` (284.6 ps), and its port registers
 stand at most 54.6 ps from their mean (55.1 ps before). These figures are
 from the quadrant's own final report in the build of release 1.4, on the
 typical-only SRAM views, and are estimates.
+
+Since the gated quadrant, a trim must also leave the block's worst setup
+slack no lower than before or than the 10 ps margin: trimming the port
+clock gate's buffer once took 6 ps from an input register below the gate,
+whose own data pin the trim had not timed. Before the trims, the ECO stage
+tries each clock buffer on the path to the latest register outside the
+captures with each stronger master, and keeps the swap that narrows the
+spread most, under the same guard for setup and hold. Its delay cells are
+stepped down on every setup path under the 10 ps margin, not only on
+failing ones, since its estimate reads no wire on a net that it has just
+made: an HB4xp67 that it put on input ``wr_data[33]`` passed that estimate
+and missed setup by 13.9 ps after route with 47.2 ps of hold slack. A
+driver on a setup path under the margin whose output slew at SS is over
+100 ps and whose net has at most two loads gets a BUFx6f beside it, which
+takes the long wire (run record Quadrant with gated array clocks).
 
 ``scan_en`` is held by case analysis in both modes and keeps 20 and
 778 ps. The figures come from flat timing of the top's second build with

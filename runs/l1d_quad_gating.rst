@@ -153,18 +153,92 @@ from its log, not the report alone. In the quadrant builds of this section,
 DRT-1231 stopped the first repair round of both (on
 ``align_data\[118\]_reg/D`` and ``align_data\[319\]_reg/SE``).
 
+Second builds: channel drivers and guarded ECO
+----------------------------------------------
+
+Three builds from the clock stage, each in a build folder of its own copied
+from the first builds' placement (commit 63bdd38's RTL), on the flow of
+commit 0a3edf9 with the changes below. A and B ran at eight threads; C
+took B's repaired database and ran its ECO stage and the later ones at six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - change
+     - quadrant's own final report at SS
+   * - A
+     - the ECO's long wire buffers and late leaf swaps (below), the tree of
+       the first builds; a delay buffer for the gates near each channel
+       driver was tried by the clock stage and rejected, since every master
+       left the channel's gates 30.6 to 46.8 ps apart against 10.8 to
+       11.4 ps on the branch
+     - setup -7.3 ps (total -14.3 ps), hold +5.8 ps; SRAMs 179.9 to
+       196.9 ps, latest register 269.5 ps, skew 89.6 ps
+   * - B
+     - the channel drivers take the master that brings the earliest data
+       array closest to the tag arrays (BUFx8 against BUFx12); a hold
+       repair after the ECO's late leaf swaps
+     - setup -13.9 ps at ``wr_data[33]`` (an HB4xp67 of the ECO's, 84 ps),
+       hold +6.2 ps; SRAMs 201.0 to 217.8 ps (mean 208.2 ps), latest
+       register 274.9 ps, skew 73.9 ps
+   * - B, ECO again
+     - no hold repair after the late leaf swaps, which must keep the
+       block's worst setup and hold (none was kept)
+     - setup -19.9 ps at ``wr_data[33]``: the trim of the port clock
+       gate's late capture took 6 ps from it; skew 73.3 ps
+   * - C
+     - B with two more guards in the ECO: a trim must keep the block's
+       worst setup; delay cells stepped down on every path under the
+       10 ps margin
+     - setup +9.1 ps, hold +6.2 ps (FF +6.0 ps); SRAMs 201.0 to 217.8 ps,
+       latest register 274.3 ps, skew 73.3 ps (FF 52.7 ps)
+
+Clock stage of B and C, at the estimate from placement (BUFx12 is A's)::
+
+   data arrays from 187.3 ps, tag arrays at 195.9 ps, branch drivers BUFx12_ASAP7_75t_L
+   data arrays from 189.5 ps, tag arrays at 195.9 ps, branch drivers BUFx10_ASAP7_75t_L
+   data arrays from 200.4 ps, tag arrays at 195.4 ps, branch drivers BUFx8_ASAP7_75t_L
+   data arrays from 204.6 ps, tag arrays at 195.9 ps, branch drivers BUFx6f_ASAP7_75t_L
+   data arrays from 222.6 ps, tag arrays at 195.1 ps, branch drivers BUFx5_ASAP7_75t_L
+   data arrays from 232.7 ps, tag arrays at 195.6 ps, branch drivers BUFx4f_ASAP7_75t_L
+   clk slow srams: 18 pins, min 194.6 mean 203.2 max 209.5 ps
+   clk slow skew over flops and srams 63.3 ps        (first builds: 71.3 ps)
+
+B's global route read setup -58.2 ps on the tag compare path (a way
+select net of the odd channel behind a BUFx3 with 15 loads); the repairs after
+route brought it to +10.8 ps in C. In A the ECO buffered two way select
+AO22 outputs of the even channel (282.3 and 327.1 ps of slew); in B and C no
+driver met the long wire rule. In A the late leaves were not the write
+data gate's (latest ``align_data[387]``, 268.4 ps at the ECO's estimate) and
+no swap gained; in B two swaps narrowed the ECO's spread from 58.7 to
+52.0 ps, and under the guard of the later ECO runs none was kept.
+
+Sign-off of C (``signoff run --only power,clocks,ir,slack,electrical`` in
+the build's worktree, without the locked limits beside it)::
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        35 of 36 items passed
+         setup/func/SS: -0.000484 ns, wr_data[33] to wr_data_q[33]_reg/D; 1 of 6491 endpoints miss
+   PASS  clocks       10 of 10 items passed      skew 66.2 ps, port skew 35.8 ps, slew at TT 37.6 ps
+   PASS  power        3 of 3 items passed        power_mw=87.767 (macro 81.762, clock 1.222)
+   PASS  ir           2 of 2 items passed        drop/VDD 0.365 %, drop/VSS 0.356 %
+
+Hold at FF is +6.0 ps. The flow's final report read that input path at
++9.1 ps: every session after route took the mean clock arrival, from which
+the port budgets count, before it read the routed parasitics. On C's final
+database the same path reads +9.1 ps so and -0.8 ps once the constraints
+are read again after the parasitics. The repair rounds, the ECO and the
+final report now read the constraints again after the parasitics, and C is
+being rebuilt from its first repair round with that change.
+
 Open
 ----
 
-The quadrant's spread and its worst path pull the SRAM clock in opposite
-directions. The ECO stage is release 1.4's again. A clock stage with a lead of
-17 ps in place of 27 ps built the same tree: the SRAM root is already fed
-from the clock pin's net, and the next feed is 33 ps later. The SRAMs
-therefore need about 10 ps of delay of their own in the tree, as the tag
-branch has, to come back to release 1.4's arrival. The write data gate's
-far leaf has to come in, and the way select nets of channel c1 need
-buffering at the tree stage rather than after route, where the ECO cannot
-read their wires. The top was not built on this
-quadrant: a trial top on the second attempt's views stopped in its first
-repair after route on DRT-1231 (a scan pin of the store queue without an
-access point).
+- Build C's input path ``wr_data[33]`` misses sign-off by 0.5 ps; its
+  rebuild with the constraints read on the routed wires is not yet judged.
+- The top has not been judged on a gated quadrant.
+- Build C's ECO ran at six threads; a release build runs at eight.
+- B's second repair round reported 56 cells changed and 0 nets routed
+  again, although its router then started from 314 violations and ended
+  with 0. The count was not traced.

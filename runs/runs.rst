@@ -362,3 +362,33 @@ slow and fast corners.
      - 0 router markers, 0 DRC
      - 2,144
      - Quadrant with gated array clocks: first builds
+   * - gated array clocks, build A: ECO long wire buffers and late leaf swaps; quadrant skew 89.6 ps
+     - ``l1d_quad``
+     - final report
+     - -7.3
+     - -14.3
+     - +5.8
+     - 0
+     - 0 router markers
+     - not applicable
+     - Quadrant with gated array clocks: first builds
+   * - gated array clocks, build C: channel drivers BUFx8, guarded ECO; quadrant skew 73.3 ps
+     - ``l1d_quad``
+     - final report
+     - +9.1
+     - 0
+     - +6.0
+     - 0
+     - 0 router markers
+     - not applicable
+     - Quadrant with gated array clocks: first builds
+   * - build C, sign-off without the locked limits (power, clocks, ir, slack, electrical); skew 66.2 ps
+     - ``l1d_quad``
+     - sign-off
+     - -0.5
+     - -0.5
+     - +6.0
+     - 0
+     - not run
+     - not applicable
+     - Quadrant with gated array clocks: first builds

@@ -44,6 +44,10 @@ set sram_tag_lead 0
 # timing), and the gated tree is fed for the same lead.
 set sram_lead 27
 
+# masters tried for the data arrays' branch drivers
+set sram_branch_masters {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+
 # a chain buffer at the fast corner is about 11 ps
 set chain_trim_offset 5
 

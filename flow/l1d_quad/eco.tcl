@@ -4,6 +4,47 @@ set eco_setup_margin 10
 set eco_hold_margin 6
 set eco_buffer_percent 2
 
+# The worst paths after route ran from the tag arrays through a way select
+# AO22 whose output crossed from the channel to the align registers, 19 fF of
+# routed wire at 142 ps of slew and 208 ps of delay at SS (run record
+# Quadrant with gated array clocks), a wire that the estimates before route
+# put at half that. A stronger AO22 loaded the way select net until its far
+# pins broke the slew limit. The driver of such a wire on a path under the
+# setup margin gets a buffer beside it instead, which takes the wire and
+# leaves the driver a short one: any stage whose output slew at SS is over
+# long_wire_slew and whose net has at most two loads.
+set long_wire_slew 100
+set long_wire_buffer BUFx6f_ASAP7_75t_L
+report_worst_slack > /dev/null
+set long_wires {}
+foreach end [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 500 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 2} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $long_wire_slew} {
+            dict set long_wires [get_full_name $pin] [list $net $slew]
+        }
+    }
+}
+set count 0
+dict for {name found} $long_wires {
+    lassign $found net slew
+    set inst [sta::sta_to_db_inst [[get_pins $name] instance]]
+    lassign [$inst getLocation] x y
+    incr count
+    insert_buffer -buffer_cell $long_wire_buffer -net $net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_wire_$count -net_name eco_wire_net_$count
+    puts [format "eco long wire: %s at %.1f ps, buffered" $name $slew]
+}
+puts "eco long wire: $count drivers buffered"
+
 # A BUFx2 on a long routed wire breaks the slew limit, so the ECO repeats with
 # stronger buffers only.
 set_dont_use {BUFx2_ASAP7_75t_*}
@@ -18,9 +59,13 @@ repair_hold $eco_hold_margin $eco_buffer_percent
 
 # Between the spine's earliest and latest arrivals an input has a narrow
 # window, and a delay cell that hold repair put there can overshoot it at
-# SS, where an HB4xp67 takes about 85 ps. Each delay cell on a failing setup
-# path is stepped down to the next weaker one while its endpoint keeps the
-# hold margin, and put back otherwise.
+# SS, where an HB4xp67 takes about 85 ps. Each delay cell on a setup path
+# under the ECO's setup margin is stepped down to the next weaker one while
+# its endpoint keeps the hold margin, and put back otherwise. The ECO's
+# estimate of a path through a cell that it has just inserted reads no wire
+# on the new net: an HB4xp67 that the ECO put on input wr_data[33] passed
+# its estimate and missed setup by 13.9 ps after route, with 47.2 ps of hold
+# slack, so paths under the margin are taken and not only failing ones.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc hold_slack {pin} {
     set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
@@ -31,7 +76,7 @@ proc hold_slack {pin} {
 }
 for {set round 1} {$round <= 3} {incr round} {
     set candidates {}
-    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
         foreach pin [[$end path] pins] {
             if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] in [lrange $delay_cells 1 end]} {
                 lappend candidates [list [get_full_name [$pin instance]] [get_full_name [$end pin]]]
@@ -296,6 +341,99 @@ proc gated_register_pins {gate} {
     return $pins
 }
 
+# Late leaves. After route the block's latest registers outside the late
+# captures were the nine of one leaf under the write data gate, 291.5 ps at
+# SS, 7 ps after release 1.4's latest, where the estimate from placement had
+# put them at 258 ps: the driver above the leaf carried 47.4 fF of routed
+# wire. Each clock buffer on the tree path to the latest such register is
+# tried with each stronger master in late_leaf_masters, on the extracted
+# wires, and the one swap that narrows the block's spread at SS most (from
+# the earliest clock pin to the latest register outside the late captures)
+# is kept, if it gains at least a picosecond and leaves the block's worst
+# setup and hold slack no lower than before or than the ECO's margins; up to
+# four rounds. A hold repair after the swaps instead put an HB4xp67 of 84 ps
+# on an input for a miss of 0.1 ps, and that input then missed setup by
+# 13.9 ps.
+set late_leaf_masters {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc block_spread {late_pins} {
+    set macros [::clock_arrival::macros]
+    set earliest ""
+    set latest ""
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        set name [get_full_name $pin]
+        set time [sta::time_sta_ui [dict get $corners slow]]
+        if {$earliest eq "" || $time < $earliest} {
+            set earliest $time
+        }
+        if {$name in $late_pins || [[[$pin instance] cell] name] in $macros} {
+            continue
+        }
+        if {$latest eq "" || $time > [lindex $latest 0]} {
+            set latest [list $time $name]
+        }
+    }
+    return [list [expr {[lindex $latest 0] - $earliest}] [lindex $latest 1] [lindex $latest 0] $earliest]
+}
+# the clock buffers from a register's clock pin up its tree, to the first
+# cell that is not a buffer
+proc clock_path_buffers {pin_name} {
+    set block_db [ord::get_db_block]
+    set buffers {}
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        lappend buffers [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $buffers
+}
+report_worst_slack > /dev/null
+set late_pins {}
+foreach chain [late_capture_chains] {
+    lappend late_pins {*}[lindex $chain 2]
+}
+set leaf_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+    lassign [block_spread $late_pins] spread latest_pin latest earliest
+    set setup_floor [expr {min($eco_setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+    set hold_floor [expr {min($eco_hold_margin, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+    set best ""
+    foreach buffer [clock_path_buffers $latest_pin] {
+        set master [[$buffer getMaster] getName]
+        set index [lsearch $late_leaf_masters $master]
+        if {$index < 0} {
+            continue
+        }
+        set cell [get_cells [string map {\\ {}} [$buffer getName]]]
+        foreach stronger [lrange $late_leaf_masters [expr {$index + 1}] end] {
+            replace_cell $cell $stronger
+            report_worst_slack > /dev/null
+            set try [lindex [block_spread $late_pins] 0]
+            if {$try < $spread - 1.0 && ($best eq "" || $try < [lindex $best 2])
+                && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $setup_floor
+                && [sta::time_sta_ui [sta::worst_slack_cmd min]] >= $hold_floor} {
+                set best [list $cell $stronger $try $master]
+            }
+        }
+        replace_cell $cell $master
+        report_worst_slack > /dev/null
+    }
+    if {$best eq ""} {
+        puts [format "eco late leaf round %d: spread %.1f ps to %s at %.1f ps, no swap gains" $round $spread $latest_pin $latest]
+        break
+    }
+    lassign $best cell stronger try master
+    replace_cell $cell $stronger
+    report_worst_slack > /dev/null
+    incr leaf_swaps
+    puts [format "eco late leaf round %d: spread %.1f ps to %s at %.1f ps; %s %s to %s, spread %.1f ps" \
+        $round $spread $latest_pin $latest [get_full_name $cell] $master $stronger $try]
+}
+
 set trim_report [open $reports/late_capture.txt w]
 report_worst_slack > /dev/null
 set chains [late_capture_chains]
@@ -330,6 +468,11 @@ foreach chain $chains {
         continue
     }
     set masters [lmap buffer $buffers {[$buffer getMaster] getName}]
+    # The capture's own data pin is not the only one that an earlier clock
+    # costs: trimming the port clock gate's buffer took 6 ps from the setup
+    # of an input register below the gate. A try must also leave the block's
+    # worst setup slack no lower than before or than the ECO's margin.
+    set block_floor [expr {min($eco_setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
     # one buffer changed, then two
     set tries {}
     foreach index [lsearch -all $buffers *] {
@@ -356,7 +499,8 @@ foreach chain $chains {
             report_worst_slack > /dev/null
             set try_latest [chain_latest $clock_pins]
             set try_setup [worst_slack $data_pins max]
-            if {$try_latest <= $bound && ($best eq "" || $try_setup > [lindex $best 1])} {
+            if {$try_latest <= $bound && ($best eq "" || $try_setup > [lindex $best 1])
+                && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $block_floor} {
                 set best [list $try $try_setup $try_latest]
             }
             foreach index [lsearch -all $buffers *] {

@@ -313,6 +313,7 @@ dict for {branch leaves} $branches {
     }
     puts "channel $branch: [llength $flops] flops on $count free-running leaves"
 }
+
 set root [$block_db findInst sram_clock_root]
 
 # The tag arrays stand beside the root of the sram tree, and their leaves
@@ -344,9 +345,81 @@ if {[dict exists $branches tags]} {
         set feed [$input getNet]
         lassign [$tag_branch getLocation] x y
         $input disconnect
-        $input connect [clock_buffer sram_tag_delay_$count $x $y $feed]
+        set delay_net [clock_buffer sram_tag_delay_$count $x $y $feed]
+        $input connect $delay_net
+        # A buffer that leaves the tags further from the data arrays than
+        # before comes out again: the tag compare paths start at the tags.
+        set times [sram_arrivals]
+        set next_lag [expr {[dict get $times data] - $sram_tag_lead - [dict get $times tags]}]
+        if {abs($next_lag) >= $lag} {
+            $input disconnect
+            $input connect $feed
+            odb::dbInst_destroy [$block_db findInst sram_tag_delay_$count]
+            odb::dbNet_destroy $delay_net
+            break
+        }
         set last_lag $lag
     }
+}
+
+# The data arrays' gates hang from one branch driver in each channel, and
+# the gates of the middle banks, near it, arrived 12 ps ahead of the ends.
+# After route they were the block's earliest sinks, 12 ps ahead of release
+# 1.4's arrays, while the late captures stay where their input budgets put
+# them, so the block's spread grew by as much (run record Quadrant with gated
+# array clocks). A delay buffer in front of the near gates overshot by 20 ps.
+# Each channel's branch driver therefore takes the master in
+# sram_branch_masters that brings the earliest data array closest to the
+# tag arrays, which start the worst paths and stay where their chain put
+# them. The data arrays' own paths had over 130 ps of setup slack.
+proc sram_extremes {} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set data {}
+    set tags {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+            set time [sta::time_sta_ui [dict get $corners slow]]
+            if {[string match u_tag* [get_full_name [$pin instance]]]} {
+                lappend tags $time
+            } else {
+                lappend data $time
+            }
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$data] [expr {[tcl::mathop::+ {*}$tags] / [llength $tags]}]]
+}
+if {[info exists sram_branch_masters] && [dict exists $branches tags]} {
+    set data_branches {}
+    dict for {branch leaves} $branches {
+        if {$branch ne "tags"} {
+            lappend data_branches [$block_db findInst sram_clock_$branch]
+        }
+    }
+    set first [[[lindex $data_branches 0] getMaster] getName]
+    lassign [sram_extremes] data_min tags_mean
+    set best $first
+    set best_error [expr {abs($data_min - $tags_mean)}]
+    puts [format "data arrays from %.1f ps, tag arrays at %.1f ps, branch drivers %s" $data_min $tags_mean $first]
+    foreach master $sram_branch_masters {
+        if {$master eq $first} {
+            continue
+        }
+        foreach buffer $data_branches {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+        }
+        lassign [sram_extremes] data_min tags_mean
+        puts [format "data arrays from %.1f ps, tag arrays at %.1f ps, branch drivers %s" $data_min $tags_mean $master]
+        if {abs($data_min - $tags_mean) < $best_error} {
+            set best $master
+            set best_error [expr {abs($data_min - $tags_mean)}]
+        }
+    }
+    foreach buffer $data_branches {
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+    }
+    lassign [sram_extremes] data_min tags_mean
+    puts [format "branch drivers %s: data arrays from %.1f ps, tag arrays at %.1f ps" $best $data_min $tags_mean]
 }
 
 # nets of the ungated tree, each with the net that feeds it

@@ -43,6 +43,13 @@ write_spef $out/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $out/6_final.spef
 }
+# The port budgets count from the mean clock arrival, which open.tcl took
+# before the routed parasitics were read: on the gated quadrant that put the
+# reference register 9.6 ps ahead of the one that sign-off takes, and an
+# input path that the flow read at +9.1 ps missed sign-off by 0.5 ps. The
+# constraints are read again on the routed wires.
+source flow/lib/constraints.tcl
+set_propagated_clock [all_clocks]
 
 report_clock_arrivals $reports/final_clock.txt
 report_corner_slacks $reports/final_slack.txt

@@ -14,6 +14,13 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $out/[file rootname $input].spef
 }
+# The port budgets count from the mean clock arrival, which open.tcl took
+# before the routed parasitics were read: on the gated quadrant that put the
+# reference register 9.6 ps ahead of the one that sign-off takes, and an
+# input path that the flow read at +9.1 ps missed sign-off by 0.5 ps. The
+# constraints are read again on the routed wires.
+source flow/lib/constraints.tcl
+set_propagated_clock [all_clocks]
 report_corner_slacks $reports/repair_slack_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_electrical_before.txt
 
