@@ -229,14 +229,41 @@ Hold at FF is +6.0 ps. The flow's final report read that input path at
 the port budgets count, before it read the routed parasitics. On C's final
 database the same path reads +9.1 ps so and -0.8 ps once the constraints
 are read again after the parasitics. The repair rounds, the ECO and the
-final report now read the constraints again after the parasitics, and C is
-being rebuilt from its first repair round with that change.
+final report now read the constraints again after the parasitics (commit
+72f3a90).
+
+C was then rebuilt from its first repair round on commit 72f3a90's flow
+(six threads). The first repair round stopped on DRT-1231 and passed in
+its new session. The ECO now saw 108 input registers under the hold margin
+(1 before) and patched them, stepped no delay cell down, kept no late leaf
+swap and trimmed no late capture. Its final report::
+
+   slow setup worst 10.1 ps, total 0.0 ps
+   slow hold worst 6.1 ps, total 0.0 ps
+   fast hold worst 5.6 ps, total 0.0 ps
+   clk slow flops: 2001 pins, min 208.3 mean 238.5 max 274.5 ps
+   clk slow srams: 18 pins, min 201.1 mean 208.8 max 219.1 ps
+   clk slow skew over flops and srams 73.4 ps
+
+and its sign-off (same five groups)::
+
+   FAIL  electrical   7 of 13 items passed
+         slew/func/SS: 1 pins over; worst _10375_/B 0.3611 ns (at most 0.32), likewise at TT and FF in both modes
+   FAIL  slack        36 of 37 items passed
+         pending/setup/func/SS: nothing fails under the pending row (setup at SS +10.4 ps)
+   PASS  clocks       10 of 10 items passed      skew 66.3 ps, port skew 36.0 ps, slew at TT 37.5 ps
+   PASS  power        3 of 3 items passed        power_mw=87.792 (macro 81.762, clock 1.221)
+   PASS  ir           2 of 2 items passed        drop/VDD 0.365 %
+
+Hold at FF is +5.6 ps. The pin over the slew limit is the only load of
+``load_slew4907``, which the ECO's slew rounds had swapped from BUFx3 up to
+BUFx12; why its one-load net still sees 361 ps was not traced.
 
 Open
 ----
 
-- Build C's input path ``wr_data[33]`` misses sign-off by 0.5 ps; its
-  rebuild with the constraints read on the routed wires is not yet judged.
+- Build C rebuilt on commit 72f3a90's flow leaves one pin over the slew
+  limit in its sign-off (``_10375_/B``, 361.1 ps at SS).
 - The top has not been judged on a gated quadrant.
 - Build C's ECO ran at six threads; a release build runs at eight.
 - B's second repair round reported 56 cells changed and 0 nets routed

@@ -392,3 +392,13 @@ slow and fast corners.
      - not run
      - not applicable
      - Quadrant with gated array clocks: first builds
+   * - build C rebuilt from its first repair on 72f3a90's flow, sign-off without the locked limits (five groups); skew 66.3 ps, 1 slew pin
+     - ``l1d_quad``
+     - sign-off
+     - +10.4
+     - 0
+     - +5.6
+     - 0
+     - not run
+     - not applicable
+     - Quadrant with gated array clocks: first builds
