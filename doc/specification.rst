@@ -807,11 +807,12 @@ the enables say. In release 1.4, with every array clock free-running, the
 72 SRAMs drew 339 mW of the cache's 372.4 mW at the typical corner on the
 workload run, a quadrant about 91 mW. With the data arrays' clocks gated, a
 quadrant draws 33.8 mW of its own on the same run (macros 27.8 mW, clock
-tree 1.2 mW, the rest 4.8 mW; sign-off of the gated quadrant's second ECO
-attempt), and four of them with release 1.4's top logic about 144 mW
-against the target of 200 mW. The top has not been built on the gated
-quadrant yet, so the figure for the whole cache is an estimate, and all
-of them rest on the typical-only SRAM views.
+tree 1.2 mW, the rest 4.8 mW; sign-off of the gated quadrant's build C
+rebuilt, run record Quadrant with gated array clocks). A top built on an
+earlier gated quadrant draws 8.5 mW of its own logic (clock tree 1.9 mW),
+so the whole cache comes to about 143.6 mW against the target of 200 mW.
+That figure is summed from the two levels' runs and is an estimate, and
+all of them rest on the typical-only SRAM views.
 
 For the static drop, sign-off adds 3 mW to each SRAM's own power, since a
 gated array draws less than the requirement's 3 mW per SRAM on the

@@ -259,12 +259,77 @@ Hold at FF is +5.6 ps. The pin over the slew limit is the only load of
 ``load_slew4907``, which the ECO's slew rounds had swapped from BUFx3 up to
 BUFx12; why its one-load net still sees 361 ps was not traced.
 
+Top on the gated quadrant
+-------------------------
+
+The top was built from synthesis on build B's quadrant views (its first
+ECO run, before the ECO's guards), at eight threads, with the flow of
+build B, in which the top's ECO stage stopped in its setup repair:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_store_queue.input_addr\[37\]_reg/QN' and net '_04838_' at grid (117135, 45315): found route to 1 pins, expected 3
+
+Its one endpoint under the margin was at +8.9 ps (``u_quad3/wr_valid``),
+and the repair rounds had warned of the same driver (RSZ-0075). For this
+build only, the ECO's setup repair was run inside ``catch`` and skipped, and
+the rest of the ECO, final, GDS and views ran. The flow on ``main`` does
+not skip it. Its final report: setup at SS +8.9 ps, hold at FF +6.1 ps, the
+quadrants' clock pins at 271.4 to 272.9 ps at SS.
+
+Sign-off of that top (``signoff run --only power,clocks,ir,slack,electrical``
+in the build's worktree, without the locked limits beside it, and without
+the quadrant's own run under ``build/signoff``)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed      setup at SS +8.9 ps, hold at FF +6.1 ps
+   PASS  power        4 of 4 items passed        power_mw=8.462 (macro 0.000, clock 1.896)
+   PASS  clocks       16 of 16 items passed      skew 54.0 ps, port skew 21.6 ps, slew at TT 47.4 ps
+   PASS  ir           2 of 2 items passed        1.199 %
+
+The top counts each quadrant with the power of the quadrant's own sign-off
+run, which this run did not find, so its 8.462 mW is the top's own logic.
+With build C's 87.792 mW for each quadrant (its rebuilt sign-off above;
+build B's gave 87.767 mW), the whole cache comes to about 359.6 mW, 143.6
+mW without the 216 mW that sign-off adds for the drop, against the target
+of 200 mW and release 1.4's 372.4 mW. Summed this way from two runs it is
+an estimate, and it rests on the typical-only SRAM views.
+
+``make flat-timing`` on that top with build B's quadrant: 28 of 28 checks
+pass::
+
+   PASS func_SS setup: WNS 5.6 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 21.0 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS insertion: min 484.2, mean 529.9, max 566.9 ps at u_gather_buffer.g_entry[0].addr[5]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_SS skew: 82.7 ps, 484.2 to 566.9 ps (limit 100 ps)
+   PASS func_FF hold: WNS 3.4 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_FF insertion: min 310.9, mean 339.7, max 369.4 ps at u_quad1/align_data[387]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_FF skew: 58.5 ps, 310.9 to 369.4 ps (limit 100 ps)
+   FLAT TIMING PASS: 28 checks in 4 sessions
+
+The flat skew at SS is 82.7 ps against 99.1 ps in release 1.4, which leaves
+17.3 ps of the 100 ps. The earliest clock pin is at 484.2 ps (485.9 ps in
+release 1.4). Build B's quadrant still had its input path
+``wr_data[33]`` at -13.9 ps in its own final report, which flat timing,
+with the top's drivers on that input, read at +5.6 ps or better.
+
+``make model-vs-flat`` on the same pair: 160 of 160 port paths within 5 ps
+of flat timing (differences -2.3 to +3.3 ps at SS, -1.4 to +1.9 ps at FF).
+
+``make top-model-hold`` on that top: all 921 outputs pass at SS, TT and FF,
+the model 28.8 to 8.4 ps earlier than the top's own timing at SS and 15.8
+to 4.2 ps earlier at FF. Its first call in this build folder reported
+``build/l1d/views/l1d_slow.lib`` missing, although the file had been
+written; a second call passed. The cause was not traced.
+
 Open
 ----
 
 - Build C rebuilt on commit 72f3a90's flow leaves one pin over the slew
   limit in its sign-off (``_10375_/B``, 361.1 ps at SS).
-- The top has not been judged on a gated quadrant.
+- The top was built only on build B's quadrant, with its ECO's setup
+  repair skipped after RSZ-0074; the flow on ``main`` stops there.
+- No whole sign-off run and no release run has judged either level.
 - Build C's ECO ran at six threads; a release build runs at eight.
 - B's second repair round reported 56 cells changed and 0 nets routed
   again, although its router then started from 314 violations and ended

@@ -37,13 +37,24 @@ The head of `main` carries release 1.5's work, which is not signed off.
 Each data array's `rclk` and `wclk` now has a clock gate of its own (32 in
 each quadrant), since the kit's views charge every array clock edge and
 the free-running array clocks were about 338 mW of release 1.4's 372.4 mW.
-The quadrant built on it draws 33.8 mW of its own on the workload run,
-against 91.0 mW, and passes every bench run on its RTL and netlists, but
-misses setup at SS by 19.4 ps and spreads its clock over 101.9 ps (run
-record Quadrant with gated array clocks: first builds). The top has not
-been built on it. `tb/pending` lists each open item. The top's timing
-models now come with an early library for hold (`l1d_CORNER_early.lib`),
-checked by `make top-model-hold` on release 1.4's routed top.
+The gated quadrant's channel drivers are sized so that its data arrays
+arrive with its tag arrays, and its ECO stage buffers long wires and trims
+its late captures only while setup and hold hold. Built so (run record
+Quadrant with gated array clocks: builds C and C rebuilt), its sign-off
+passes setup at SS (+10.4 ps), hold at FF (+5.6 ps), clocks (skew 66.3 ps,
+84.9 ps in release 1.4), power (87.8 mW with the 54 mW added for the drop,
+33.8 mW of its own against 91.0 mW) and drop, and leaves one pin over the
+slew limit. A top built on an earlier gated quadrant (build B) passes flat
+timing 28 of 28, with a flat skew at SS of 82.7 ps against 99.1 ps, and
+with the quadrants counted at build C's figure the whole cache draws about
+143.6 mW against the target of 200 mW (an estimate from two runs). That
+top's ECO stopped on RSZ-0074 in its setup repair, which was skipped for
+that build only. No whole sign-off and no release run has judged release
+1.5. `tb/pending` lists each open item. The flow now runs each stage that
+edits a routed block again in a new session when the router stops on
+DRT-1231 (`flow/lib/route_retry.sh`), and reads the constraints again on
+the routed wires, where the mean clock reference from which the port
+budgets count had read an input path 9.6 ps optimistic.
 
 Release 1.3 (commit ee7e37c) missed flat skew at SS by 0.2 ps (100.2 ps);
 release 1.4 trims the quadrant's late captures after route (run record
@@ -355,22 +366,24 @@ check compares later runs with.
   routing after the swap moved the rows the other way (run record Quadrant
   closure: late captures trimmed after route), so the row balance is a
   weakness of the top's ECO.
-- Release 1.5 on `main`: the gated quadrant misses setup at SS by 19.4 ps
-  (`align_data[286]` from the tag arrays through a way select that drives
-  a long routed wire) and spreads its clock over 101.9 ps at SS, because
-  the SRAMs arrive 12 ps earlier and the latest registers 7 ps later than
-  in release 1.4. Two ECO attempts were taken out (run record Quadrant
-  with gated array clocks: first builds). The top, flat timing, the power
-  of the whole cache and `make signoff` from a fresh clone have not run
-  on it (`tb/pending`).
-- A trial top on an earlier gated quadrant stopped on DRT-1231 in its
-  first repair after route, which the flow does not retry.
-- The top's early libraries were checked on release 1.4's routed top
-  only (921 outputs at SS, TT and FF: the model's early arrival 4.2 to
-  27.3 ps before the top's own).
+- Release 1.5 on `main` is not signed off: no whole sign-off run and no
+  release run has judged it. Build C of the gated quadrant, rebuilt on the
+  present flow, leaves one pin over the 320 ps slew limit in its sign-off
+  (`_10375_/B`, 361.1 ps at SS). The top was built only on an earlier
+  gated quadrant, and its ECO's setup repair stopped on RSZ-0074 (a net
+  without a global route tree) and was skipped for that build. The power
+  of the whole cache, about 143.6 mW of its own, is summed from two runs
+  (`tb/pending`; run record Quadrant with gated array clocks).
+- The quadrant's repair rounds after the first and its ECO report 0 nets
+  routed again on builds whose router then starts from hundreds of
+  violations; the count was not traced.
+- The top's early libraries were checked on release 1.4's routed top and
+  on the top built on gated quadrant B (921 outputs at SS, TT and FF; on
+  the latter the model's early arrival 8.4 to 28.8 ps before the top's own
+  at SS).
 - Two mutants that hold a write gate open survive the testbench, since
   they change no array access; `make sram-clock` fails on both edits.
-- The quadrant's port register skew passes by 0.9 ps in release 1.4 (54.6 of 55.5 ps); the gated quadrant's sign-off gave 37.5 ps.
+- The quadrant's port register skew passes by 0.9 ps in release 1.4 (54.6 of 55.5 ps); the gated quadrant's sign-off (build C rebuilt) gave 36.0 ps.
 - The quadrant mutant 94 changes only reads that no output uses; mutants 28,
   95, 108 and 109 are caught only by the quadrant's port bench, which
   sign-off does not count at a release.
