@@ -273,8 +273,12 @@ build B, in which the top's ECO stage stopped in its setup repair:
 Its one endpoint under the margin was at +8.9 ps (``u_quad3/wr_valid``),
 and the repair rounds had warned of the same driver (RSZ-0075). For this
 build only, the ECO's setup repair was run inside ``catch`` and skipped, and
-the rest of the ECO, final, GDS and views ran. The flow on ``main`` does
-not skip it. Its final report: setup at SS +8.9 ps, hold at FF +6.1 ps, the
+the rest of the ECO, final, GDS and views ran. The flow now keeps such a
+net as routed (``set_dont_touch``) and runs the setup repair again, in both
+repair rounds and both ECO stages. Run again so on the same repaired top
+(eight threads, build B's scripts otherwise), the ECO's setup repair
+stopped once on ``_04838_``, and its second pass took the endpoint to
++15.3 ps with one VT swap and one pin swap. Its final report: setup at SS +8.9 ps, hold at FF +6.1 ps, the
 quadrants' clock pins at 271.4 to 272.9 ps at SS.
 
 Sign-off of that top (``signoff run --only power,clocks,ir,slack,electrical``
@@ -328,7 +332,8 @@ Open
 - Build C rebuilt on commit 72f3a90's flow leaves one pin over the slew
   limit in its sign-off (``_10375_/B``, 361.1 ps at SS).
 - The top was built only on build B's quadrant, with its ECO's setup
-  repair skipped after RSZ-0074; the flow on ``main`` stops there.
+  repair skipped after RSZ-0074; the retry that keeps the net as routed
+  ran only in a session of the ECO stage, not through a whole top build.
 - No whole sign-off run and no release run has judged either level.
 - Build C's ECO ran at six threads; a release build runs at eight.
 - B's second repair round reported 56 cells changed and 0 nets routed

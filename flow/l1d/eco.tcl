@@ -137,7 +137,7 @@ set_case_analysis 0 [get_ports scan_en]
 # No buffer removal on routed wires: its slew estimate crashed repair_timing
 # (signal 11 in UnbufferMove) on a quadrant whose input wr_data[44] missed
 # after route, and a removed buffer leaves its wires to be routed again.
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent $eco_buffer_percent -skip_buffer_removal
+repair_setup_routed -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent $eco_buffer_percent -skip_buffer_removal
 repair_hold $eco_hold_margin $eco_buffer_percent
 
 # The core inputs are held to an extra 15 ps of hold, since sign-off picks

@@ -134,3 +134,33 @@ proc route_counted {drc_report} {
     }
     return [lindex $counts end]
 }
+
+# Setup repair on a routed block. On the top built on the gated quadrant,
+# the ECO's setup repair stopped with RSZ-0074 (no tree could be built from
+# the global routes of one net, found route to 1 pins, expected 3), on a net
+# whose driver the repair rounds had already failed to buffer (RSZ-0075).
+# Such a net is kept as routed (set_dont_touch) and the repair runs again,
+# at most five times; any other error stops the stage.
+proc repair_setup_routed {args} {
+    global out
+    set log $out/repair_setup.log
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $log
+        if {![catch {tee -file $log [list repair_timing -setup {*}$args]} message]} {
+            return
+        }
+        if {$attempt > 5 || ![string match *RSZ-0074* $message] || ![file exists $log]
+            || ![regexp {and net '([^']+)'} [exec cat $log] -> net_name]} {
+            error $message
+        }
+        set net [get_nets -quiet $net_name]
+        if {![llength $net]} {
+            set net [get_nets -quiet [string map {\\ {}} $net_name]]
+        }
+        if {![llength $net]} {
+            error "RSZ-0074 on net $net_name, which the block does not have"
+        }
+        puts "setup repair stopped on RSZ-0074 at net $net_name; the net is kept as routed and repair runs again"
+        set_dont_touch $net
+    }
+}

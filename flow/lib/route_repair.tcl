@@ -34,7 +34,7 @@ set_case_analysis 0 [get_ports scan_en]
 # No buffer removal on routed wires: its slew estimate crashed repair_timing
 # (signal 11 in UnbufferMove) on a quadrant whose input wr_data[44] missed
 # after route, and a removed buffer leaves its wires to be routed again.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent $repair_buffer_percent -skip_buffer_removal
+repair_setup_routed -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent $repair_buffer_percent -skip_buffer_removal
 repair_hold $hold_margin $repair_buffer_percent
 lassign [edit_finish $reports/repair_drc.rpt] changed rerouted violations
 write_db $out/$repaired_db

@@ -49,7 +49,7 @@ timing 28 of 28, with a flat skew at SS of 82.7 ps against 99.1 ps, and
 with the quadrants counted at build C's figure the whole cache draws about
 143.6 mW against the target of 200 mW (an estimate from two runs). That
 top's ECO stopped on RSZ-0074 in its setup repair, which was skipped for
-that build only. No whole sign-off and no release run has judged release
+that build only; the flow now keeps such a net as routed and repairs again. No whole sign-off and no release run has judged release
 1.5. `tb/pending` lists each open item. The flow now runs each stage that
 edits a routed block again in a new session when the router stops on
 DRT-1231 (`flow/lib/route_retry.sh`), and reads the constraints again on
@@ -371,7 +371,8 @@ check compares later runs with.
   present flow, leaves one pin over the 320 ps slew limit in its sign-off
   (`_10375_/B`, 361.1 ps at SS). The top was built only on an earlier
   gated quadrant, and its ECO's setup repair stopped on RSZ-0074 (a net
-  without a global route tree) and was skipped for that build. The power
+  without a global route tree) and was skipped for that build; the retry
+  that now keeps such a net as routed ran in one ECO session only. The power
   of the whole cache, about 143.6 mW of its own, is summed from two runs
   (`tb/pending`; run record Quadrant with gated array clocks).
 - The quadrant's repair rounds after the first and its ECO report 0 nets
