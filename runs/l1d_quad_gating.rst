@@ -320,6 +320,9 @@ with the top's drivers on that input, read at +5.6 ps or better.
 ``make model-vs-flat`` on the same pair: 160 of 160 port paths within 5 ps
 of flat timing (differences -2.3 to +3.3 ps at SS, -1.4 to +1.9 ps at FF).
 
+``make scan-shift-top`` on that top with its quadrants: all 40 chains flush
+(1140 shift cycles).
+
 ``make top-model-hold`` on that top: all 921 outputs pass at SS, TT and FF,
 the model 28.8 to 8.4 ps earlier than the top's own timing at SS and 15.8
 to 4.2 ps earlier at FF. Its first call in this build folder reported
