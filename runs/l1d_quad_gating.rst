@@ -256,8 +256,11 @@ and its sign-off (same five groups)::
    PASS  ir           2 of 2 items passed        drop/VDD 0.365 %
 
 Hold at FF is +5.6 ps. The pin over the slew limit is the only load of
-``load_slew4907``, which the ECO's slew rounds had swapped from BUFx3 up to
-BUFx12; why its one-load net still sees 361 ps was not traced.
+``load_slew4907``, which the ECO's six slew rounds swapped one step each
+from BUFx3 up to BUFx12 while the pin stayed over the limit. The buffer
+stands at (68.8, 93.4) um and its load at (68.7, 32.4) um, 61 um away, so
+the routed wire and not the driver sets that slew; the ECO has no step for
+that case. How the wire was routed was not read.
 
 Top on the gated quadrant
 -------------------------
