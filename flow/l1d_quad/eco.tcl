@@ -223,6 +223,47 @@ for {set round 1} {$round <= 6} {incr round} {
         break
     }
 }
+# A pin still over its limit once no stronger driver helps sits at the end of
+# a wire whose own resistance and capacitance set the slew: in the gated
+# quadrant's build C a buffer 61 um from its one load gave that load 361 ps at
+# SS whether it was a BUFx3 or a BUFx12 (run record Quadrant with gated array
+# clocks). Such a wire is split by a buffer halfway between its driver and
+# the load over the limit, which then drives that load alone; the two halves
+# are routed again.
+set wires_split 0
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set report [utl::redirectStringEnd]
+set split_pins {}
+foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] && [get_property $pin direction] eq "input"} {
+            lappend split_pins $pin_name
+        }
+    }
+}
+foreach pin_name [lsort -unique $split_pins] {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        puts "eco split: $pin_name has no single driving cell pin, left as it is"
+        continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getLocation] x1 y1
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x2 y2
+    set x [ord::dbu_to_microns [expr {($x1 + $x2) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y1 + $y2) / 2}]]
+    set slew [get_property $pin slew_max]
+    incr wires_split
+    insert_buffer -buffer_cell $long_wire_buffer -net $net -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_split_$wires_split -net_name eco_split_net_$wires_split
+    puts [format "eco split: %s at %.1f ps, %.1f um from its driver, split at (%.1f, %.1f)" $pin_name $slew \
+        [ord::dbu_to_microns [expr {abs($x2 - $x1) + abs($y2 - $y1)}]] $x $y]
+}
+puts "eco split: $wires_split wires split"
+
 if {$registers_swapped} {
     repair_hold $eco_hold_margin $eco_buffer_percent
 }
