@@ -332,11 +332,49 @@ to 4.2 ps earlier at FF. Its first call in this build folder reported
 ``build/l1d/views/l1d_slow.lib`` missing, although the file had been
 written; a second call passed. The cause was not traced.
 
+Long wire split in the ECO
+--------------------------
+
+A release run of commit 7323d85, from a fresh clone with an empty build
+folder at eight threads, built the quadrant from synthesis to its ECO in
+51 minutes, to the same figures as build C at every stage up to global
+route. Before its ECO the routed quadrant had eleven pins over the slew
+limit, ``_08878_/B`` at 430.2 ps and ``_10375_/B`` at 412.7 ps the worst
+(``reports/5_eco/eco_electrical_before.txt``). The ECO's slew rounds again
+swapped ``load_slew4907`` one step a round from BUFx3 up to BUFx12 and left
+both pins over. That run was stopped in its ECO.
+
+The ECO now splits each wire that still has a load over the limit after the
+slew rounds: a BUFx6f halfway between the driver and that load, which then
+drives the load alone (commit 9c96d07). On a copy of that run's quadrant
+after its second repair round, the ECO at six threads split two wires::
+
+   eco split: _08878_/B at 422.0 ps, 85.6 um from its driver, split at (63.6, 70.5)
+   eco split: _10375_/B at 354.4 ps, 61.1 um from its driver, split at (68.8, 62.9)
+   eco split: 2 wires split
+
+Its final report: setup at SS +10.1 ps, hold at SS +6.0 ps and at FF
++6.3 ps, clock skew at SS 73.5 ps over flops and SRAMs (SRAMs at 201.2 to
+219.2 ps). Sign-off ``--only electrical,slack,clocks`` of that build::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   13 of 14 items passed
+         fail pending/slew/*: nothing fails under the pending row l1d_quad:electrical:slew/*: remove the row
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=1.111 setup_slack_ns=0.010359 hold_slack_ns=0.005572
+
+No pin is over the slew limit in either mode at SS, TT or FF. The worst
+slew at SS is ``_14402_/A`` at 315.7 ps, 4.3 ps under the limit. Skew is
+66.4 ps, port skew 36.1 ps, and clock pin slew at TT 37.5 ps. Power, drop
+and the rest of sign-off were not run on this build.
+
 Open
 ----
 
-- Build C rebuilt on commit 72f3a90's flow leaves one pin over the slew
-  limit in its sign-off (``_10375_/B``, 361.1 ps at SS).
+- Build C rebuilt on commit 72f3a90's flow left one pin over the slew
+  limit in its sign-off (``_10375_/B``, 361.1 ps at SS). The wire split
+  cleared it on the release run's quadrant in a trial at six threads, not
+  yet in a release run.
 - The top was built only on build B's quadrant, with its ECO's setup
   repair skipped after RSZ-0074; the retry that keeps the net as routed
   ran only in a session of the ECO stage, not through a whole top build.
