@@ -258,13 +258,15 @@ rail in both directions: 63 points for ``VDD`` and 64 for ``VSS``, listed by
 is budgeted at 3% per rail within the block, 1% inside the quadrants and 2%
 at the top, with each SRAM drawing 3 mW.
 
-Sign-off counts each SRAM at its kit view's own power on the workload,
-about 4.7 mW (typical-only view, an estimate), which is above the
-specification's 3 mW. The whole sign-off run of release 1.0 found
-372.2 mW at the typical corner on the workload, 363.7 mW of it in the four
-quadrants, which is about 530 mA in each rail at 0.7 V, or about 8 mA per
-feed point. Its drop was 1.39% on ``VDD`` and 1.34% on ``VSS`` at the top and
-0.44% and 0.42% in the quadrant, within both levels' shares. The drop from
+Sign-off counts each SRAM at its kit view's own power on the workload
+(typical-only view, an estimate) with 3 mW added to each, so that the drop
+is judged at the specification's 3 mW per SRAM at least, now that a gated
+data array draws less than that. The whole sign-off run of release 1.5
+found 359.7 mW at the typical corner on the workload, 351.2 mW of it in the
+four quadrants and 216 mW of it the power added, which is about 510 mA in
+each rail at 0.7 V, or about 8 mA per feed point. Its drop was 1.33% on
+``VDD`` and 1.19% on ``VSS`` at the top and 0.37% and 0.36% in the
+quadrant, within both levels' shares (run record Release run). The drop from
 the chip's bumps to the block's M9 is outside this budget.
 
 Corners and extraction
@@ -355,9 +357,9 @@ model, and the top's constraints give the copies ``u_quad0`` to ``u_quad3``
 an early cell derate of 1.05 times that ratio where the quadrant is read as
 a model (0.904 at SS and 0.910 at FF in place of 0.95). A chip that times
 the block with the quadrant's models applies the same derate; one that
-reads the quadrant as a netlist leaves it out. On release 1.4's top, built
+reads the quadrant as a netlist leaves it out. On release 1.5's top, built
 on these models, the top timed with them agreed with flat timing within
-2.8 ps on all 160 port paths compared (run record Release run).
+3.6 ps on all 160 port paths compared (run record Release run).
 
 The top's models also give each output one clock-to-output arc, from the
 late path, and OpenSTA keeps only the first of two arcs between the same
@@ -378,9 +380,9 @@ A timer that reads the model alone takes the late arc for hold as well.
 constraints, once on the routed top with the quadrant's models and once on
 the top's model and early library as one cell of a wrapper with the top's
 ports. At every output it takes the earliest arrival from each clock and
-edge, and the model's may be no later than the top's. On release 1.4's
-routed top (the build of commit 45b2066), with the models and early
-libraries written again from it, every output passes at each corner:
+edge, and the model's may be no later than the top's. In release
+1.5's run, on its routed top with the models and early libraries written
+from it, every output passes at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -392,21 +394,21 @@ libraries written again from it, every output passes at each corner:
      - Closest output
    * - SS
      - 921
-     - -27.3 to -8.4
-     - ``ld0_resp_data[100]``, fall
+     - -29.3 to -8.4
+     - ``ld0_resp_data[105]``, fall
    * - TT
      - 921
-     - -20.0 to -5.6
+     - -19.6 to -5.6
      - ``scan_out[32]``, fall
    * - FF
      - 921
-     - -16.1 to -4.2
+     - -15.9 to -4.2
      - ``scan_out[34]``, fall
 
 ``make top-model-hold-selftest`` reads the late model as its own early
 library, as a chip read the models before, and requires the comparison to
-fail. On the same build all 921 outputs then read late at each corner, by up
-to 301.2 ps at SS, 216.8 ps at TT and 169.8 ps at FF.
+fail. In the same run all 921 outputs then read late at each corner, by up
+to 316.6 ps at SS, 246.4 ps at TT and 207.3 ps at FF.
 
 Known limitations
 =================
@@ -425,11 +427,11 @@ The quadrant's clock-to-output arcs hold at the clock pin's slew of the
 context (53 ps at SS); a top whose clock tree presents another slew needs
 the models written again after ``make quad-context``.
 
-Flat timing of release 1.4 (commit db00125) passes every check, with
-little margin on skew at SS: 99.1 ps against 100 ps in both modes. Each
-quadrant spreads over about 93 ps of it and the top's lower row of
-quadrants is clocked about 6 ps after the upper row. Setup at SS is
-+20.3 ps, hold at FF +5.8 ps and insertion at SS 585.0 ps.
+Flat timing of release 1.5 (commit 059f1ae) passes every check, with
+6.6 ps of margin on skew at SS: 93.4 ps against 100 ps in both modes. Each
+quadrant spreads over about 80 ps of it, and the latest sink is a register
+of the top's own. Setup at SS is +6.9 ps, hold at FF +6.1 ps and insertion
+at SS 582.9 ps.
 
 OpenSTA passes no clock edge through the kit's ICG while its test enable is
 held at 1. The checks here time ``shift`` on a copy of the sequential

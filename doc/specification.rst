@@ -449,8 +449,8 @@ as much. The two channel drivers therefore take the buffer master (BUFx12
 down to BUFx4f) that brings the earliest data array closest to the tag
 arrays at the slow corner, where the tag arrays start the worst paths and
 the data arrays' own paths keep over 130 ps of setup slack. The clock stage
-chose BUFx8, and after route the data arrays arrive from 201.0 ps and all
-SRAMs at 208.2 ps on average at SS (release 1.4: 202.1 and 206.4 ps).
+chose BUFx8, and in release 1.5 after route the SRAMs arrive from 201.2 ps
+and at 208.9 ps on average at SS (release 1.4: 202.1 and 206.4 ps).
 A delay buffer in front of the near gates alone was tried at the clock
 stage and rejected by it, since any buffer of the kit put them 20 ps behind
 the ends. The quadrant's own skew over every flop and SRAM clock pin is budgeted at
@@ -461,7 +461,8 @@ SRAMs are clocked about 50 ps ahead of the mean register for the paths that
 start at them, and the registers behind the wide clock gates, with the late
 captures of the tight inputs, arrive up to 45 ps after it. That leaves
 7 ps of the 100 ps across both levels for the offset between the quadrant
-rows and the top's taps (5.5 ps in release 1.4).
+rows and the top's taps (5.5 ps in release 1.4). In release 1.5 flat timing measures
+79.6 to 79.7 ps in each copy at SS, and 93.4 ps across both levels.
 
 .. list-table::
    :header-rows: 1
@@ -807,12 +808,10 @@ the enables say. In release 1.4, with every array clock free-running, the
 72 SRAMs drew 339 mW of the cache's 372.4 mW at the typical corner on the
 workload run, a quadrant about 91 mW. With the data arrays' clocks gated, a
 quadrant draws 33.8 mW of its own on the same run (macros 27.8 mW, clock
-tree 1.2 mW, the rest 4.8 mW; sign-off of the gated quadrant's build C
-rebuilt, run record Quadrant with gated array clocks). A top built on an
-earlier gated quadrant draws 8.5 mW of its own logic (clock tree 1.9 mW),
-so the whole cache comes to about 143.6 mW against the target of 200 mW.
-That figure is summed from the two levels' runs and is an estimate, and
-all of them rest on the typical-only SRAM views.
+tree 1.2 mW, the rest 4.8 mW), and the whole cache 143.7 mW against the
+target of 200 mW, of which the top's own logic is 8.6 mW (clock tree
+2.0 mW), in release 1.5's sign-off of both levels (run record Release run).
+These figures rest on the typical-only SRAM views and are estimates.
 
 For the static drop, sign-off adds 3 mW to each SRAM's own power, since a
 gated array draws less than the requirement's 3 mW per SRAM on the

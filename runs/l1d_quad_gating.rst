@@ -368,18 +368,23 @@ slew at SS is ``_14402_/A`` at 315.7 ps, 4.3 ps under the limit. Skew is
 66.4 ps, port skew 36.1 ps, and clock pin slew at TT 37.5 ps. Power, drop
 and the rest of sign-off were not run on this build.
 
+Outcome
+-------
+
+The release run of release 1.5 (run record Release run, section Release
+1.5) built both levels from synthesis on commit 9c96d07's flow at eight
+threads. Its quadrant's ECO split the same two wires as the trial above,
+to the same final report, and both levels then passed their whole
+sign-off. The quadrant's final report matched the trial's figure for
+figure, so the ECO at six and at eight threads gave the same result on
+that database. No top was built with the RSZ-0074 retry through a whole
+build: the release run's top did not meet RSZ-0074.
+
 Open
 ----
 
-- Build C rebuilt on commit 72f3a90's flow left one pin over the slew
-  limit in its sign-off (``_10375_/B``, 361.1 ps at SS). The wire split
-  cleared it on the release run's quadrant in a trial at six threads, not
-  yet in a release run.
-- The top was built only on build B's quadrant, with its ECO's setup
-  repair skipped after RSZ-0074; the retry that keeps the net as routed
-  ran only in a session of the ECO stage, not through a whole top build.
-- No whole sign-off run and no release run has judged either level.
-- Build C's ECO ran at six threads; a release build runs at eight.
 - B's second repair round reported 56 cells changed and 0 nets routed
   again, although its router then started from 314 violations and ended
-  with 0. The count was not traced.
+  with 0. The release run's quadrant reported the same for its second
+  repair round and its ECO (40 and 117 cells, 0 nets). The count was not
+  traced.

@@ -188,6 +188,160 @@ tables in Diamantina-L1D Budgets and the flat timing excerpts now come from
 this release. Both sign-off runs failed in part on pending rows that nothing
 fails under any more, and were not repeated with the updated list.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 059f1ae. It gates the data arrays' clocks (Design
+Specification, Clocking and Power; run record Quadrant with gated array
+clocks). Its design and flow files are those of commit 9c96d07. It was
+built and judged by one ``SIGNOFF_RECORD=1 make THREADS=8 signoff`` in a
+fresh clone of 9c96d07 with an empty ``HOME``, its ``build/`` linked to an
+empty folder under ``/var/cache`` and the locked limits beside the clone,
+from 00:16 to 03:37 UTC on 2026-12-24 (201 minutes). Make built both levels
+from synthesis. At 02:57, while the top's ECO ran and before the sign-off
+step began, the clone was moved to commit 059f1ae, which changes only a run
+record and the pending list (the rows of the quadrant's slew pin, of its
+recorded figures and of the top); no file that make reads changed. No
+other make ran in the build folder during the run. All slacks rest on the
+typical-only SRAM views and are estimates.
+
+An earlier release run of commit 7323d85, in the same way, was stopped in
+the quadrant's ECO at 00:10, since the quadrant before its ECO had the pin
+over the slew limit that the ECO of that commit could not clear (run record
+Quadrant with gated array clocks, section Long wire split in the ECO).
+
+Stages, from the times at which each stage's log was last written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis to placement
+     - clock tree and global route
+     - detailed route
+     - repair rounds and ECO
+     - final, GDS and views
+   * - ``l1d_quad``
+     - 2 min
+     - 7 min
+     - 19 min
+     - 33 min
+     - 15 min
+   * - ``l1d``
+     - 3 min
+     - 5 min
+     - 21 min
+     - 52 min
+     - 9 min
+
+The project's checks and the two sign-off runs then took 33 minutes. Both
+global routes had no overflow and every detailed route ended with no
+violation. The quadrant's ECO patched 108 inputs under its hold margin,
+split two long wires (``_08878_/B`` at 422.0 ps and ``_10375_/B`` at
+354.4 ps before it) and swapped one register in its slew rounds (``cells
+added or resized 117``). The top's first repair round stopped on DRT-1231
+at ``u_response.g_port[0].data[218]_reg`` and passed when
+``flow/lib/route_retry.sh`` ran it again in a new session. The top's ECO
+added or resized 176 cells.
+
+The step verdicts:
+
+::
+
+   PASS flat_timing (293 s)
+   PASS flat_excerpts (1 s)
+   PASS handoff_sdc (61 s)
+   PASS handoff_check (119 s)
+   PASS handoff_check_selftest (68 s)
+   PASS model_vs_flat (153 s)
+   PASS top_model_hold (88 s)
+   PASS top_model_hold_selftest (100 s)
+   PASS scan_shift_quad (124 s)
+   PASS sram_gates (4 s)
+   PASS scan_shift_top (814 s)
+   PASS four_state (1 s)
+   PASS signoff_quad (298 s)
+   PASS signoff_top (1033 s)
+   PASS budgets (137 s)
+   PASS targets (20 s)
+   16 passed, 0 failed
+   SIGNOFF PASS l1d_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l1d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS: 28 checks in 4 sessions
+   MODEL VS FLAT PASS: 160 of 160 paths within 5 ps
+   TOP MODEL HOLD PASS: 2763 of 2763 outputs no later than the top's timing
+   SRAM GATES PASS: every data array clock pin has its own gate, and the gates clock nothing else
+   SCAN-SHIFT PASS: 8 chains, 566 shift cycles
+   SCAN-SHIFT PASS: 40 chains, 1140 shift cycles
+   FOUR-STATE PASS: 32 control outputs known for 528 clk and 294 hclk cycles after reset
+   PASS ir VDD: 0.37% in l1d_quad + 1.33% in l1d = 1.70% (limit 3%)
+   PASS ir VSS: 0.36% in l1d_quad + 1.19% in l1d = 1.54% (limit 3%)
+
+The self-tests in the list each failed on their bad input, as they must:
+``SRAM GATES FAIL: 1 faults in build/checks/sram_gates/flop_behind_gate.v``
+and ``TOP MODEL HOLD FAIL: 0 of 2763 outputs no later than the top's
+timing`` on the late model read as its own early library.
+
+The figures of the two sign-off runs:
+
+::
+
+   l1d_quad: synth_cells=14313 die_area_um2=14071 cell_area_um2=2138.9 power_mw=87.793 period_ns=1.111 setup_slack_ns=0.010359 hold_slack_ns=0.005572 timed_endpoints=14038
+   l1d: synth_cells=15733 die_area_um2=82101 cell_area_um2=3182.7 power_mw=359.72 period_ns=1.111 setup_slack_ns=0.01242 hold_slack_ns=0.006064 timed_endpoints=21498
+
+Power at the typical corner on the workload run, from the two runs'
+reports (``macro_power_mw`` and ``clock_power_mw``):
+
+::
+
+   l1d_quad  power 87.793 mW   macro 81.762 mW (54 mW of it added for the drop)   clock 1.221 mW   rest 4.810 mW
+   l1d       power 359.721 mW  macro 351.170 mW (four quadrants, 216 mW added)   clock 1.953 mW   rest 6.597 mW
+
+Without the 216 mW that sign-off adds for the drop, the cache draws
+143.7 mW (target 200 mW; release 1.4 372.4 mW, counted without any power
+added). The quadrant's clock pin slew at TT is 37.5 ps, its skew 66.4 ps,
+its port registers' skew 36.1 ps and its worst slew at SS 315.7 ps. The
+top's clock pin slew at TT is 50.3 ps, its port registers' skew 22.0 ps
+and its worst slew at SS 317.9 ps.
+
+Flat timing passes all 28 checks:
+
+::
+
+   PASS func_SS setup: WNS 6.9 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 6.8 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS insertion: min 489.5, mean 537.1, max 582.9 ps at u_response.track_replay[1]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_SS skew: 93.4 ps, 489.5 to 582.9 ps (limit 100 ps)
+   PASS func_FF hold: WNS 6.1 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_FF insertion: min 316.3, mean 347.2, max 382.2 ps at u_response.track_replay[1]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_FF skew: 65.9 ps, 316.3 to 382.2 ps (limit 100 ps)
+
+The skew at SS leaves 6.6 ps of the 100 ps. The SRAM clock pins arrive at
+489.5 to 514.8 ps at SS, 502.7 ps on average (release 1.4: 488.2 to 504.1
+ps, 495.8 ps). The latest sink is now a register of the top's own
+(``u_response.track_replay[1]_reg``), and each quadrant's sinks span 489.5
+to 569.9 ps. The model comparison passes with differences of -2.7 to
++3.6 ps. Read from the top's models with their early libraries, hold at
+the top's 921 outputs is 8.4 to 29.3 ps earlier than the top's own timing
+at SS and 4.2 to 15.9 ps earlier at FF.
+
+After the run, ``signoff run --release`` of each level ran in the same
+clone on the same build (03:40 to 04:00 UTC, both at once, each with an
+``--out`` of its own), with the figures that the run had just recorded, so
+the record check compared them:
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The pending list of 059f1ae still held rows of the project's own (flat
+timing, the model comparison, scan shift and hold of the top's models, the
+power target and the release) that neither run reads; the commit after the
+release takes them out, since the run passed each of them.
+
 Release 1.4
 -----------
 

@@ -402,3 +402,43 @@ slow and fast corners.
      - not run
      - not applicable
      - Quadrant with gated array clocks: first builds
+   * - long wire split in the ECO (9c96d07), on a copy of the release run of 7323d85 after its second repair round; sign-off of slack, electrical and clocks without the locked limits
+     - ``l1d_quad``
+     - sign-off
+     - +10.4
+     - 0
+     - +5.6
+     - 0
+     - not run
+     - not applicable
+     - Quadrant with gated array clocks: first builds
+   * - release 1.5, quadrant from synthesis (9c96d07, judged at 059f1ae)
+     - ``l1d_quad``
+     - GDS, views, whole sign-off
+     - +10.4
+     - 0
+     - +5.6
+     - 0
+     - 0 router markers, 0 DRC
+     - 2,139
+     - Release run
+   * - release 1.5, top from synthesis (9c96d07, judged at 059f1ae)
+     - ``l1d``
+     - GDS, views, whole sign-off
+     - +12.4
+     - 0
+     - +6.1
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,183
+     - Release run
+   * - release 1.5, both routed levels with their SPEF; flat skew at SS 93.4 ps
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +6.9
+     - 0
+     - +6.1
+     - not applicable
+     - not applicable
+     - not applicable
+     - Release run

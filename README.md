@@ -13,86 +13,146 @@ gather buffer, the link registers and the AHB-Lite register block.
 
 ![routed top level, quadrants outlined in black, data arrays in blue and tag arrays in red](doc/images/l1d_macros.png)
 
-The picture shows the routed top of release 1.4 with its signal wiring in
+The picture shows the routed top of release 1.5 with its signal wiring in
 grey. The SRAMs are black boxes without layout, so `scripts/macro_image.py`
 (`make top-macro-image`) draws each quadrant and its arrays as outlines
 through each copy's own placement.
 
-Release 1.4 (commit db00125) is **SIGNOFF PASS** at both levels, the
+Release 1.5 (commit 059f1ae) is **SIGNOFF PASS** at both levels, the
 quadrant `l1d_quad` (28 checks) and the top `l1d` (29 checks), and every
 project check passes: flat timing across both levels at SS and FF in both
 modes (28 of 28), the quadrant's timing model against flat timing (160 of
-160 port paths within 5 ps), the scan shift flush of both levels, the
-four-state simulation, the hand-off checks, the budget tables and the
-target scripts. It was judged by one `SIGNOFF_RECORD=1 make THREADS=8
-signoff` from a fresh clone with `build/` linked to a folder under
-`/var/cache`, in which make rebuilt the quadrant from its ECO stage and the
-top from synthesis (run record Release run, section Release 1.4), and
+160 port paths within 5 ps), hold read from the top's own models at each
+of its 921 outputs at SS, TT and FF, the scan shift flush of both levels,
+the SRAM gate check, the four-state simulation, the hand-off checks, the
+budget tables and the target scripts. It was judged by one
+`SIGNOFF_RECORD=1 make THREADS=8 signoff` from a fresh clone of commit
+9c96d07 with `build/` linked to an empty folder under `/var/cache`, which
+built both levels from synthesis; the clone was moved to 059f1ae, which
+changes only a run record and the pending list, before the run's sign-off
+step (run record Release run, section Release 1.5), and
 `signoff run --release` then passed at both levels. The design is signed
-off. Flat skew at SS passes by 0.9 ps (99.1 ps) and the quadrant's port
-register skew by 0.9 ps (54.6 of 55.5 ps). All slacks rest on the
-typical-only SRAM views, so they are estimates.
+off. All slacks rest on the typical-only SRAM views, so they are estimates.
 
-The head of `main` carries release 1.5's work, which is not signed off.
-Each data array's `rclk` and `wclk` now has a clock gate of its own (32 in
-each quadrant), since the kit's views charge every array clock edge and
-the free-running array clocks were about 338 mW of release 1.4's 372.4 mW.
-The gated quadrant's channel drivers are sized so that its data arrays
-arrive with its tag arrays, and its ECO stage buffers long wires and trims
-its late captures only while setup and hold hold. Built so (run record
-Quadrant with gated array clocks: builds C and C rebuilt), its sign-off
-passes setup at SS (+10.4 ps), hold at FF (+5.6 ps), clocks (skew 66.3 ps,
-84.9 ps in release 1.4), power (87.8 mW with the 54 mW added for the drop,
-33.8 mW of its own against 91.0 mW) and drop, and leaves one pin over the
-slew limit. A top built on an earlier gated quadrant (build B) passes flat
-timing 28 of 28, with a flat skew at SS of 82.7 ps against 99.1 ps, and
-with the quadrants counted at build C's figure the whole cache draws about
-143.6 mW against the target of 200 mW (an estimate from two runs). That
-top's ECO stopped on RSZ-0074 in its setup repair, which was skipped for
-that build only; the flow now keeps such a net as routed and repairs again. No whole sign-off and no release run has judged release
-1.5. `tb/pending` lists each open item. The flow now runs each stage that
-edits a routed block again in a new session when the router stops on
-DRT-1231 (`flow/lib/route_retry.sh`), and reads the constraints again on
-the routed wires, where the mean clock reference from which the port
-budgets count had read an input path 9.6 ps optimistic.
+Release 1.5 gates each data array's `rclk` and `wclk` with a clock gate of
+its own (32 in each quadrant), since the kit's views charge every array
+clock edge and the free-running array clocks were about 338 mW of release
+1.4's 372.4 mW. The top's power at the typical corner on the workload run
+is 359.7 mW as sign-off counts it, with 3 mW added to each of the 72 SRAMs
+for the static drop, so the cache draws 143.7 mW of its own against the
+target of 200 mW and release 1.4's 372.4 mW. Flat skew at SS is 93.4 ps,
+which leaves 6.6 ps of the 100 ps (0.9 ps in release 1.4).
 
-Release 1.3 (commit ee7e37c) missed flat skew at SS by 0.2 ps (100.2 ps);
-release 1.4 trims the quadrant's late captures after route (run record
-Quadrant closure: late captures trimmed after route).
+Release 1.4 (commit db00125) is the release before; it stays buildable
+from its commit.
 
 ## Targets and results
 
-The figures below come from release 1.4 (commit db00125), the run of
+The figures below come from release 1.5 (commit 059f1ae), the run of
 `make signoff` described above. All slacks rest on the typical-only SRAM
 views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns | quadrant +3.9 ps; top +23.8 ps with the quadrant models; flat across both levels +20.3 ps | sign-off of each level, flat timing |
-| hold at FF | closed | quadrant +6.1 ps, top +6.1 ps, flat +5.8 ps | sign-off of each level, flat timing |
+| core clock, setup at SS | 1.111 ns | quadrant +10.4 ps; top +12.4 ps with the quadrant models; flat across both levels +6.9 ps | sign-off of each level, flat timing |
+| hold | closed at every corner | quadrant +5.6 ps (at SS; +6.3 ps at FF), top +6.1 ps (at FF), flat +6.8 ps at SS and +6.1 ps at FF | sign-off of each level, flat timing |
 | fabric clock | 500 MHz | met in the top's sign-off | top sign-off |
-| clock insertion delay | at most 600 ps | 585.0 ps at SS, 395.4 ps at FF, corner pin to every flop and SRAM | flat timing |
-| clock skew across both levels | at most 100 ps | 99.1 ps at SS, 84.6 ps at FF, both modes | flat timing |
-| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 54.6 ps at SS (`u_channel_even/written[6]_reg`), top 25.1 ps | sign-off of each level |
-| clock pin slew at typical | at most 60 ps | quadrant 47.7 ps, top 53.4 ps | sign-off of each level |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst slew at SS 320.0 ps in the quadrant and 314.8 ps at the top (limit 320) | sign-off of each level |
+| clock insertion delay | at most 600 ps | 582.9 ps at SS, 382.2 ps at FF, corner pin to every flop and SRAM | flat timing |
+| clock skew across both levels | at most 100 ps | 93.4 ps at SS (6.6 ps left), 65.9 ps at FF, both modes | flat timing |
+| SRAM clock arrival at SS | as in release 1.4 | 489.5 to 514.8 ps, mean 502.7 ps (release 1.4: 488.2 to 504.1 ps, mean 495.8 ps) | flat timing |
+| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 36.1 ps at SS (`rd_valid_q[0]_reg`), top 22.0 ps | sign-off of each level |
+| clock pin slew at typical | at most 60 ps | quadrant 37.5 ps, top 50.3 ps | sign-off of each level |
+| clock gating checks | met at SS and FF | setup and hold at every array gate's enable are among the quadrant's endpoints, which all pass at SS, TT and FF in both modes | quadrant sign-off (slack) |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst slew at SS 315.7 ps in the quadrant and 317.9 ps at the top (limit 320) | sign-off of each level |
 | load latency | at most 7 cycles, identical in every quadrant | 6 cycles in quadrants 0 to 3 | workload run, bench of each level |
 | load bandwidth | 64 bytes per cycle | 64.0 | workload run |
 | store throughput | 1 per cycle at every gather depth | 1.000 at depths 1, 2, 3 and 4 | `scripts/gather_depths.py` |
 | gather buffer depth | 1 to 4, set by trial synthesis | 1 (top 15,739 cells at depth 1, 16,495 at 2, 17,380 at 3, 17,816 at 4) | trial synthesis, Design Specification |
-| cells | quadrant about 22,000, top about 14,000 | quadrant 14,259 synthesized, 16,197 in the final database; top 15,733 synthesized, 22,239 in the final database; 87,027 cells at both levels (four quadrants and the top) | sign-off of each level, `make slvt` |
+| cells | quadrant about 22,000, top about 14,000 | quadrant 14,313 synthesized, 16,116 in the final database; top 15,733 synthesized, 22,345 in the final database; 86,809 cells at both levels (four quadrants and the top) | sign-off of each level, `make slvt` |
 | die area | quadrant at most 14,100 um2, top at most 82,200 um2 | 14,071.4 and 82,101.5 um2 | sign-off goals of each level |
-| starting utilization | 54% | quadrant 54.9% with its SRAMs (28.1% of the rows outside them at placement); top 73.0% with the quadrants (12.3% of the spine's rows) | sign-off of each level, `make utilization` |
+| starting utilization | 54% | quadrant 55.0% with its SRAMs (28.3% of the rows outside them at placement); top 73.1% with the quadrants (12.4% of the spine's rows) | sign-off of each level, `make utilization` |
 | channels between quadrants | at most 12 um | 8.02 um between the stacked quadrants, spine 55.3 um | `make channels` |
 | layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set, checked by sign-off's routing check | sign-off of each level |
-| SLVT share | at most 32% of cells | quadrant 1.4%, top 0.1% | `make slvt` |
-| static IR drop | at most 3% per rail (1% quadrant, 2% top) | quadrant 0.43% on VDD, 0.44% on VSS; top 1.34% and 1.20%; sum 1.78% and 1.64% | sign-off of each level, `make ir-sum` |
-| DRC, LVS | no class of error beyond a stock block's | clean at both levels (the decks ran on 36 of the quadrant's 165 windows and 172 of the top's 858); LVS by trace passes at both levels | sign-off of each level |
+| SLVT share | at most 32% of cells | quadrant 1.3%, top 0.1% | `make slvt` |
+| static IR drop | at most 3% per rail (1% quadrant, 2% top), at 3 mW for each SRAM | quadrant 0.37% on VDD, 0.36% on VSS; top 1.33% and 1.19%; sum 1.70% and 1.54% | sign-off of each level, `make ir-sum` |
+| DRC, LVS | no class of error beyond a stock block's | clean at both levels; LVS by trace passes at both levels | sign-off of each level |
 | coverage | 90% of lines and branches | top bench 99.0% of lines, 97.6% of branches; quadrant 100% and 100% | sign-off of each level |
-| mutants | 85% of 30, 70% of 20 in control logic | top 96.7% and 100%; quadrant 100% and 95% in its sign-off run | sign-off of each level |
+| mutants | 85% of 30, 70% of 20 in control logic | top 96.7% and 100%; quadrant 96.7% and 95% in its sign-off run | sign-off of each level |
 | scan | every chain shifts | quadrant 8 chains, flattened top with its quadrants 40 chains, all flushed | `make scan-shift`, `make scan-shift-top` |
-| power | reported | quadrant 91.0 mW, top 372.4 mW with the quadrants, typical corner, workload run | sign-off of each level |
-| quadrant timing model against flat timing | within 5 ps on the worst 20 port paths of each direction and check at SS and FF | 160 of 160, differences -2.2 to +2.8 ps | `make model-vs-flat` |
+| power | top at most 200 mW without the 3 mW for each SRAM that sign-off adds (at most 416 mW as counted) | top 359.7 mW as counted, 143.7 mW without the 216 mW added; quadrant 87.8 mW, 33.8 mW without its 54 mW; typical corner, workload run | sign-off of each level |
+| quadrant timing model against flat timing | within 5 ps on the worst 20 port paths of each direction and check at SS and FF | 160 of 160, differences -2.7 to +3.6 ps | `make model-vs-flat` |
+| top's models, hold at its outputs | never more optimistic than the top's own timing | 2,763 of 2,763 output checks (921 outputs at SS, TT and FF) | `make top-model-hold` |
+
+## Release 1.5
+
+Release 1.5 is commit 059f1ae. Its design and flow files are those of
+commit 9c96d07, from which the run below was cloned; commit 059f1ae, to
+which the clone was moved before its sign-off step, changes only a run
+record and the pending list. Changes from release 1.4, each with its run
+record or section:
+
+- A clock gate (ICGx5, `scan_en` as test enable) on each data array's
+  `rclk`, enabled by that array's read enable, and on its `wclk`, enabled by
+  the registered decode of a write to its bank (Design Specification,
+  Clocking and Power; design review record, findings G1 to G5). The tag
+  arrays and the channel flops that record writes stay on the free-running
+  tree. `make sram-gates` shows on the routed quadrant that each array
+  clock pin has a gate of its own and that no flop is clocked through one,
+  and fails on a netlist with a channel flop behind a gate.
+- The gates take the place of the SRAM tree's leaf buffers, and the two
+  channel drivers take the master that brings the earliest data array
+  closest to the tag arrays (run record Quadrant with gated array clocks).
+- The quadrant's ECO buffers long wires on paths under its margin, steps
+  delay cells down, swaps late leaves and trims late captures only while
+  the block's worst setup and hold hold, and splits a wire that no stronger
+  driver brings under the slew limit (run record Quadrant with gated array
+  clocks, sections Second builds and Long wire split in the ECO).
+- The sessions after route read the constraints again on the routed
+  wires; a stage that edits a routed block runs again in a new session when
+  the router stops on DRT-1231; setup repair after route keeps a net as
+  routed where the resizer stops on RSZ-0074, and repairs again.
+- The top's hand-off views add an early library for each corner, with
+  each output's early clock-to-output arc, so that hold read from the
+  models at each output is never more optimistic than the top's own timing
+  (`make top-model-hold`, Integration Notes).
+
+One `SIGNOFF_RECORD=1 make THREADS=8 signoff` in a fresh clone of 9c96d07,
+with `build/` linked to an empty folder under `/var/cache`, an empty
+`HOME` and the locked limits beside the clone, built both levels from
+synthesis and judged them, from 00:16 to 03:37 UTC on 2026-12-24 (201
+minutes). Before its sign-off step began, the clone was moved to commit
+059f1ae, whose pending list no longer holds the rows of the quadrant's
+slew pin, its recorded figures and the top; no file that make reads
+changed. All 16 steps passed. Its figures are in `runs/signoff.csv`.
+
+| check | release 1.4 (db00125) | release 1.5 (059f1ae) |
+|---|---|---|
+| top power at TT, workload run, as sign-off counts it | 372.4 mW, no SRAM power added | 359.7 mW, with 216 mW added for the drop |
+| the same without the added 216 mW (target 200 mW) | 372.4 mW | 143.7 mW |
+| top: macro power (the four quadrants) | 363.9 mW | 351.2 mW (135.2 mW without the added power) |
+| top: its own clock power | 1.96 mW | 1.95 mW |
+| top: the rest | 6.5 mW | 6.6 mW |
+| quadrant power | 91.0 mW | 87.8 mW (33.8 mW without its 54 mW added) |
+| quadrant: macro, clock, the rest | 84.7, 1.46 and 4.8 mW | 81.8 (27.8 without the added power), 1.22 and 4.8 mW |
+| setup at SS: quadrant, top, flat | +3.9, +23.8, +20.3 ps | +10.4, +12.4, +6.9 ps |
+| hold: quadrant, top, flat at FF | +6.1, +6.1, +5.8 ps | +5.6 (at SS; +6.3 at FF), +6.1, +6.1 ps |
+| insertion, flat, at SS and FF | 585.0 and 395.4 ps | 582.9 and 382.2 ps |
+| skew across both levels at SS and FF, margin at SS | 99.1 and 84.6 ps, 0.9 ps left | 93.4 and 65.9 ps, 6.6 ps left |
+| quadrant's own spread at SS (final report) | 84.9 ps | 73.5 ps |
+| static drop, quadrant VDD and VSS | 0.43% and 0.44% | 0.37% and 0.36% |
+| static drop, top VDD and VSS | 1.34% and 1.20% | 1.33% and 1.19% |
+| static drop, sum of both levels, VDD and VSS (at most 3%) | 1.78% and 1.64% | 1.70% and 1.54% |
+| cells: quadrant, top (final database), both levels | 16,197, 22,239, 87,027 | 16,116, 22,345, 86,809 |
+| cell area: quadrant, top | 2,137.4 and 3,162.5 um2 | 2,138.9 and 3,182.7 um2 |
+| die area: quadrant, top | 14,071.4 and 82,101.5 um2 | 14,071.4 and 82,101.5 um2 |
+
+The drop of release 1.5 is judged with 3 mW added to each SRAM's own power
+and that of release 1.4 without it. After the run, `signoff run --release`
+of each level, in the same clone and on the same build, with the figures
+that the run had just recorded, ended:
+
+    SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ## Release 1.4
 
@@ -335,9 +395,10 @@ top's synthesis with its early sign-off run. It ends with a line
 `make signoff` builds both levels from synthesis to GDS with their hand-off
 views, then runs the whole sign-off of the quadrant and of the top, flat
 timing with its excerpts, the hand-off SDC check, the timing model against
-flat timing, the budget tables, the scan shift flush of both routed levels,
-the four-state simulation and the target scripts. Release 1.0 took 3 hours 21 minutes
-on 8 threads. With `SIGNOFF_RECORD=1` in the environment, both sign-off runs
+flat timing, hold from the top's models, the SRAM gate check, the budget
+tables, the scan shift flush of both routed levels, the four-state
+simulation and the target scripts. Release 1.5 took 3 hours 21 minutes on 8
+threads, from an empty build folder. With `SIGNOFF_RECORD=1` in the environment, both sign-off runs
 also write their figures to `runs/signoff.csv`, which the command's record
 check compares later runs with.
 
@@ -359,35 +420,25 @@ check compares later runs with.
 
 ## Open items
 
-- Flat skew at SS passes by 0.9 ps (99.1 ps in release 1.4). Each
-  quadrant spreads over about 93 ps, and the top's lower row of quadrants
-  is clocked 5.5 ps after the upper row. The top's ECO chooses its row
-  balance on the wires routed before its swaps, and in this build the
-  routing after the swap moved the rows the other way (run record Quadrant
-  closure: late captures trimmed after route), so the row balance is a
-  weakness of the top's ECO.
-- Release 1.5 on `main` is not signed off: no whole sign-off run and no
-  release run has judged it. Build C of the gated quadrant, rebuilt on the
-  present flow, leaves one pin over the 320 ps slew limit in its sign-off
-  (`_10375_/B`, 361.1 ps at SS). The top was built only on an earlier
-  gated quadrant, and its ECO's setup repair stopped on RSZ-0074 (a net
-  without a global route tree) and was skipped for that build; the retry
-  that now keeps such a net as routed ran in one ECO session only. The power
-  of the whole cache, about 143.6 mW of its own, is summed from two runs
-  (`tb/pending`; run record Quadrant with gated array clocks).
 - The quadrant's repair rounds after the first and its ECO report 0 nets
   routed again on builds whose router then starts from hundreds of
   violations; the count was not traced.
-- The top's early libraries were checked on release 1.4's routed top and
-  on the top built on gated quadrant B (921 outputs at SS, TT and FF; on
-  the latter the model's early arrival 8.4 to 28.8 ps before the top's own
-  at SS).
 - Two mutants that hold a write gate open survive the testbench, since
   they change no array access; `make sram-clock` fails on both edits.
-- The quadrant's port register skew passes by 0.9 ps in release 1.4 (54.6 of 55.5 ps); the gated quadrant's sign-off (build C rebuilt) gave 36.0 ps.
 - The quadrant mutant 94 changes only reads that no output uses; mutants 28,
   95, 108 and 109 are caught only by the quadrant's port bench, which
   sign-off does not count at a release.
+- The SRAM clock pins arrive 6.9 ps later at SS on average in flat timing
+  than in release 1.4 (502.7 against 495.8 ps), against the target of the
+  same arrival; setup and hold pass in flat timing at both corners with
+  them, and the cause was not traced beyond the quadrant's own 2.5 ps
+  (`tb/pending`).
+- The worst slew at SS is within 5 ps of the 320 ps limit at both levels
+  (315.7 ps in the quadrant, 317.9 ps at the top).
+- A first `make top-model-hold` call in a development build folder
+  reported a Liberty file missing that existed; a second call passed. The
+  cause was not traced; in the release run the check passed at its first
+  call.
 - The four-state simulation is X-optimistic in RTL and starts checking at the
   release of reset.
 - Every slack rests on the SRAMs' typical-only timing views (with a derate of their own on the SRAM cells in the SDC, at SS
