@@ -383,6 +383,19 @@ build: the release run's top did not meet RSZ-0074.
 Open
 ----
 
+- The plan asks for the SRAM clock arrival at SS of release 1.4. Flat
+  timing of release 1.5 puts the SRAM clock pins at 502.7 ps on average
+  (release 1.4: 495.8 ps), the earliest at 489.5 ps (488.2 ps). In the
+  release's routed quadrant at SS, read with its SPEF in a session of its
+  own, the tag arrays arrive at 201.2 and 201.8 ps and the data arrays'
+  read clocks from 202.5 ps (``u_channel_even/u_way1_bank2``) to 219.2 ps
+  (``u_channel_odd/u_way1_bank0``): in each channel the middle banks,
+  nearest the channel's driver, come first, and the odd channel trails the
+  even one by 3 to 5 ps. The register mean is 238.6 ps. The mean of all
+  SRAMs is 208.9 ps against release 1.4's 206.4 ps in the quadrant's own
+  report, so by difference most of the shift comes before the quadrant's clock pin. No
+  attempt to close it has run.
+
 - B's second repair round reported 56 cells changed and 0 nets routed
   again, although its router then started from 314 violations and ended
   with 0. The release run's quadrant reported the same for its second

@@ -43,8 +43,8 @@ for the static drop, so the cache draws 143.7 mW of its own against the
 target of 200 mW and release 1.4's 372.4 mW. Flat skew at SS is 93.4 ps,
 which leaves 6.6 ps of the 100 ps (0.9 ps in release 1.4).
 
-Release 1.4 (commit db00125) is the release before; it stays buildable
-from its commit.
+Release 1.4 (commit db00125) is the release before; it was not built
+again in this release.
 
 ## Targets and results
 
@@ -429,10 +429,11 @@ check compares later runs with.
   95, 108 and 109 are caught only by the quadrant's port bench, which
   sign-off does not count at a release.
 - The SRAM clock pins arrive 6.9 ps later at SS on average in flat timing
-  than in release 1.4 (502.7 against 495.8 ps), against the target of the
-  same arrival; setup and hold pass in flat timing at both corners with
-  them, and the cause was not traced beyond the quadrant's own 2.5 ps
-  (`tb/pending`).
+  than in release 1.4 (502.7 against 495.8 ps), against the plan's target
+  of the same arrival. Inside the quadrant each channel's gates hang from
+  one driver, and their read clocks span 202.5 to 219.2 ps at SS, the
+  middle banks first. Setup and hold pass in flat timing at both corners
+  with them. No attempt to close it has run (`tb/pending`).
 - The worst slew at SS is within 5 ps of the 320 ps limit at both levels
   (315.7 ps in the quadrant, 317.9 ps at the top).
 - A first `make top-model-hold` call in a development build folder
