@@ -393,8 +393,14 @@ Open
   nearest the channel's driver, come first, and the odd channel trails the
   even one by 3 to 5 ps. The register mean is 238.6 ps. The mean of all
   SRAMs is 208.9 ps against release 1.4's 206.4 ps in the quadrant's own
-  report, so by difference most of the shift comes before the quadrant's clock pin. No
-  attempt to close it has run.
+  report, so by difference most of the shift comes before the quadrant's clock pin.
+  In flat timing the earliest sink is an SRAM (489.5 ps) and the latest a
+  register of the top (582.9 ps), so moving every SRAM 6.9 ps earlier
+  would take the skew at SS from 93.4 to about 100.3 ps. Bringing only the
+  data arrays to the earliest data array's arrival (202.5 ps) would lower
+  the quadrant's SRAM mean by about 6.5 ps and leave the earliest sink
+  where it is; that is the figure worked out here, not a run. No attempt
+  to close it has run.
 
 - B's second repair round reported 56 cells changed and 0 nets routed
   again, although its router then started from 314 violations and ended
