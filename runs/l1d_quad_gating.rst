@@ -400,7 +400,19 @@ Open
   data arrays to the earliest data array's arrival (202.5 ps) would lower
   the quadrant's SRAM mean by about 6.5 ps and leave the earliest sink
   where it is; that is the figure worked out here, not a run. No attempt
-  to close it has run.
+  to close it has run through route.
+- A trial at the clock stage hung each channel's gates in two groups along
+  the channel, each from a driver of its own at the group's centre fed
+  from the root (``sram_gate_groups`` set to 2 in the block's clock
+  settings; unset, the stage builds the tree as before). On a copy of
+  release 1.5's placed quadrant, the clock stage's estimate at SS put the
+  SRAM clock pins at 207.7 to 212.9 ps, against 194.6 to 209.5 ps for
+  release 1.5's own clock stage, so the spread fell from 14.9 to 5.2 ps,
+  but the mean rose from 203.2 to 210.3 ps: the tag chain put the tag
+  arrays 5.4 ps after the data arrays' mean with four delay buffers, and
+  the group drivers then took BUFx8, which brought the earliest data array
+  (208.6 ps) closest to them. With BUFx12 the data arrays started at
+  203.9 ps. The trial was not routed.
 
 - B's second repair round reported 56 cells changed and 0 nets routed
   again, although its router then started from 314 violations and ended

@@ -262,6 +262,26 @@ dict for {branch leaves} $branches {
     set y [tcl::mathop::+ {*}[lmap leaf $leaves {lindex $leaf 2}]]
     set branch_net [clock_buffer sram_clock_$branch [expr {$x / [llength $leaves]}] \
         [expr {$y / [llength $leaves]}] $root_net]
+    # With sram_gate_groups above 1, a channel's gates hang in that many
+    # groups along the channel, each from a driver of its own at the group's
+    # centre fed from the root, and the branch driver keeps the channel flops.
+    set gate_net {}
+    foreach leaf $leaves {
+        dict set gate_net [lindex $leaf 0] $branch_net
+    }
+    if {$branch ne "tags" && [info exists sram_gate_groups] && $sram_gate_groups > 1} {
+        set sorted [lsort -integer -index 2 $leaves]
+        set size [expr {int(ceil(double([llength $sorted]) / $sram_gate_groups))}]
+        for {set group 0} {$group * $size < [llength $sorted]} {incr group} {
+            set part [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set gx [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 1}]] / [llength $part]}]
+            set gy [expr {[tcl::mathop::+ {*}[lmap leaf $part {lindex $leaf 2}]] / [llength $part]}]
+            set net [clock_buffer sram_clock_${branch}_gates_$group $gx $gy $root_net]
+            foreach leaf $part {
+                dict set gate_net [lindex $leaf 0] $net
+            }
+        }
+    }
     foreach leaf $leaves {
         lassign $leaf macro x y
         set gated [lmap iterm [dict get $macros $macro] {
@@ -279,7 +299,7 @@ dict for {branch leaves} $branches {
             set gate [dict get $sram_gates [$iterm getName]]
             $gate setLocation [expr {round($x)}] [expr {round($pin_y([$iterm getName]))}]
             $gate setPlacementStatus PLACED
-            [$gate findITerm CLK] connect $branch_net
+            [$gate findITerm CLK] connect [dict get $gate_net $macro]
         }
     }
 
@@ -393,7 +413,14 @@ if {[info exists sram_branch_masters] && [dict exists $branches tags]} {
     set data_branches {}
     dict for {branch leaves} $branches {
         if {$branch ne "tags"} {
-            lappend data_branches [$block_db findInst sram_clock_$branch]
+            set groups [$block_db findInst sram_clock_${branch}_gates_0]
+            if {$groups ne "NULL"} {
+                for {set group 0} {[set inst [$block_db findInst sram_clock_${branch}_gates_$group]] ne "NULL"} {incr group} {
+                    lappend data_branches $inst
+                }
+            } else {
+                lappend data_branches [$block_db findInst sram_clock_$branch]
+            }
         }
     }
     set first [[[lindex $data_branches 0] getMaster] getName]
