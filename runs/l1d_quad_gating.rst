@@ -404,7 +404,8 @@ Open
 - A trial at the clock stage hung each channel's gates in two groups along
   the channel, each from a driver of its own at the group's centre fed
   from the root (``sram_gate_groups`` set to 2 in the block's clock
-  settings; unset, the stage builds the tree as before). On a copy of
+  settings; unset, the stage wrote a database byte for byte equal to
+  release 1.5's from the same placed quadrant). On a copy of
   release 1.5's placed quadrant, the clock stage's estimate at SS put the
   SRAM clock pins at 207.7 to 212.9 ps, against 194.6 to 209.5 ps for
   release 1.5's own clock stage, so the spread fell from 14.9 to 5.2 ps,
