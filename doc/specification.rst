@@ -412,6 +412,18 @@ builder grows the leaves below the taps only. The spine's taps are delayed
 by chains of buffers so that the spine's registers arrive as late as the
 quadrant's registers behind their own tree, whose latency is read from the
 quadrant's timing model.
+
+The tree builder leaves some leaf nets reaching out to a few outlying
+registers. A register more than 40 um from its leaf buffer gets a buffer
+of its own beside it. Fed from the leaf's feed, such registers arrived 15
+to 30 ps after the rest of their leaf, and in release 1.5's first run they
+were the top's latest sinks: 543.8 to 548.3 ps at SS in the top's own
+report, against 529.0 ps for every other register. Each such buffer is
+therefore tried on the leaf's feed and on the net one level up, beside its
+registers, halfway to the leaf buffer and beside it, and as BUFx8 or BUFx12.
+It keeps the choice whose registers' mean arrival comes closest to that of
+the rest of the leaf at the slow corner, with at most 45 ps of slew at its
+registers there.
 The routed trunk's last net can reach one row's quadrant trunk buffer
 later than the other's, by 4 ps in one build. The top's ECO stage
 therefore times both rows' quadrant clock pins on the routed wires and,
@@ -423,10 +435,13 @@ Inside the quadrant the register tree is grown from the clock pin. The 34
 SRAM clock pins (two on each data array, one on each tag array), 25 fF
 each, get a tree of their own: a root, a driver for each channel and for
 the tag arrays, a leaf buffer beside each tag array and, beside each data
-array clock pin, that pin's clock gate. The tree is fed from the register
-tree's net that brings the mean SRAM arrival closest to 27 ps ahead of the
-mean flop arrival at the slow corner, the lead that release 1.4's tree
-gave and that the paths from the arrays count on. The 24 ungated flops of
+array clock pin, that pin's clock gate. The root's master (BUFx12 down to
+BUFx4f) and its feed, a net of the register tree, are chosen together to
+bring the mean SRAM arrival closest to 33 ps ahead of the mean flop arrival
+at the slow corner, at the clock stage's estimate. Release 1.4's tree gave
+27 ps there and put the arrays at 495.8 ps on average in flat timing at SS;
+release 1.5's first tree reached only 20.7 ps, and its arrays came to
+502.7 ps. The paths from the arrays count on that lead. The 24 ungated flops of
 the bank channels (``written`` and ``row_match``) record every write of
 their channel and must never sit behind an array's gate. They hang on
 free-running leaves of the channel's driver, one for each cluster of them,
@@ -437,21 +452,21 @@ The tree builder's sink clustering leaves a few leaves whose registers lie
 far apart along the spine edge. A leaf whose registers span more than 40 um
 (half the perimeter of their bounding box) is cut into parts of at most
 that span, and each part gets a leaf buffer of its own from the same net.
-The tag arrays stand beside the root of the SRAM tree, so their branch is
-delayed by buffers until they arrive with the data arrays at the slow
-corner; a buffer stays only where it brings them closer. Each channel's
-gates then hang from one branch driver, and with a BUFx12 there the gates
-of the middle banks, nearest the driver, arrived about 12 ps ahead of the
-ends and became the quadrant's earliest sinks after route (189.6 ps at SS,
-12 ps earlier than release 1.4's arrays). The late captures stay where
-their input budgets put them, so that lead widened the quadrant's spread by
-as much. The two channel drivers therefore take the buffer master (BUFx12
-down to BUFx4f) that brings the earliest data array closest to the tag
-arrays at the slow corner, where the tag arrays start the worst paths and
-the data arrays' own paths keep over 130 ps of setup slack. The clock stage
-chose BUFx8, and in release 1.5 after route the SRAMs arrive from 201.2 ps
-and at 208.9 ps on average at SS (release 1.4: 202.1 and 206.4 ps).
-A delay buffer in front of the near gates alone was tried at the clock
+The data arrays' two channel drivers take the buffer master (BUFx16f
+down to BUFx8) that gives the data arrays the earliest mean arrival at the
+slow corner. The tag arrays stand beside the root of the SRAM tree and
+would arrive about 60 ps ahead of the data arrays, so buffers go in front
+of their branch as long as they stay ahead of the earliest data array, and
+their two leaf buffers then take the master (BUFx12 down to BUFx6f) that
+brings them closest to it. All SRAMs then arrive within about 12 ps of
+each other at the clock stage's estimate, from the tag arrays, which start
+the worst paths, and the root's choice above moves them together. Release
+1.5's first tree did it the other way round: the tags were brought to the
+data arrays' mean, and the channel drivers then took the weakest master
+that brought the earliest data array to the tags (BUFx8); after route its
+SRAMs arrived from 201.2 ps and at 208.9 ps on average at SS inside the
+quadrant (release 1.4: 202.1 and 206.4 ps), with the end banks of each
+channel up to 17 ps after the middle ones. A delay buffer in front of the near gates alone was tried at the clock
 stage and rejected by it, since any buffer of the kit put them 20 ps behind
 the ends. The quadrant's own skew over every flop and SRAM clock pin is budgeted at
 93 ps at SS, the figure that flat timing measured in each copy of release

@@ -27,3 +27,9 @@ set slew_margin 20
 set setup_margin 10
 set hold_margin 6
 set repair_buffer_percent 30
+
+# slew allowed at the slow corner on the sinks of a buffer for outlying clock
+# sinks, where it is moved toward its leaf (the limit is 60 ps at the typical
+# corner, about 75 ps at the slow one, and the slew
+# rises fast toward the leaf buffer)
+set far_sink_slew 45

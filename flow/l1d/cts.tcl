@@ -379,9 +379,111 @@ foreach net [$block_db getNets] {
             $iterm disconnect
             $iterm connect $far_net
         }
+        lassign [[$driver getInst] getLocation] leaf_x leaf_y
+        dict set far_buffers clock_far_$far_count [list $net $far_net $leaf_x $leaf_y]
     }
 }
 puts "buffers for outlying clock sinks: $far_count"
+
+# Placed beside its sinks, such a buffer took the whole wire from the leaf's
+# feed on its input, and its sinks were clocked 15 to 30 ps after the rest of
+# the leaf at the slow corner; they were the top's latest registers and set
+# the latest sink of the skew across both levels. Moving the buffer along
+# the wire gained at most 5 ps at the placement estimate, so each buffer is
+# tried on the leaf's feed and on the net that feeds the leaf's feed, beside
+# its sinks, halfway along and beside the leaf buffer, and keeps the choice
+# whose sinks' mean arrival comes closest to that of the leaf's own
+# registers at the slow corner, as long as the slew at its sinks there stays
+# under far_sink_slew.
+proc register_arrivals {nets} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net getName] in $nets} {
+            dict lappend times [$net getName] [sta::time_sta_ui [dict get $corners slow]]
+        }
+    }
+    return $times
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+# worst rising slew at a net's input pins, in ps, over the corners
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    return $worst
+}
+if {[info exists far_buffers] && [info exists far_sink_slew]} {
+    set nets {}
+    set far_setups {}
+    dict for {name entry} $far_buffers {
+        lassign $entry leaf_net far_net leaf_x leaf_y
+        lappend nets [$leaf_net getName] [$far_net getName]
+        set buffer [$block_db findInst $name]
+        set feeds [list [[$buffer findITerm A] getNet]]
+        set feed_driver [[lindex $feeds 0] getFirstOutput]
+        if {$feed_driver ne "NULL" && [[$feed_driver getInst] findITerm A] ne "NULL"} {
+            lappend feeds [[[$feed_driver getInst] findITerm A] getNet]
+        }
+        lassign [$buffer getLocation] far_x far_y
+        set places [list [list $far_x $far_y] \
+            [list [expr {($far_x + $leaf_x) / 2}] [expr {($far_y + $leaf_y) / 2}]] [list $leaf_x $leaf_y]]
+        dict set far_setups $name [list $feeds $places [[$buffer getMaster] getName]]
+    }
+    proc apply_far {name level place master} {
+        global far_setups block_db
+        lassign [dict get $far_setups $name] feeds places
+        set buffer [$block_db findInst $name]
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex $feeds [expr {min($level, [llength $feeds] - 1)}]]
+        $buffer setLocation {*}[lindex $places $place]
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+    set choice {}
+    foreach level {0 1} {
+        foreach place {0 1 2} {
+            foreach master [lsort -unique [list [lindex $clock_buffers 0] [lindex $clock_buffers end]]] {
+                dict for {name setup} $far_setups {
+                    apply_far $name $level $place $master
+                }
+                set times [register_arrivals $nets]
+                dict for {name entry} $far_buffers {
+                    lassign $entry leaf_net far_net
+                    if {$level >= [llength [lindex [dict get $far_setups $name] 0]]
+                            || ![dict exists $times [$leaf_net getName]] || ![dict exists $times [$far_net getName]]} {
+                        continue
+                    }
+                    set gap [expr {[mean [dict get $times [$far_net getName]]] - [mean [dict get $times [$leaf_net getName]]]}]
+                    set slew [worst_sink_slew $far_net]
+                    puts [format "%s on feed %d at place %d as %s: %+.1f ps against its leaf, sink slew %.1f ps" \
+                        $name $level $place $master $gap $slew]
+                    if {$slew <= $far_sink_slew && (![dict exists $choice $name]
+                            || abs($gap) < abs([lindex [dict get $choice $name] 3]))} {
+                        dict set choice $name [list $level $place $master $gap]
+                    }
+                }
+            }
+        }
+    }
+    dict for {name setup} $far_setups {
+        set kept [list 0 0 [lindex $setup 2] ""]
+        if {[dict exists $choice $name]} {
+            set kept [dict get $choice $name]
+        }
+        apply_far $name {*}[lrange $kept 0 2]
+        puts "$name kept on feed [lindex $kept 0] at place [lindex $kept 1] as [lindex $kept 2] ([lindex $kept 3] ps)"
+    }
+}
 source flow/lib/groups.tcl
 detailed_placement
 

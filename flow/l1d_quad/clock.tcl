@@ -35,18 +35,32 @@ set tight_input_ports {rd0_valid rd1_valid wr_valid}
 set late_capture_slack 30
 set late_capture_window 45
 
-# the tag arrays' clock ahead of the data arrays', in ps
+# the tag arrays' clock ahead of the data arrays', in ps, in the order that
+# brings the tags to the data arrays' mean (sram_tag_target unset)
 set sram_tag_lead 0
 
 # The worst paths start at the arrays and take part of their time from an
 # early array clock. Release 1.4's tree, whose leaves were buffers, put the
 # arrays 27 ps ahead of the mean flop at this stage's estimate (53 ps in flat
-# timing), and the gated tree is fed for the same lead.
-set sram_lead 27
+# timing), and release 1.5's gated tree, fed from the clock pin, reached only
+# 20.7 ps: its arrays arrived at 502.7 ps on average in flat timing at SS,
+# against 495.8 ps in release 1.4. From release 1.5's figures, each ps of
+# lead here moves the arrays about a ps earlier in flat timing (release 1.5:
+# 203.2 ps here, 502.7 ps flat). A lead of 33 ps puts them about 490 ps
+# there, under release 1.4's mean; the skew across both levels allows it
+# once the top's latest registers are no longer its outlying sinks.
+set sram_lead 33
+
+# The data arrays' drivers take the master that gives them the earliest mean
+# arrival, and the tag arrays are brought to the earliest data array; the
+# root's master, with its feed, then sets the lead above.
+set sram_tag_target earliest_data
+set sram_tag_leaf_masters {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set sram_root_masters {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 
 # masters tried for the data arrays' branch drivers
-set sram_branch_masters {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set sram_branch_masters {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 
 # a chain buffer at the fast corner is about 11 ps
 set chain_trim_offset 5

@@ -352,7 +352,7 @@ proc sram_arrivals {} {
     }
     return [dict map {kind values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
-if {[dict exists $branches tags]} {
+if {![info exists sram_tag_target] && [dict exists $branches tags]} {
     set tag_branch [$block_db findInst sram_clock_tags]
     for {set count 1} {$count <= 8} {incr count} {
         set times [sram_arrivals]
@@ -409,7 +409,7 @@ proc sram_extremes {} {
     }
     return [list [tcl::mathfunc::min {*}$data] [expr {[tcl::mathop::+ {*}$tags] / [llength $tags]}]]
 }
-if {[info exists sram_branch_masters] && [dict exists $branches tags]} {
+if {![info exists sram_tag_target] && [info exists sram_branch_masters] && [dict exists $branches tags]} {
     set data_branches {}
     dict for {branch leaves} $branches {
         if {$branch ne "tags"} {
@@ -447,6 +447,108 @@ if {[info exists sram_branch_masters] && [dict exists $branches tags]} {
     }
     lassign [sram_extremes] data_min tags_mean
     puts [format "branch drivers %s: data arrays from %.1f ps, tag arrays at %.1f ps" $best $data_min $tags_mean]
+}
+
+# With sram_tag_target set to earliest_data, the order is the other way
+# round. The data arrays' drivers take the master in sram_branch_masters that
+# gives the data arrays the earliest mean arrival, and the tag arrays are then
+# brought to the earliest data array: first by whole delay buffers in front of
+# their branch, as long as they stay ahead of it, and then by the master of
+# their leaf buffers from sram_tag_leaf_masters. The arrays then arrive
+# together, and as early as their gates allow.
+proc sram_stats {} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set data {}
+    set tags {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+            set time [sta::time_sta_ui [dict get $corners slow]]
+            if {[string match u_tag* [get_full_name [$pin instance]]]} {
+                lappend tags $time
+            } else {
+                lappend data $time
+            }
+        }
+    }
+    return [list [tcl::mathfunc::min {*}$data] [expr {[tcl::mathop::+ {*}$data] / [llength $data]}] \
+        [tcl::mathfunc::max {*}$data] [expr {[tcl::mathop::+ {*}$tags] / [llength $tags]}]]
+}
+if {[info exists sram_tag_target] && [dict exists $branches tags]} {
+    if {$sram_tag_target ne "earliest_data"} {
+        error "sram_tag_target '$sram_tag_target': only earliest_data is known"
+    }
+    set data_branches {}
+    dict for {branch leaves} $branches {
+        if {$branch ne "tags"} {
+            if {[$block_db findInst sram_clock_${branch}_gates_0] ne "NULL"} {
+                for {set group 0} {[set inst [$block_db findInst sram_clock_${branch}_gates_$group]] ne "NULL"} {incr group} {
+                    lappend data_branches $inst
+                }
+            } else {
+                lappend data_branches [$block_db findInst sram_clock_$branch]
+            }
+        }
+    }
+    set best ""
+    foreach master $sram_branch_masters {
+        foreach buffer $data_branches {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+        }
+        lassign [sram_stats] data_min data_mean data_max tags_mean
+        puts [format "data arrays %.1f to %.1f ps, mean %.1f ps, branch drivers %s" $data_min $data_max $data_mean $master]
+        if {$best eq "" || $data_mean < $best_mean} {
+            set best $master
+            set best_mean $data_mean
+        }
+    }
+    foreach buffer $data_branches {
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+    }
+
+    set tag_branch [$block_db findInst sram_clock_tags]
+    set tag_leaves [lmap leaf [dict get $branches tags] {
+        $block_db findInst sram_clock_[regsub -all {[^A-Za-z0-9]+} [lindex $leaf 0] _]
+    }]
+    lassign [sram_stats] data_min data_mean data_max tags_mean
+    set count 0
+    while {$count < 8} {
+        set input [$tag_branch findITerm A]
+        set feed [$input getNet]
+        lassign [$tag_branch getLocation] x y
+        $input disconnect
+        set delay_net [clock_buffer sram_tag_delay_[incr count] $x $y $feed]
+        $input connect $delay_net
+        lassign [sram_stats] data_min data_mean data_max next_tags
+        if {$next_tags > $data_min} {
+            $input disconnect
+            $input connect $feed
+            odb::dbInst_destroy [$block_db findInst sram_tag_delay_$count]
+            odb::dbNet_destroy $delay_net
+            incr count -1
+            break
+        }
+        set tags_mean $next_tags
+    }
+    set leaf_master [[[lindex $tag_leaves 0] getMaster] getName]
+    set best_error [expr {abs($data_min - $tags_mean)}]
+    foreach master $sram_tag_leaf_masters {
+        foreach leaf $tag_leaves {
+            $leaf swapMaster [[ord::get_db] findMaster $master]
+        }
+        lassign [sram_stats] data_min data_mean data_max tags_mean
+        puts [format "tag arrays at %.1f ps with %d delay buffers and leaves %s" $tags_mean $count $master]
+        if {abs($data_min - $tags_mean) < $best_error} {
+            set leaf_master $master
+            set best_error [expr {abs($data_min - $tags_mean)}]
+        }
+    }
+    foreach leaf $tag_leaves {
+        $leaf swapMaster [[ord::get_db] findMaster $leaf_master]
+    }
+    lassign [sram_stats] data_min data_mean data_max tags_mean
+    puts [format "branch drivers %s: data arrays %.1f to %.1f ps, mean %.1f ps; tag arrays at %.1f ps with %d delay buffers and leaves %s" \
+        $best $data_min $data_max $data_mean $tags_mean $count $leaf_master]
 }
 
 # nets of the ungated tree, each with the net that feeds it
@@ -504,29 +606,51 @@ proc slow_arrival {net_name} {
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]]
 }
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set flop_times {}
-set sram_times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
-    if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
-        lappend sram_times [sta::time_sta_ui [dict get $corners slow]]
-    } else {
-        lappend flop_times [sta::time_sta_ui [dict get $corners slow]]
+# With sram_root_masters, the root's master is chosen with the feed: each
+# master in the list is tried, and the pair that brings the srams closest to
+# sram_lead is kept. The feeds lie a whole buffer apart (about 33 ps); the
+# masters give the steps between.
+proc sram_flop_means {} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set flop_times {}
+    set sram_times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk] {
+        if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+            lappend sram_times [sta::time_sta_ui [dict get $corners slow]]
+        } else {
+            lappend flop_times [sta::time_sta_ui [dict get $corners slow]]
+        }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}] \
+        [expr {[tcl::mathop::+ {*}$sram_times] / [llength $sram_times]}]]
+}
+set root_masters [list [[$root getMaster] getName]]
+if {[info exists sram_root_masters]} {
+    set root_masters $sram_root_masters
+}
+set best_error ""
+foreach master $root_masters {
+    $root swapMaster [[ord::get_db] findMaster $master]
+    lassign [sram_flop_means] flop_mean sram_mean
+    foreach net $feeds {
+        set offset [expr {$net eq [lindex $feeds 0] ? 0.0 : [slow_arrival $net]}]
+        set error [expr {abs($offset + $sram_mean + $sram_lead - $flop_mean)}]
+        if {[llength $root_masters] > 1} {
+            puts [format "root %s fed from %s: srams %.1f ps ahead of the flops" $master $net \
+                [expr {$flop_mean - $sram_mean - $offset}]]
+        }
+        if {$best_error eq "" || $error < $best_error} {
+            set feed $net
+            set root_master $master
+            set best_error $error
+            set best_means [list $flop_mean $sram_mean]
+        }
     }
 }
-set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
-set sram_mean [expr {[tcl::mathop::+ {*}$sram_times] / [llength $sram_times]}]
-set feed [lindex $feeds 0]
-set best_error [expr {abs($sram_mean + $sram_lead - $flop_mean)}]
-foreach net $feeds {
-    set error [expr {abs([slow_arrival $net] + $sram_mean + $sram_lead - $flop_mean)}]
-    if {$error < $best_error} {
-        set feed $net
-        set best_error $error
-    }
-}
-puts [format "sram tree %.1f ps below the clock pin, flops %.1f ps; root fed from %s" $sram_mean $flop_mean $feed]
+$root swapMaster [[ord::get_db] findMaster $root_master]
+lassign $best_means flop_mean sram_mean
+puts [format "sram tree %.1f ps below the clock pin, flops %.1f ps; root %s fed from %s" $sram_mean $flop_mean $root_master $feed]
 [$root findITerm A] disconnect
 [$root findITerm A] connect [$block_db findNet $feed]
 global_connect
