@@ -380,6 +380,76 @@ figure, so the ECO at six and at eight threads gave the same result on
 that database. No top was built with the RSZ-0074 retry through a whole
 build: the release run's top did not meet RSZ-0074.
 
+SRAM arrival: clock-stage trials
+--------------------------------
+
+Trials of the clock stage alone, each on a copy of release 1.5's placed
+quadrant (``3_place.odb`` of its release run) at three or four threads,
+with the tree order that ``sram_tag_target`` set to ``earliest_data``
+selects in ``flow/lib/cts.tcl``: the channel drivers take the master with
+the earliest mean data arrival, the tag arrays are brought to the earliest
+data array, and the root's master and feed then set ``sram_lead``. The
+figures are the stage's estimates at SS from placement, for the tag and
+data arrays' read clock pins (18 pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - settings
+     - SRAMs at the clock stage
+   * - 1
+     - one driver a channel, BUFx16f chosen; tags on 2 delay buffers and
+       BUFx6f leaves; root BUFx12 from the clock pin (the only master)
+     - data arrays 177.6 to 190.5 ps, tags 177.6 ps, mean 183.2 ps,
+       42.2 ps ahead of the mean flop
+   * - 2
+     - as 1, with ``sram_gate_groups`` 2
+     - data arrays 198.7 to 202.5 ps (BUFx16f), tags 196.1 ps
+   * - 3
+     - as 1, with ``sram_gate_groups`` 4
+     - data arrays 190.3 to 208.7 ps (BUFx10), tags 189.2 ps
+   * - 4
+     - as 1, root masters BUFx12 to BUFx4f, ``sram_lead`` 36
+     - root BUFx8; after the stage's repairs 180.6 to 192.3 ps, mean 185.9 ps
+   * - 5
+     - as 4, ``sram_lead`` 32
+     - root BUFx5; 186.6 to 198.1 ps, mean 191.8 ps
+   * - 6
+     - as 4, ``sram_lead`` 33 (the committed settings)
+     - root BUFx4f; 185.6 to 197.2 ps, mean 190.9 ps; flops 198.2 to
+       257.6 ps; slack at the stage: setup +5.4 ps, hold +4.3 ps at SS
+       (release 1.5: 194.6 to 209.5 ps, mean 203.2 ps; +5.3 and +4.2 ps)
+
+Groups of gates along the channel narrowed the data arrays' spread but
+made them later, since each group driver hangs on the root with a wire of
+its own; one driver a channel of the strongest master gave the earliest
+arrays. Release 1.5's clock stage put its SRAMs at a mean of 203.2 ps and
+flat timing at 502.7 ps, its earliest at 194.6 and 489.5 ps. Taken by
+those offsets, trial 6 comes to about 490 ps on average and 481 ps at the
+earliest in flat timing, which against release 1.5's latest sink
+(582.9 ps) would be a skew of about 102 ps.
+
+That latest sink and the next six were registers of the top behind the
+buffers for outlying clock sinks (``u_response.track_replay[0]`` to
+``[6]`` and ``parity_event[1]``), at 543.8 to 548.3 ps in the top's own
+final report at SS, where every other register of the top arrives by
+529.0 ps. Each of those buffers stood beside its registers and took the
+whole wire from the leaf's feed on its input, 88 to 106 um, and its
+registers came 20 to 30 ps after the rest of their leaf. The top's clock
+stage now tries each such buffer on the leaf's feed and one level up,
+beside its registers, halfway and beside the leaf buffer, as BUFx8 or
+BUFx12, and keeps what brings its registers closest to the leaf's mean
+with at most 45 ps of slew at SS. On release 1.5's placed top, with the
+quadrant's model as released and again with its shortest clock path 15 ps
+shorter (as the earlier arrays make it), the stage put the top's latest
+register at 514.1 and 517.0 ps, against 526.3 ps in release 1.5. With the
+shorter path, the two groups ``gate_5`` and ``gate_6`` each lost a chain
+buffer, as the target moved from 503.7 to 496.2 ps. The latest sink in
+flat timing should then be a quadrant's register (569.9 ps in release
+1.5), and the skew about 89 ps. These are estimates; the release run of
+commit 751b89a builds both levels through sign-off with these settings.
+
 Open
 ----
 
