@@ -488,5 +488,11 @@ Open
 - B's second repair round reported 56 cells changed and 0 nets routed
   again, although its router then started from 314 violations and ended
   with 0. The release run's quadrant reported the same for its second
-  repair round and its ECO (40 and 117 cells, 0 nets). The count was not
-  traced.
+  repair round and its ECO (40 and 117 cells, 0 nets). The count is that
+  of nets whose wires ``edit_finish`` (``flow/lib/incremental.tcl``) takes
+  off itself; nets that the edits had already left without a wire were
+  routed but not counted. The summary now counts them too. Run again on
+  release 1.5's routed quadrant (first run) at four threads, the first
+  round reported 230 cells, 385 nets routed again and 100 without a wire,
+  the second 40 cells, 0 nets routed again and 93 without a wire, with
+  slacks equal to the release run's at eight threads.

@@ -27,10 +27,10 @@ edit_start
 if {[file exists flow/$block/eco.tcl]} {
     source flow/$block/eco.tcl
 }
-lassign [edit_finish $reports/eco_drc.rpt] changed rerouted violations
+lassign [edit_finish $reports/eco_drc.rpt] changed rerouted unrouted violations
 write_db $out/5_eco.odb
 
 set summary [open $reports/eco_summary.txt w]
-puts $summary "cells added or resized $changed, nets routed again $rerouted, detailed route violations $violations"
+puts $summary "cells added or resized $changed, nets routed again $rerouted, nets without a wire $unrouted, detailed route violations $violations"
 puts -nonewline $summary [exec cat $reports/eco_slack_before.txt]
 close $summary

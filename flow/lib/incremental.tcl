@@ -20,7 +20,8 @@ proc edit_start {} {
     global_route -start_incremental
 }
 
-# returns cells changed, nets routed again and router violations
+# returns cells changed, nets whose wires were taken off to be routed again,
+# nets that the edits left without a wire, and router violations
 proc edit_finish {drc_report} {
     global edit_masters edit_pins
     set block_db [ord::get_db_block]
@@ -49,7 +50,10 @@ proc edit_finish {drc_report} {
     }
 
     # Repair can leave a net of its own without a wire, even where it kept
-    # no cell, and the router then has to take it too.
+    # no cell, and the router then has to take it too. Repair and the
+    # incremental global route take the wires off the nets that they change
+    # themselves, so those nets count here as nets without a wire, not as
+    # nets whose wires this procedure takes off.
     set rerouted 0
     set unrouted 0
     foreach net [$block_db getNets] {
@@ -116,7 +120,7 @@ proc edit_finish {drc_report} {
     }
     check_placement -verbose
     global_connect
-    return [list [dict size $edited] $rerouted $violations]
+    return [list [dict size $edited] $rerouted $unrouted $violations]
 }
 
 # The detailed route of the edits, with its log kept beside its violation

@@ -36,10 +36,10 @@ set_case_analysis 0 [get_ports scan_en]
 # after route, and a removed buffer leaves its wires to be routed again.
 repair_setup_routed -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent $repair_buffer_percent -skip_buffer_removal
 repair_hold $hold_margin $repair_buffer_percent
-lassign [edit_finish $reports/repair_drc.rpt] changed rerouted violations
+lassign [edit_finish $reports/repair_drc.rpt] changed rerouted unrouted violations
 write_db $out/$repaired_db
 
 set summary [open $reports/repair_summary.txt w]
-puts $summary "cells added or resized $changed, nets routed again $rerouted, detailed route violations $violations"
+puts $summary "cells added or resized $changed, nets routed again $rerouted, nets without a wire $unrouted, detailed route violations $violations"
 puts -nonewline $summary [exec cat $reports/repair_slack_before.txt]
 close $summary
