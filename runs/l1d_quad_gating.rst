@@ -450,6 +450,68 @@ flat timing should then be a quadrant's register (569.9 ps in release
 1.5), and the skew about 89 ps. These are estimates; the release run of
 commit 751b89a builds both levels through sign-off with these settings.
 
+SRAM arrival: second release run
+--------------------------------
+
+The release run of commit 751b89a (run record Release run, section
+Release 1.5, second run) built both levels from synthesis with the
+settings of trial 6 and the top's new buffers for outlying registers. The
+quadrant's clock stage gave the same figures as trial 6. All project checks
+passed, flat timing with them, but sign-off failed at both levels on slew,
+so the run is no release.
+
+The quadrant's final report at SS: setup +13.7 ps, hold +5.1 ps (FF
++5.7 ps); SRAMs 191.9 to 203.6 ps, mean 197.7 ps (first run: 201.2 to
+219.2 ps, mean 208.9 ps); registers 208.0 to 282.3 ps (274.7 ps), spread
+90.4 ps (73.5 ps). The latest register is ``rd_valid_q[0]``, a late capture
+of a tight input, 29.6 ps after the latest register outside the late
+captures (252.8 ps); the ECO found no master for its buffer that brings it
+under that bound (setup 33.3 ps), as in the first run (274.2 ps against
+260.5 ps). The top's latest register came to 532.1 ps in its own final
+report (first run 548.3 ps).
+
+Flat timing at SS, against the first run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (059f1ae)
+     - second run (751b89a)
+   * - SRAM clock pins, min, mean and max
+     - 489.5, 502.7 and 514.8 ps
+     - 478.4, 486.2 and 494.7 ps
+   * - latest sink
+     - 582.9 ps, ``u_response.track_replay[1]`` (top)
+     - 575.8 ps, ``u_quad0/rd_valid_q[0]``; the top's latest 568.0 ps
+   * - skew across both levels, SS and FF
+     - 93.4 and 65.9 ps
+     - 97.4 and 67.3 ps (2.6 ps left at SS)
+   * - setup at SS, hold at SS and FF
+     - +6.9, +6.8 and +6.1 ps
+     - +10.8, +22.4 and +5.8 ps
+
+The SRAMs arrive 16.5 ps earlier than in the first run and 9.6 ps earlier
+than in release 1.4 (495.8 ps), so the plan's SRAM arrival is met in flat
+timing; the skew is within its limit but leaves 2.6 ps, not the 5 ps
+aimed at, since the earliest SRAM moved 11.1 ps earlier while the latest
+sink, now ``rd_valid_q[0]`` of each quadrant, moved only 7.1 ps.
+
+Sign-off of the quadrant failed its electrical check: 96 pins over the slew
+limit at SS (98 at FF), worst 478.1 ps at SS (limit 320). They are the
+loads of two way select nets of the even channel, each driven by a BUFx16f
+that the ECO's ``repair_design`` put beside the previous driver at x 75 um,
+50 um from its 59 and 66 loads at x 10 to 19 um. The nets that
+``repair_design`` adds have no parasitics in the ECO's session (EST-0027),
+so neither its slew rounds nor its wire split saw them; before the ECO the
+same loads stood at 464.9 ps behind the old driver, and the ECO's own final
+report after extraction showed 512.7 ps. Sign-off of the top failed its
+electrical check at FF only: 23 scan enable pins of
+``u_write_through_queue`` over the limit, worst 336.7 ps at FF
+(``tail_data[233]_reg/SE``), against 318.4 ps at TT and 312.9 ps at SS,
+both passing; and its levels check, since the quadrant failed. Both are
+in the pending list.
+
 Open
 ----
 

@@ -188,6 +188,78 @@ tables in Diamantina-L1D Budgets and the flat timing excerpts now come from
 this release. Both sign-off runs failed in part on pending rows that nothing
 fails under any more, and were not repeated with the updated list.
 
+Release 1.5, second run (not signed off)
+----------------------------------------
+
+A second release run, of commit 751b89a, in the same way as the first
+(below): one ``SIGNOFF_RECORD=1 make THREADS=8 signoff`` in a fresh clone
+with an empty ``HOME``, its ``build/`` linked to an empty folder under
+``/var/cache`` and the locked limits beside the clone, from 05:29 to
+08:45 UTC on 2026-12-24 (196 minutes). It builds the clock trees that
+bring the SRAMs to release 1.4's arrival (run record Quadrant with gated
+array clocks, sections SRAM arrival). Make built both levels from
+synthesis. No file of the clone changed during the run, and no other make
+ran in its build folder. All slacks rest on the typical-only SRAM views and
+are estimates.
+
+Stages, from the times at which each stage's log was last written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis to placement
+     - clock tree and global route
+     - detailed route
+     - repair rounds and ECO
+     - final, GDS and views
+   * - ``l1d_quad``
+     - 2 min
+     - 8 min
+     - 26 min
+     - 38 min
+     - 16 min
+   * - ``l1d``
+     - 3 min
+     - 6 min
+     - 22 min
+     - 37 min
+     - 8 min
+
+The step verdicts::
+
+   PASS flat_timing (262 s)
+   PASS flat_excerpts (1 s)
+   PASS handoff_sdc (57 s)
+   PASS handoff_check (105 s)
+   PASS handoff_check_selftest (62 s)
+   PASS model_vs_flat (137 s)
+   PASS top_model_hold (75 s)
+   PASS top_model_hold_selftest (77 s)
+   PASS scan_shift_quad (105 s)
+   PASS sram_gates (5 s)
+   PASS scan_shift_top (706 s)
+   PASS four_state (1 s)
+   FAIL signoff_quad (319 s)
+   FAIL signoff_top (842 s)
+   PASS budgets (128 s)
+   PASS targets (17 s)
+   SIGNOFF FAIL l1d_quad (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL l1d (not signed off): 27 passed; failed: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing passed 28 of 28 checks, with the SRAM clock pins at 486.2 ps on
+average at SS (release 1.4: 495.8 ps; the first run: 502.7 ps) and a skew
+of 97.4 ps at SS and 67.3 ps at FF. The quadrant's model against flat
+timing passed 160 of 160 paths, and hold read from the top's models 2,763
+of 2,763 outputs. Sign-off failed on slew at both levels: in the quadrant
+96 pins of two way select nets that its ECO re-buffered without
+parasitics (478.1 ps at SS), at the top 23 scan enable pins at FF only
+(336.7 ps); the top's levels check failed with the quadrant. The top's
+power at TT on the workload run was 359.6 mW as counted (the first run:
+359.7 mW). ``signoff run --release`` was not run. Release 1.5 stays the
+first run's commit 059f1ae; the figures of ``runs/signoff.csv`` stay
+the first run's.
+
 Release 1.5
 -----------
 

@@ -140,6 +140,14 @@ set_case_analysis 0 [get_ports scan_en]
 repair_setup_routed -setup_margin $eco_setup_margin -repair_tns 100 -max_buffer_percent $eco_buffer_percent -skip_buffer_removal
 repair_hold $eco_hold_margin $eco_buffer_percent
 
+# The repair above may put a buffer beside a driver whose loads stand far
+# off, on a net without parasitics in this session. In release 1.5's second
+# release run a BUFx24 so placed drove 54 scan enable pins of
+# u_write_through_queue along 44 um, whose slew then came to 336.7 ps at FF in
+# sign-off (limit 320). Each such net with its driver more than 20 um from
+# its loads' centre gets a BUFx12 at that centre (flow/lib/incremental.tcl).
+buffer_far_loads $eco_read_nets 20.0 BUFx12_ASAP7_75t_L
+
 # The core inputs are held to an extra 15 ps of hold, since sign-off picks
 # the register at the mean clock arrival one corner at a time and read them
 # worse than a session with both corners.

@@ -1,9 +1,3 @@
-# nets of the repaired database, whose parasitics were read from its SPEF
-set eco_read_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    dict set eco_read_nets [$net getName] 1
-}
-
 # margins left for flat timing, where hold inside the block reads a few
 # picoseconds worse than alone
 set eco_setup_margin 10
@@ -234,45 +228,11 @@ for {set round 1} {$round <= 6} {incr round} {
 # rounds nor the split below see it. In release 1.5's second release run a
 # BUFx16f so placed at x 75 um drove 59 way select pins at x 10 to 19 um,
 # which came to 512 ps of slew at SS once extracted. Each net that the ECO
-# added with two loads or more whose driver stands more than far_load_span
-# from the loads' centre therefore gets a buffer at that centre, which drives
-# every load; the driver keeps the long wire to that one buffer.
-set far_load_span 30.0
-set far_load_buffer BUFx12_ASAP7_75t_L
-set far_loads 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[dict exists $eco_read_nets [$net getName]] || [$net isSpecial]} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set loads [lmap iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set iterm
-    }]
-    if {[llength $loads] < 2} {
-        continue
-    }
-    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
-    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [ord::dbu_to_microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]
-    if {$distance <= $far_load_span} {
-        continue
-    }
-    incr far_loads
-    set pins [lmap iterm $loads {get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"}]
-    insert_buffer -buffer_cell $far_load_buffer -net [get_nets [$net getName]] -load_pins $pins \
-        -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
-        -buffer_name eco_far_$far_loads -net_name eco_far_net_$far_loads
-    puts [format "eco far loads: %s, %d loads %.1f um from %s, buffered at (%.1f, %.1f)" [$net getName] \
-        [llength $loads] $distance [[$driver getInst] getName] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
-}
-puts "eco far loads: $far_loads nets buffered"
+# added with two loads or more whose driver stands more than 30 um from
+# the loads' centre therefore gets a buffer at that centre, which drives
+# every load; the driver keeps the long wire to that one buffer
+# (buffer_far_loads in flow/lib/incremental.tcl).
+buffer_far_loads $eco_read_nets 30.0 BUFx12_ASAP7_75t_L
 
 # A pin still over its limit once no stronger driver helps sits at the end of
 # a wire whose own resistance and capacitance set the slew: in the gated

@@ -22,6 +22,9 @@ set_propagated_clock [all_clocks]
 report_corner_slacks $reports/eco_slack_before.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
 
+# nets whose parasitics the SPEF gives
+set eco_read_nets [read_net_names]
+
 # A block without edits of its own passes through unchanged.
 edit_start
 if {[file exists flow/$block/eco.tcl]} {

@@ -168,3 +168,54 @@ proc repair_setup_routed {args} {
         set_dont_touch $net
     }
 }
+
+# nets of a database whose parasitics come from its SPEF, before an ECO's edits
+proc read_net_names {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        dict set names [$net getName] 1
+    }
+    return $names
+}
+
+# Each net that is not in read_nets (so has no parasitics in this session),
+# with two loads or more and its driver more than span um from the loads'
+# centre, gets a buffer of the given master at that centre that drives every
+# load. Returns the number of nets buffered.
+proc buffer_far_loads {read_nets span master} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[dict exists $read_nets [$net getName]] || [$net isSpecial]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set iterm
+        }]
+        if {[llength $loads] < 2} {
+            continue
+        }
+        set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+        set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [ord::dbu_to_microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]
+        if {$distance <= $span} {
+            continue
+        }
+        incr count
+        set pins [lmap iterm $loads {get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"}]
+        insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+            -buffer_name eco_far_$count -net_name eco_far_net_$count
+        puts [format "eco far loads: %s, %d loads %.1f um from %s, buffered at (%.1f, %.1f)" [$net getName] \
+            [llength $loads] $distance [[$driver getInst] getName] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    }
+    puts "eco far loads: $count nets buffered"
+    return $count
+}
