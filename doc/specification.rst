@@ -477,7 +477,11 @@ start at them, and the registers behind the wide clock gates, with the late
 captures of the tight inputs, arrive up to 45 ps after it. That leaves
 7 ps of the 100 ps across both levels for the offset between the quadrant
 rows and the top's taps (5.5 ps in release 1.4). In release 1.5 flat timing measures
-79.6 to 79.7 ps in each copy at SS, and 93.4 ps across both levels.
+79.6 to 79.7 ps in each copy at SS, and 93.4 ps across both levels. In the
+second release run of release 1.5, with the SRAMs 16.5 ps earlier, it
+measured 94.5 to 94.6 ps in each copy, 1.6 ps over this budget, and 97.4 ps
+across both levels; the latest sink there is each quadrant's
+``rd_valid_q[0]``, a late capture 29.6 ps after its latest other register.
 
 .. list-table::
    :header-rows: 1

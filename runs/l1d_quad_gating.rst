@@ -512,6 +512,34 @@ electrical check at FF only: 23 scan enable pins of
 both passing; and its levels check, since the quadrant failed. Both are
 in the pending list.
 
+ECO for nets that repair re-buffers
+-----------------------------------
+
+Both ECOs now record the nets whose parasitics the SPEF gives before their
+edits, and after their repairs give each net added since, with two loads
+or more and its driver more than a span from the loads' centre, a BUFx12 at
+that centre that drives every load (``buffer_far_loads`` in
+``flow/lib/incremental.tcl``; 30 um in the quadrant, 20 um at the top).
+Run again on the second release run's repaired databases (``5_repair.odb``
+and its SPEF, ECO and final stages only, main line at commit b38b6cc):
+
+- Quadrant, at eight and again at six threads with equal summaries: the
+  step buffered the two way select nets (66 loads and 59 loads, 50 um
+  from their drivers); ``signoff run --only electrical,slack,clocks``
+  then passed with 0 pins over the slew limit, the worst 318.4 ps at SS
+  (``u_channel_even/_3120_/B3``), setup +12.8 ps and hold +3.9 ps, port
+  register skew 44.3 ps at SS.
+- Top, at eight threads: the step buffered the scan enable net of the 54
+  pins of ``u_write_through_queue`` (32.4 um from its driver); the same
+  sign-off checks passed with 0 pins over, worst 312.9 ps at SS and
+  296.6 ps at FF, setup +9.2 ps and hold +6.1 ps.
+- Flat timing of those two final netlists with their SPEF passed 28 of 28
+  checks: setup +9.9 ps at SS, hold +5.8 ps at FF, skew 97.4 ps at SS and
+  67.3 ps at FF, the SRAM clock pins as in the run.
+
+These are runs on copies, not a build from synthesis: no release run has
+built this ECO.
+
 Open
 ----
 

@@ -43,6 +43,23 @@ for the static drop, so the cache draws 143.7 mW of its own against the
 target of 200 mW and release 1.4's 372.4 mW. Flat skew at SS is 93.4 ps,
 which leaves 6.6 ps of the 100 ps (0.9 ps in release 1.4).
 
+A second release run of release 1.5, of commit 751b89a, built clock trees
+that bring the SRAMs to release 1.4's arrival: the quadrant's data arrays
+take their strongest channel driver and the tag arrays follow the earliest
+data array, and the top's buffers for outlying registers no longer set its
+latest sink (run record Quadrant with gated array clocks, sections SRAM
+arrival). Every project check of that run passed, flat timing with the
+SRAM clock pins at 486.2 ps on average at SS (release 1.4: 495.8 ps) and a
+skew of 97.4 ps, but sign-off failed on slew at both levels: in the
+quadrant 96 pins of two way select nets that its ECO had re-buffered
+without parasitics (478.1 ps at SS, limit 320), and at the top 23 scan
+enable pins at FF (336.7 ps). It is therefore no release (run record
+Release run, section Release 1.5, second run). The ECO step that now
+buffers such nets (`buffer_far_loads`) was run on that run's repaired
+databases: sign-off's electrical, slack and clock checks then passed at
+both levels. No release run has built it; the head of the main line builds
+those trees and that ECO.
+
 Release 1.4 (commit db00125) is the release before; it was not built
 again in this release.
 
@@ -59,7 +76,7 @@ views, so they are estimates.
 | fabric clock | 500 MHz | met in the top's sign-off | top sign-off |
 | clock insertion delay | at most 600 ps | 582.9 ps at SS, 382.2 ps at FF, corner pin to every flop and SRAM | flat timing |
 | clock skew across both levels | at most 100 ps | 93.4 ps at SS (6.6 ps left), 65.9 ps at FF, both modes | flat timing |
-| SRAM clock arrival at SS | as in release 1.4 | 489.5 to 514.8 ps, mean 502.7 ps (release 1.4: 488.2 to 504.1 ps, mean 495.8 ps) | flat timing |
+| SRAM clock arrival at SS | as in release 1.4 | 489.5 to 514.8 ps, mean 502.7 ps (release 1.4: 488.2 to 504.1 ps, mean 495.8 ps); in the second release run, which failed sign-off on slew, 478.4 to 494.7 ps, mean 486.2 ps, with a skew of 97.4 ps | flat timing |
 | port registers' clock skew | 5% of the period (55.5 ps) | quadrant 36.1 ps at SS (`rd_valid_q[0]_reg`), top 22.0 ps | sign-off of each level |
 | clock pin slew at typical | at most 60 ps | quadrant 37.5 ps, top 50.3 ps | sign-off of each level |
 | clock gating checks | met at SS and FF | setup and hold at every array gate's enable are among the quadrant's endpoints, which all pass at SS, TT and FF in both modes | quadrant sign-off (slack) |
@@ -420,20 +437,24 @@ check compares later runs with.
 
 ## Open items
 
-- The quadrant's repair rounds after the first and its ECO report 0 nets
-  routed again on builds whose router then starts from hundreds of
-  violations; the count was not traced.
 - Two mutants that hold a write gate open survive the testbench, since
   they change no array access; `make sram-clock` fails on both edits.
 - The quadrant mutant 94 changes only reads that no output uses; mutants 28,
   95, 108 and 109 are caught only by the quadrant's port bench, which
   sign-off does not count at a release.
-- The SRAM clock pins arrive 6.9 ps later at SS on average in flat timing
-  than in release 1.4 (502.7 against 495.8 ps), against the plan's target
-  of the same arrival. Inside the quadrant each channel's gates hang from
-  one driver, and their read clocks span 202.5 to 219.2 ps at SS, the
-  middle banks first. Setup and hold pass in flat timing at both corners
-  with them. No attempt to close it has run (`tb/pending`).
+- Release 1.5's SRAM clock pins arrive 6.9 ps later at SS on average in
+  flat timing than release 1.4's (502.7 against 495.8 ps), against the
+  plan's target of the same arrival. The second release run met it
+  (486.2 ps) with a skew of 97.4 ps at SS, 2.6 ps under the limit and not
+  the 5 ps aimed at, but failed sign-off on slew at both levels. The ECO
+  step that clears those pins was run only on that run's repaired
+  databases (sign-off's electrical, slack and clock checks passed there at
+  both levels). A release run of the main line's head has not run
+  (`tb/pending`).
+- In the second release run the latest sink across both levels is each
+  quadrant's `rd_valid_q[0]`, a late capture of a tight input 29.6 ps
+  after the quadrant's latest other register, which the ECO's trim could
+  not bring in; it sets the skew's margin.
 - The worst slew at SS is within 5 ps of the 320 ps limit at both levels
   (315.7 ps in the quadrant, 317.9 ps at the top).
 - A first `make top-model-hold` call in a development build folder
