@@ -442,3 +442,43 @@ slow and fast corners.
      - not applicable
      - not applicable
      - Release run
+   * - release 1.5 second run, quadrant from synthesis (751b89a); sign-off fails on slew, 96 pins
+     - ``l1d_quad``
+     - GDS, views, whole sign-off
+     - +10.5
+     - 0
+     - +2.0
+     - 0
+     - 0 router markers, 0 DRC
+     - 2,140
+     - Release run
+   * - release 1.5 second run, top from synthesis (751b89a); sign-off fails on slew at FF, 23 pins, and on levels
+     - ``l1d``
+     - GDS, views, whole sign-off
+     - +9.2
+     - 0
+     - +6.1
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,155
+     - Release run
+   * - release 1.5 second run, both routed levels with their SPEF; SRAMs at 486.2 ps on average, flat skew at SS 97.4 ps
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +10.8
+     - 0
+     - +5.8
+     - not applicable
+     - not applicable
+     - not applicable
+     - Release run
+   * - the second run's repaired levels, ECO with buffer_far_loads (b38b6cc), on copies
+     - ``l1d_quad`` and ``l1d``
+     - final; sign-off electrical, slack, clocks; flat timing
+     - +12.8 and +9.2; flat +9.9
+     - 0
+     - +3.9 and +6.1; flat +5.8
+     - not applicable
+     - not run
+     - not recorded
+     - Quadrant with gated array clocks
