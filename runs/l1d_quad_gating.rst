@@ -420,6 +420,12 @@ data arrays' read clock pins (18 pins).
      - root BUFx4f; 185.6 to 197.2 ps, mean 190.9 ps; flops 198.2 to
        257.6 ps; slack at the stage: setup +5.4 ps, hold +4.3 ps at SS
        (release 1.5: 194.6 to 209.5 ps, mean 203.2 ps; +5.3 and +4.2 ps)
+   * - 7
+     - as 6, root masters down to BUFx2, ``sram_lead`` 29; on the second
+       release run's placed quadrant
+     - root BUFx5 (31.4 ps ahead; BUFx4f 33.0, BUFx3 22.6, BUFx4 21.4 and
+       BUFx2 2.9 ps); 186.6 to 198.1 ps, mean 191.8 ps; setup +5.6 ps,
+       hold +4.3 ps at SS
 
 Groups of gates along the channel narrowed the data arrays' spread but
 made them later, since each group driver hangs on the root with a wire of
@@ -542,6 +548,34 @@ built this ECO.
 
 Open
 ----
+
+- The skew across both levels leaves 2.6 ps of the 100 ps at SS in the
+  second release run, not the 5 ps aimed at. Its ends are the earliest
+  data array (478.4 ps in flat timing) and each quadrant's
+  ``rd_valid_q[0]`` (575.8 ps). Two ways to widen the margin were looked
+  at after that run; neither has been built:
+
+  - SRAMs later. Trial 7 above gave the root the masters down to BUFx2
+    with ``sram_lead`` 29. Near 30 ps the masters give leads of 33.0 and
+    31.4 ps only, the next being 22.6 and 21.4 ps, so the stage took BUFx5
+    and put the SRAMs about 1 ps later than trial 6 (mean 191.8 against
+    190.9 ps, earliest 186.6 against 185.6 ps). That would leave about
+    3.6 ps of skew; the lead stays 33 ps.
+  - ``rd_valid_q[0]`` earlier. Read from that run's final quadrant at SS
+    with its SPEF, its input path is the port buffer ``input64``
+    (BUFx2, 22.9 ps) and one AND2x2 (23.0 ps), and its setup slack
+    33.3 ps with its late capture buffer (BUFx12, 28.0 ps). The ECO's
+    trim tries only other masters for that buffer, and none brings the
+    register under its bound of 251.8 ps (it stands at 282.4 ps). Without
+    the buffer the slack would be about 5.3 ps, under the block's worst
+    setup in its final report (13.7 ps). The SLVT twins of the two cells gain
+    about 4 to 5 ps each (``rd1_valid``'s SLVT port buffer takes 18.2 ps),
+    which would leave about 14 ps without the buffer. The latest sink in
+    flat timing would then be the top's latest register (568.0 ps) and the
+    skew about 89.6 ps. These figures are worked out from the path
+    report, not run; the ECO step that would do it (SLVT twins on the
+    capture's data path first, then the late buffer taken out where the
+    block's worst setup holds) is not written.
 
 - The plan asks for the SRAM clock arrival at SS of release 1.4. Flat
   timing of release 1.5 puts the SRAM clock pins at 502.7 ps on average
