@@ -425,9 +425,37 @@ proc worst_sink_slew {net} {
 if {[info exists far_buffers] && [info exists far_sink_slew]} {
     set nets {}
     set far_setups {}
+    # A buffer whose leaf net kept no register of its own, since every
+    # register of the leaf was moved to the buffer, is set against the
+    # registers below the leaf's feed, through the tree's buffers other than
+    # the outlying sinks' own. In the third release run of release 1.5 the
+    # buffer of u_response.track_replay and parity_event took every register
+    # of its leaf, was never tried, stayed beside its registers and set the
+    # latest sink of flat timing, 575.4 ps at SS.
+    set reference_nets {}
     dict for {name entry} $far_buffers {
         lassign $entry leaf_net far_net leaf_x leaf_y
         lappend nets [$leaf_net getName] [$far_net getName]
+        set below {}
+        set pending [list [[[$block_db findInst $name] findITerm A] getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm getIoType] ne "INPUT" || [string match clock_far_* [$inst getName]]
+                        || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend below [[$output getNet] getName]
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+        dict set reference_nets $name $below
+        set nets [lsort -unique [concat $nets $below]]
         set buffer [$block_db findInst $name]
         set feeds [list [[$buffer findITerm A] getNet]]
         set feed_driver [[lindex $feeds 0] getFirstOutput]
@@ -459,11 +487,21 @@ if {[info exists far_buffers] && [info exists far_sink_slew]} {
                 set times [register_arrivals $nets]
                 dict for {name entry} $far_buffers {
                     lassign $entry leaf_net far_net
+                    set reference {}
+                    if {[dict exists $times [$leaf_net getName]]} {
+                        set reference [dict get $times [$leaf_net getName]]
+                    } else {
+                        foreach net [dict get $reference_nets $name] {
+                            if {[dict exists $times $net]} {
+                                lappend reference {*}[dict get $times $net]
+                            }
+                        }
+                    }
                     if {$level >= [llength [lindex [dict get $far_setups $name] 0]]
-                            || ![dict exists $times [$leaf_net getName]] || ![dict exists $times [$far_net getName]]} {
+                            || ![llength $reference] || ![dict exists $times [$far_net getName]]} {
                         continue
                     }
-                    set gap [expr {[mean [dict get $times [$far_net getName]]] - [mean [dict get $times [$leaf_net getName]]]}]
+                    set gap [expr {[mean [dict get $times [$far_net getName]]] - [mean $reference]}]
                     set slew [worst_sink_slew $far_net]
                     puts [format "%s on feed %d at place %d as %s: %+.1f ps against its leaf, sink slew %.1f ps" \
                         $name $level $place $master $gap $slew]

@@ -510,6 +510,105 @@ proc chain_latest {clock_pins} {
     set arrivals [slow_arrivals]
     return [tcl::mathfunc::max {*}[lmap pin $clock_pins {dict get $arrivals $pin}]]
 }
+# Each cell of the worst setup path to the capture's first data pin takes its
+# SLVT twin while that gains setup slack there and hold at its data pins
+# keeps the ECO's margin. Returns the twins kept, as cell and old master.
+proc slvt_data_path {data_pins report} {
+    global eco_hold_margin
+    set kept {}
+    set paths [find_timing_paths -to [get_pins [lindex $data_pins 0]] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    foreach pin [[[lindex $paths 0] path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [$pin instance]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]} {
+            continue
+        }
+        set before [worst_slack $data_pins max]
+        replace_cell $cell ${base}_ASAP7_75t_SL
+        report_worst_slack > /dev/null
+        set after [worst_slack $data_pins max]
+        if {$after > $before && [worst_slack $data_pins min] >= $eco_hold_margin} {
+            puts $report [format "  %s %s to %s_ASAP7_75t_SL: setup %.1f to %.1f ps" \
+                [get_full_name $cell] $master $base $before $after]
+            lappend kept [list $cell $master]
+        } else {
+            replace_cell $cell $master
+            report_worst_slack > /dev/null
+        }
+    }
+    return $kept
+}
+
+# A late capture that no master brings under the bound is tried without its
+# chain: its clock pin goes to the chain's input net, after the SLVT twins of
+# its data path have taken back what they can of the setup slack that the
+# earlier clock costs. This is kept where the capture's registers come
+# earlier, its own setup slack stays at least the ECO's margin or the block's
+# worst, whichever is lower, and the block's worst setup and hold slack stay
+# at their floors; otherwise the chain and the masters are put back. In the
+# second release run of release 1.5, rd_valid_q[0] stood 29.6 ps after the
+# latest other register behind one BUFx12 (28.0 ps), with 33.3 ps of setup
+# slack, and set the latest sink of flat timing (run record Quadrant with
+# gated array clocks, section Open). Run on a copy of that run's repaired
+# quadrant, the step took that buffer out and flat skew fell from 97.4 to
+# 89.6 ps. The register nearest the mean clock arrival, from which the port
+# budgets count, moved with it (rd_tag_q[54] to align_data[434]), and
+# sign-off found hold at the input wr_data[24] at 1.7 ps at SS, against
+# 4.4 ps without the step: positive, and the smaller margin is the price of
+# the 5 ps of skew.
+set late_capture_bypass 1
+proc bypass_late_chain {capture buffers clock_pins data_pins report} {
+    global eco_setup_margin eco_hold_margin
+    set block_db [ord::get_db_block]
+    set latest [chain_latest $clock_pins]
+    set setup_floor [expr {min($eco_setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+    set hold_floor [expr {min($eco_hold_margin, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+    set twins [slvt_data_path $data_pins $report]
+    set first [lindex $buffers 0]
+    set last [lindex $buffers end]
+    set in_net [[$first findITerm A] getNet]
+    set out_net [[$last getFirstOutput] getNet]
+    set clock_iterm ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            set clock_iterm $iterm
+        }
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $in_net
+    report_worst_slack > /dev/null
+    set try_latest [chain_latest $clock_pins]
+    set try_setup [worst_slack $data_pins max]
+    set block_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set block_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$try_latest < $latest && $try_setup >= $setup_floor
+        && $block_setup >= $setup_floor && $block_hold >= $hold_floor} {
+        foreach buffer $buffers {
+            set net [[$buffer getFirstOutput] getNet]
+            odb::dbInst_destroy $buffer
+            if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        report_worst_slack > /dev/null
+        puts $report [format "  chain of %d buffers taken out: latest register %.1f ps, setup %.1f ps, block setup %.1f ps and hold %.1f ps" \
+            [llength $buffers] $try_latest $try_setup $block_setup $block_hold]
+        return 1
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $out_net
+    foreach twin $twins {
+        replace_cell {*}$twin
+    }
+    report_worst_slack > /dev/null
+    puts $report [format "  without its chain: latest register %.1f ps, setup %.1f ps, block setup %.1f ps and hold %.1f ps (floors %.1f and %.1f ps), kept" \
+        $try_latest $try_setup $block_setup $block_hold $setup_floor $hold_floor]
+    return 0
+}
+
 foreach chain $chains {
     lassign $chain capture buffers clock_pins data_pins
     set latest [chain_latest $clock_pins]
@@ -562,6 +661,9 @@ foreach chain $chains {
     }
     if {$best eq ""} {
         puts $trim_report "$line, no master brings it under the bound, kept"
+        if {$late_capture_bypass} {
+            bypass_late_chain $capture $buffers $clock_pins $data_pins $trim_report
+        }
         continue
     }
     lassign $best try try_setup try_latest
@@ -577,28 +679,7 @@ foreach chain $chains {
     if {$try_setup >= $eco_setup_margin} {
         continue
     }
-    set paths [find_timing_paths -to [get_pins [lindex $data_pins 0]] -path_delay max -group_path_count 1 -endpoint_path_count 1]
-    foreach pin [[[lindex $paths 0] path] pins] {
-        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-            continue
-        }
-        set cell [$pin instance]
-        set master [get_property $cell ref_name]
-        if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base] || ![llength [get_lib_cells -quiet */${base}_ASAP7_75t_SL]]} {
-            continue
-        }
-        set before [worst_slack $data_pins max]
-        replace_cell $cell ${base}_ASAP7_75t_SL
-        report_worst_slack > /dev/null
-        set after [worst_slack $data_pins max]
-        if {$after > $before && [worst_slack $data_pins min] >= $eco_hold_margin} {
-            puts $trim_report [format "  %s %s to %s_ASAP7_75t_SL: setup %.1f to %.1f ps" \
-                [get_full_name $cell] $master $base $before $after]
-        } else {
-            replace_cell $cell $master
-            report_worst_slack > /dev/null
-        }
-    }
+    slvt_data_path $data_pins $trim_report
 }
 close $trim_report
 puts [exec cat $reports/late_capture.txt]
