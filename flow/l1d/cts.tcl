@@ -351,7 +351,13 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -b
 # registers, whose clock pins then saw 133 ps of slew at the typical corner
 # (60 allowed). Sinks farther than clock_wire_length from their leaf buffer
 # get a buffer of their own beside them, fed from the leaf buffer's input so
-# that they keep their latency.
+# that they keep their latency. Only registers and macro clock pins count as
+# such sinks, not the tree's own buffers: in the fourth release run of
+# release 1.5 a buffer so added, placed beside its registers, stood far from
+# the driver of the net it was fed from, which then took a buffer for it in
+# turn; u_response.track_replay hung behind four of them in series
+# (clock_far_6, 5, 4 and 1), and none of the four could be measured against
+# a leaf, as each feeds only the next.
 set far_count 0
 foreach net [$block_db getNets] {
     set driver [$net getFirstOutput]
@@ -365,6 +371,7 @@ foreach net [$block_db getNets] {
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found sink_x sink_y
         if {[$iterm getIoType] eq "INPUT"
+                && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]
                 && abs($sink_x - $driver_x) + abs($sink_y - $driver_y) > $clock_wire_length * $micron} {
             lappend far $iterm
             incr x $sink_x
