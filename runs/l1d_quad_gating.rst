@@ -546,6 +546,127 @@ and its SPEF, ECO and final stages only, main line at commit b38b6cc):
 These are runs on copies, not a build from synthesis: no release run has
 built this ECO.
 
+SRAM arrival: third release run
+-------------------------------
+
+The release run of commit 5b0c9ad (run record Release run, section
+Release 1.5, third run) built both levels from synthesis with the ECO step
+for nets that repair re-buffers. Its repaired quadrant was the same as the
+second run's, and its final quadrant netlist the same to the byte as that
+of the copy run through the step before. Both levels passed sign-off; flat
+timing failed on the skew at SS in both modes.
+
+Flat timing at SS, against the second run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run (751b89a)
+     - third run (5b0c9ad)
+   * - SRAM clock pins, min, mean and max
+     - 478.4, 486.2 and 494.7 ps
+     - 474.3, 482.0 and 490.4 ps
+   * - latest sink
+     - 575.8 ps, ``u_quad0/rd_valid_q[0]``; the top's latest 568.0 ps
+     - 575.4 ps, ``u_response.parity_event[1]`` (top)
+   * - skew across both levels, SS and FF
+     - 97.4 and 67.3 ps
+     - 101.1 and 73.9 ps
+   * - setup at SS, hold at SS and FF
+     - +10.8, +22.4 and +5.8 ps
+     - +11.7, +15.1 and +1.2 ps
+
+Each quadrant's own sinks span 94.5 ps. The latest sinks are the top's
+``u_response.parity_event[1]`` (575.4 ps) and ``track_replay[0]`` to
+``[6]`` (574.0 to 574.2 ps), behind the top's buffer for outlying clock
+sinks ``clock_far_10`` (BUFx8). The clock stage's log gives that buffer as
+kept on feed 0 at place 0 with no gap: it was never measured, and stayed
+beside its registers. Its feed, ``clknet_3_1_0_clock_tap_lower_registers_clock``,
+drives two BUFx12 besides it. Seven more of the top's buffers for outlying
+sinks (``clock_far_2`` to ``clock_far_8``) were not measured either. The
+cause was not read from that run's database, which was lost with the
+machine; it was found in the fourth run's placed top (next section).
+
+Late capture without its buffer chain
+-------------------------------------
+
+The ECO's trim of late capture chains now has a further step
+(``bypass_late_chain`` in ``flow/l1d_quad/eco.tcl``, switch
+``late_capture_bypass``). Where no master brings a late capture under its
+bound, the SLVT twins of the capture's worst setup path are tried cell by
+cell, as for a capture whose setup falls under the margin, and then the
+capture's clock pin is moved to the chain's input net. The change is kept
+where the capture's registers come earlier, its own setup slack stays at
+least the ECO's margin or the block's worst, whichever is lower, and the
+block's worst setup and hold stay at their floors; otherwise the chain and
+the masters go back.
+
+Run on a copy of the third release run's repaired quadrant
+(``5_repair.odb`` with its SPEF; ECO and final stages only):
+
+- With the switch off, the ECO's summary and its late capture report were
+  the same as the release run's.
+- With the switch on, the step took out the one BUFx12 of
+  ``rd_valid_q[0]``. The quadrant's final report gave setup +10.9 ps at
+  SS and hold +5.3 ps at SS and +4.1 ps at FF. ``signoff run --only
+  electrical,slack,clocks`` passed, with setup +9.9 ps and hold +1.7 ps
+  at SS, at the input ``wr_data[24]``: the register nearest the mean clock
+  arrival, from which the port budgets count, moved from ``rd_tag_q[54]``
+  to ``align_data[434]`` with the change (4.4 ps without the step).
+- Flat timing of that quadrant with the top of an earlier ECO trial gave
+  skew 89.6 ps at SS (10.4 ps left), setup +10.8 ps at SS and hold
+  +4.2 ps at FF.
+
+The switch is on from commit 5e9a1a3.
+
+SRAM arrival: fourth release run
+--------------------------------
+
+The release run of commit 5e9a1a3 (run record Release run, section
+Release 1.5, fourth run) built both levels from synthesis with the late
+capture step on and the top's clock stage measuring a buffer for outlying
+sinks whose leaf kept no register against the registers below the leaf's
+feed.
+
+The quadrant's clock stage gave the same figures as in the second and
+third runs (SRAMs 185.6 to 197.2 ps, mean 190.9 ps, at the stage's
+estimate at SS). Its ECO's late capture report::
+
+   latest register outside the late captures at SS: 252.8 ps (rd_tag_q[12]_reg/CLK), bound 251.8 ps
+   u_port_gate.u_icg: 1 buffers, latest register 263.4 ps, setup 36.9 ps, no master brings it under the bound, kept
+     input455 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL: setup 36.9 to 41.5 ps
+     without its chain: latest register 240.4 ps, setup 19.4 ps, block setup -8.4 ps and hold -7.1 ps (floors 10.0 and 6.0 ps), kept
+   rd_valid_q[1]_reg: 1 buffers, latest register 267.7 ps, setup 15.6 ps, no master brings it under the bound, kept
+     _15742_ AND2x2_ASAP7_75t_L to AND2x2_ASAP7_75t_SL: setup 15.6 to 19.2 ps
+     without its chain: latest register 238.5 ps, setup -5.0 ps, block setup -5.0 ps and hold -1.0 ps (floors 10.0 and 5.7 ps), kept
+   rd_valid_q[0]_reg: 1 buffers, latest register 282.4 ps, setup 33.3 ps, no master brings it under the bound, kept
+     _15244_ AND2x2_ASAP7_75t_L to AND2x2_ASAP7_75t_SL: setup 33.3 to 37.1 ps
+     input64 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL: setup 37.1 to 41.1 ps
+     chain of 1 buffers taken out: latest register 247.8 ps, setup 12.3 ps, block setup 12.3 ps and hold 5.7 ps
+
+The step kept ``rd_valid_q[0]`` without its buffer, and put the other two
+captures back as they were. The quadrant's final report at SS: setup
++10.9 ps, hold +5.3 ps (FF +4.1 ps), as on the copy before; registers
+208.0 to 268.3 ps (mean 238.0 ps), SRAMs 191.9 to 203.6 ps (197.7 ps),
+spread 76.4 ps (second and third runs 90.4 ps); the latest register is now
+``rd_valid_q[1]``, 30.3 ps from the mean.
+
+The top's clock stage added eleven buffers for outlying sinks, and
+measured only five of them. Read from the run's ``4_cts.odb``, the others
+hung in series: ``u_response.track_replay[0]``, ``[2]``, ``[4]`` and
+``[6]`` sat behind ``clock_far_1``, fed by ``clock_far_4``, fed by
+``clock_far_5``, fed by ``clock_far_6`` on the tap's own net, and a leaf
+buffer of the write-through queue's gated tree behind ``clock_far_10`` and
+``clock_far_11``. The stage took every input pin farther than
+``clock_wire_length`` from a leaf's driver as an outlying sink, its own
+buffers too. A buffer added beside its registers then stood far from the
+driver of the net that it was fed from, and was given a buffer in turn.
+None in such a chain has a leaf register to be set against, so none was
+tried in another place. The later change that measures a buffer against
+the registers below its leaf's feed did not reach them. From commit
+430ac62 only registers and macro clock pins count as outlying sinks.
+
 Open
 ----
 

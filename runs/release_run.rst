@@ -188,6 +188,138 @@ tables in Diamantina-L1D Budgets and the flat timing excerpts now come from
 this release. Both sign-off runs failed in part on pending rows that nothing
 fails under any more, and were not repeated with the updated list.
 
+Release 1.5, fourth run
+-----------------------
+
+A fourth release run, of commit 5e9a1a3, in the same way: one
+``SIGNOFF_RECORD=1 make THREADS=8 signoff`` in a fresh clone with an empty
+``HOME``, its ``build/`` linked to an empty folder under ``/var/cache`` and
+the locked limits beside the clone, from 14:18 UTC on 2026-12-24. The
+machine had been replaced, so no earlier build was at hand. It adds the
+quadrant ECO's step that takes a late capture's buffer out (run record
+Quadrant with gated array clocks, section Late capture without its buffer
+chain) and a top clock stage that measures a buffer for outlying sinks
+whose leaf kept no register against the registers below the leaf's feed.
+A CI dry run and, from 17:06, a trial of the top's stages after placement
+on a copy of this run's placed top ran beside it at six threads, so its
+stage times are longer than those of the runs before (the top's detailed
+route took about 60 minutes against 25).
+
+The quadrant came out as described in the run record Quadrant with gated
+array clocks, section SRAM arrival: fourth release run: setup +10.9 ps and
+hold +5.3 ps at SS in its final report, ``rd_valid_q[0]`` without its
+buffer, its own spread 76.4 ps at SS. The top's clock stage hung its
+buffers for outlying sinks in series, and did not measure five of them.
+
+Its results are not recorded here yet: the run had not ended at this commit.
+
+Release 1.5, third run (no release)
+-----------------------------------
+
+A third release run, of commit 5b0c9ad, in the same way: one
+``SIGNOFF_RECORD=1 make THREADS=8 signoff`` in a fresh clone with an empty
+``HOME``, its ``build/`` linked to an empty folder under ``/var/cache`` and
+the locked limits beside the clone, from 10:33 to 13:42 UTC on 2026-12-24
+(189 minutes). It adds to the second run's trees the ECO step that buffers
+nets that repair re-buffers (run record Quadrant with gated array clocks,
+section ECO for nets that repair re-buffers). Make built both levels from
+synthesis. No file of the clone changed during the run and no other make
+ran in its build folder; the machine ran trials on copies in folders of
+their own beside it. All slacks rest on the typical-only SRAM views and
+are estimates.
+
+Stages, from the times at which each stage's log was last written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis to placement
+     - clock tree and global route
+     - detailed route
+     - repair rounds and ECO
+     - final, GDS and views
+   * - ``l1d_quad``
+     - 2 min
+     - 7 min
+     - 23 min
+     - 38 min
+     - 15 min
+   * - ``l1d``
+     - 4 min
+     - 6 min
+     - 25 min
+     - 33 min
+     - 7 min
+
+The quadrant came out as the copy of the second run's repaired quadrant
+that was run through the new ECO before (its final netlist is the same to
+the byte). The step verdicts::
+
+   FAIL flat_timing (280 s)
+   PASS flat_excerpts (0 s)
+   PASS handoff_sdc (57 s)
+   PASS handoff_check (118 s)
+   PASS handoff_check_selftest (61 s)
+   PASS model_vs_flat (128 s)
+   PASS top_model_hold (82 s)
+   PASS top_model_hold_selftest (80 s)
+   PASS scan_shift_quad (99 s)
+   PASS sram_gates (6 s)
+   PASS scan_shift_top (593 s)
+   PASS four_state (1 s)
+   PASS signoff_quad (295 s)
+   PASS signoff_top (894 s)
+   PASS budgets (99 s)
+   PASS targets (14 s)
+   15 passed, 1 failed
+   SIGNOFF PASS l1d_quad: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l1d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   FLAT TIMING FAIL: 2 of 28 checks failed, 28 expected
+   MODEL VS FLAT PASS: 160 of 160 paths within 5 ps
+   TOP MODEL HOLD PASS: 2763 of 2763 outputs no later than the top's timing
+   PASS ir VDD: 0.37% in l1d_quad + 1.39% in l1d = 1.76% (limit 3%)
+   PASS ir VSS: 0.36% in l1d_quad + 1.29% in l1d = 1.64% (limit 3%)
+
+Both levels passed sign-off. Flat timing failed on the skew at SS, in both
+modes:
+
+::
+
+   PASS func_SS setup: WNS 11.7 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 15.1 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS insertion: min 474.3, mean 528.5, max 575.4 ps at u_response.parity_event[1]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   FAIL func_SS skew: 101.1 ps, 474.3 to 575.4 ps (limit 100 ps)
+   PASS func_FF hold: WNS 1.2 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_FF insertion: min 299.4, mean 340.3, max 373.3 ps at u_response.parity_event[1]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_FF skew: 73.9 ps, 299.4 to 373.3 ps (limit 100 ps)
+
+The SRAM clock pins arrive at 474.3 to 490.4 ps at SS, 482.0 ps on average
+(release 1.4: 495.8 ps; the second run: 486.2 ps), and each quadrant's own
+sinks span 94.5 ps. The latest sinks are now registers of the top again,
+``u_response.parity_event[1]`` at 575.4 ps and ``track_replay[0]`` to
+``[6]`` at 574.0 to 574.2 ps, six registers behind one buffer for
+outlying clock sinks (``clock_far_10``). The top's clock stage never
+measured that buffer and left it beside its registers; the cause was read
+only in the fourth run's placed top, where such buffers hung in series
+(run record Quadrant with gated array clocks, sections SRAM arrival:
+third release run and SRAM arrival: fourth release run). In the top's own final report at SS its
+registers arrive at 473.4 to 540.9 ps (second run: to 532.1 ps).
+
+The figures of the two sign-off runs:
+
+::
+
+   l1d_quad: synth_cells=14313 die_area_um2=14071 cell_area_um2=2140.1 power_mw=87.792 period_ns=1.111 setup_slack_ns=0.012775 hold_slack_ns=0.003917 timed_endpoints=14038
+   l1d: synth_cells=15733 die_area_um2=82101 cell_area_um2=3143.3 power_mw=359.59 period_ns=1.111 setup_slack_ns=0.014743 hold_slack_ns=0.00116 timed_endpoints=21498
+
+The worst slew at SS is 318.4 ps in the quadrant
+(``u_channel_even/_3120_/B3``) and 317.4 ps at the top (limit 320); the
+top's clock pin slew at TT is 50.0 ps. The top's hold at FF is 1.2 ps in
+its own sign-off and in flat timing. ``signoff run --release`` was not
+run, since flat timing failed. Release 1.5 stays the first run's commit
+059f1ae; the figures of ``runs/signoff.csv`` stay the first run's.
+
 Release 1.5, second run (not signed off)
 ----------------------------------------
 

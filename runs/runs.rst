@@ -482,3 +482,33 @@ slow and fast corners.
      - not run
      - not recorded
      - Quadrant with gated array clocks
+   * - release 1.5 third run, quadrant from synthesis (5b0c9ad)
+     - ``l1d_quad``
+     - GDS, views, whole sign-off
+     - +12.8
+     - 0
+     - +3.9
+     - 0
+     - 0 router markers, 0 DRC
+     - 2,140
+     - Release run
+   * - release 1.5 third run, top from synthesis (5b0c9ad)
+     - ``l1d``
+     - GDS, views, whole sign-off
+     - +14.7
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,143
+     - Release run
+   * - release 1.5 third run, both routed levels with their SPEF; SRAMs at 482.0 ps on average, flat skew at SS 101.1 ps
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +11.7
+     - 0
+     - +1.2
+     - not applicable
+     - not applicable
+     - not applicable
+     - Release run

@@ -432,13 +432,10 @@ proc worst_sink_slew {net} {
 if {[info exists far_buffers] && [info exists far_sink_slew]} {
     set nets {}
     set far_setups {}
-    # A buffer whose leaf net kept no register of its own, since every
+    # A buffer whose leaf net keeps no register of its own, since every
     # register of the leaf was moved to the buffer, is set against the
     # registers below the leaf's feed, through the tree's buffers other than
-    # the outlying sinks' own. In the third release run of release 1.5 the
-    # buffer of u_response.track_replay and parity_event took every register
-    # of its leaf, was never tried, stayed beside its registers and set the
-    # latest sink of flat timing, 575.4 ps at SS.
+    # those for outlying sinks, so that it is measured as well.
     set reference_nets {}
     dict for {name entry} $far_buffers {
         lassign $entry leaf_net far_net leaf_x leaf_y

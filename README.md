@@ -57,8 +57,22 @@ enable pins at FF (336.7 ps). It is therefore no release (run record
 Release run, section Release 1.5, second run). The ECO step that now
 buffers such nets (`buffer_far_loads`) was run on that run's repaired
 databases: sign-off's electrical, slack and clock checks then passed at
-both levels. No release run has built it; the head of the main line builds
-those trees and that ECO.
+both levels. A third release run, of commit 5b0c9ad, built that ECO from
+synthesis: both levels passed sign-off (SIGNOFF PASS, 28 and 29 checks)
+and the SRAM clock pins came to 482.0 ps on average at SS, but flat skew at
+SS was 101.1 ps, 1.1 ps over its limit, with the top's latest registers
+(`u_response.parity_event[1]` and `track_replay`, 575.4 ps) behind a
+buffer for outlying sinks that the top's clock stage never measured; it is
+no release (run record Release run, section Release 1.5, third run).
+A fourth release run, of commit 5e9a1a3, adds the ECO step that takes a
+late capture's buffer out where the block's slacks hold (it took
+`rd_valid_q[0]`'s, and the quadrant's own spread at SS fell from 90.4 to
+76.4 ps in its final report). Its top's clock stage put buffers for
+outlying sinks in series, up to four; from commit 430ac62 only registers
+and macro clock pins count as outlying sinks (run record Quadrant with
+gated array clocks, section SRAM arrival: fourth release run). The outcome
+of that run is in the run record Release run, section Release 1.5, fourth
+run.
 
 Release 1.4 (commit db00125) is the release before; it was not built
 again in this release.
