@@ -211,7 +211,26 @@ hold +5.3 ps at SS in its final report, ``rd_valid_q[0]`` without its
 buffer, its own spread 76.4 ps at SS. The top's clock stage hung its
 buffers for outlying sinks in series, and did not measure five of them.
 
-Its results are not recorded here yet: the run had not ended at this commit.
+Flat timing of the run passed 28 of 28 checks; at SS in both modes::
+
+   PASS func_SS setup: WNS 13.0 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 21.3 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS insertion: min 486.8, mean 542.9, max 577.9 ps at u_quad3/rd_valid_q[1]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_SS skew: 91.1 ps, 486.8 to 577.9 ps (limit 100 ps)
+   PASS func_FF hold: WNS 4.1 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_FF skew: 59.1 ps, 311.1 to 370.2 ps (limit 100 ps)
+
+The skew leaves 8.9 ps of the 100 ps at SS. Its ends are the top's
+``u_write_through_queue.tail_data`` registers (486.8 ps) and each
+quadrant's ``rd_valid_q[1]`` (575.7 to 577.9 ps). The SRAM clock pins
+(the 136 macro pins of the flat clock report) arrive at 496.1 to 511.7 ps,
+503.6 ps on average: later than in the third run (482.0 ps) and than
+release 1.4 (495.8 ps), so this run misses the SRAM arrival that the plan
+asks for. Inside each quadrant the SRAMs stand as in the third run (197.7 ps
+on average in the final report), so the shift comes before the quadrants'
+clock pins, from the top's tree; why the top's tree put those pins later
+was not read before this record was written. The rest of the run's steps
+had not ended at this commit.
 
 Release 1.5, third run (no release)
 -----------------------------------
