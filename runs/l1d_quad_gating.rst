@@ -667,6 +667,38 @@ tried in another place. The later change that measures a buffer against
 the registers below its leaf's feed did not reach them. From commit
 430ac62 only registers and macro clock pins count as outlying sinks.
 
+Top stages with buffers for outlying sinks not in series
+--------------------------------------------------------
+
+The top's stages after placement were run again with the clock stage of
+commit 430ac62, on a copy of the fourth release run's placed top
+(``3_place.odb``) and with that run's final quadrant, at six threads beside
+the release run (clock tree to final, 17:06 to 20:49 UTC). The stage added
+six buffers for outlying sinks instead of eleven, none in series; each one
+on the core clock was measured, and kept within 6.1 ps of its leaf at the
+stage's estimate (``clock_far_2`` is on ``hclk``). The top's final report
+at SS: setup +15.5 ps, hold +14.9 ps (FF +5.9 ps); quadrant clock pins at
+282.5 to 283.0 ps (fourth run 289.6 to 291.6 ps); registers 479.9 to
+524.5 ps (455.6 to 526.6 ps).
+
+Flat timing of that top with the fourth run's quadrant, in the functional
+mode only (``func_SS`` and ``func_FF``, 14 of 14 checks passed)::
+
+   PASS func_SS setup: WNS 12.6 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 6.9 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS insertion: min 488.9, mean 538.7, max 568.8 ps at u_quad1/rd_valid_q[1]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_SS skew: 79.9 ps, 488.9 to 568.8 ps (limit 100 ps)
+   PASS func_FF hold: WNS 4.2 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_FF skew: 54.6 ps, 310.3 to 364.9 ps (limit 100 ps)
+
+The SRAM clock pins arrive at 488.9 to 502.8 ps, 495.5 ps on average
+(release 1.4: 495.8 ps; fourth run 503.6 ps), and the skew leaves 20.1 ps
+of the 100 ps. The latest sinks are each quadrant's ``rd_valid_q[1]``
+(568.4 to 568.8 ps), the earliest the data arrays. This is a run on a
+copy, not a build from synthesis: the shift mode, sign-off and the clock
+pin slew at TT were not run on it, and no release run has built this
+clock stage.
+
 Open
 ----
 

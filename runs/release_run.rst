@@ -229,8 +229,53 @@ release 1.4 (495.8 ps), so this run misses the SRAM arrival that the plan
 asks for. Inside each quadrant the SRAMs stand as in the third run (197.7 ps
 on average in the final report), so the shift comes before the quadrants'
 clock pins, from the top's tree; why the top's tree put those pins later
-was not read before this record was written. The rest of the run's steps
-had not ended at this commit.
+was not read before this record was written. In the top's own final
+report at SS the quadrant clock pins arrive at 289.6 to 291.6 ps.
+
+The run ended at 20:54 UTC (396 minutes, with the other jobs beside it).
+The step verdicts::
+
+   PASS flat_timing (586 s)
+   PASS flat_excerpts (2 s)
+   PASS handoff_sdc (141 s)
+   PASS handoff_check (227 s)
+   PASS handoff_check_selftest (119 s)
+   PASS model_vs_flat (237 s)
+   PASS top_model_hold (99 s)
+   PASS top_model_hold_selftest (157 s)
+   PASS scan_shift_quad (300 s)
+   PASS sram_gates (16 s)
+   PASS scan_shift_top (1724 s)
+   PASS four_state (1 s)
+   PASS signoff_quad (703 s)
+   FAIL signoff_top (2167 s)
+   PASS budgets (184 s)
+   PASS targets (27 s)
+   15 passed, 1 failed
+   SIGNOFF PASS l1d_quad: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL l1d (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   MODEL VS FLAT PASS: 160 of 160 paths within 5 ps
+   TOP MODEL HOLD PASS: 2763 of 2763 outputs no later than the top's timing
+   PASS ir VDD: 0.37% in l1d_quad + 1.28% in l1d = 1.65% (limit 3%)
+   PASS ir VSS: 0.36% in l1d_quad + 1.27% in l1d = 1.63% (limit 3%)
+
+The top failed its clock check on the clock pin slew at TT::
+
+   fail slew/func/TT: 60.81 ps (at most 60), u_response.track_replay[6]_reg/CLK; 4 of 3993 pins over
+   fail slew/shift/TT: 60.81 ps (at most 60), u_response.track_replay[6]_reg/CLK; 4 of 3993 pins over
+
+These four pins are the sinks of ``clock_far_1``, the last of the four
+buffers in series, which the clock stage had kept beside the leaf, at the
+far end of the wire from its registers (sink slew 40.7 ps at the stage's
+estimate). The figures of the two sign-off runs::
+
+   l1d_quad: synth_cells=14313 die_area_um2=14071 cell_area_um2=2139.9 power_mw=87.785 period_ns=1.111 setup_slack_ns=0.009892 hold_slack_ns=0.001667 timed_endpoints=14038
+   l1d: synth_cells=15733 die_area_um2=82101 cell_area_um2=3149 power_mw=359.57 period_ns=1.111 setup_slack_ns=0.022725 hold_slack_ns=0.005186 timed_endpoints=21498
+
+``signoff run --release`` was not run, since the top failed. Release 1.5
+stays the first run's commit 059f1ae; the figures of ``runs/signoff.csv``
+stay the first run's, and the clone's regenerated budgets and excerpts were
+not copied.
 
 Release 1.5, third run (no release)
 -----------------------------------

@@ -512,3 +512,43 @@ slow and fast corners.
      - not applicable
      - not applicable
      - Release run
+   * - release 1.5 fourth run, quadrant from synthesis (5e9a1a3)
+     - ``l1d_quad``
+     - GDS, views, whole sign-off
+     - +9.9
+     - 0
+     - +1.7
+     - 0
+     - 0 router markers, 0 DRC
+     - 2,140
+     - Release run
+   * - release 1.5 fourth run, top from synthesis (5e9a1a3); sign-off fails on clock pin slew at TT, 4 pins at up to 60.81 ps
+     - ``l1d``
+     - GDS, views, whole sign-off
+     - +22.7
+     - 0
+     - +5.2
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,149
+     - Release run
+   * - release 1.5 fourth run, both routed levels with their SPEF; SRAMs at 503.6 ps on average, flat skew at SS 91.1 ps
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +13.0
+     - 0
+     - +4.1
+     - not applicable
+     - not applicable
+     - not applicable
+     - Release run
+   * - the fourth run's placed top, clock stage of 430ac62, with the fourth run's quadrant, on a copy; SRAMs at 495.5 ps on average, flat skew at SS 79.9 ps
+     - ``l1d`` with ``l1d_quad``
+     - top final; flat timing in the functional mode at SS and FF
+     - +15.5; flat +12.6
+     - 0
+     - +5.9; flat +4.2
+     - not recorded
+     - not run
+     - not recorded
+     - Quadrant with gated array clocks

@@ -70,9 +70,18 @@ late capture's buffer out where the block's slacks hold (it took
 76.4 ps in its final report). Its top's clock stage put buffers for
 outlying sinks in series, up to four; from commit 430ac62 only registers
 and macro clock pins count as outlying sinks (run record Quadrant with
-gated array clocks, section SRAM arrival: fourth release run). The outcome
-of that run is in the run record Release run, section Release 1.5, fourth
-run.
+gated array clocks, section SRAM arrival: fourth release run). In that
+run flat timing passed 28 of 28 with a skew of 91.1 ps at SS, but the SRAM
+clock pins came to 503.6 ps on average, the quadrant passed sign-off and
+the top failed its clock check on 4 clock pins at up to 60.81 ps of slew at
+TT (limit 60), the sinks of the last buffer of such a chain; it is no
+release (run record Release run, section Release 1.5, fourth run). The
+top's stages run again on a copy of that run's placed top with the clock
+stage of 430ac62 gave, in flat timing of the functional mode with that
+run's quadrant, SRAM clock pins at 495.5 ps on average and a skew of
+79.9 ps at SS; that is a trial on a copy, not yet built by a release run
+(run record Quadrant with gated array clocks, section Top stages with
+buffers for outlying sinks not in series).
 
 Release 1.4 (commit db00125) is the release before; it was not built
 again in this release.
