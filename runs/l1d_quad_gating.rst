@@ -695,9 +695,11 @@ The SRAM clock pins arrive at 488.9 to 502.8 ps, 495.5 ps on average
 (release 1.4: 495.8 ps; fourth run 503.6 ps), and the skew leaves 20.1 ps
 of the 100 ps. The latest sinks are each quadrant's ``rd_valid_q[1]``
 (568.4 to 568.8 ps), the earliest the data arrays. This is a run on a
-copy, not a build from synthesis: the shift mode, sign-off and the clock
-pin slew at TT were not run on it, and no release run has built this
-clock stage.
+copy, not a build from synthesis. ``signoff run signoff/l1d.toml --only
+clocks,slack,electrical`` on that top passed all three (16, 36 and 13
+items; setup +15.5 ps, hold +5.9 ps), the clock pin slew at TT with it.
+Flat timing in the shift mode and the rest of sign-off were not run on it,
+and no release run has built this clock stage.
 
 Open
 ----

@@ -79,7 +79,7 @@ release (run record Release run, section Release 1.5, fourth run). The
 top's stages run again on a copy of that run's placed top with the clock
 stage of 430ac62 gave, in flat timing of the functional mode with that
 run's quadrant, SRAM clock pins at 495.5 ps on average and a skew of
-79.9 ps at SS; that is a trial on a copy, not yet built by a release run
+79.9 ps at SS, and sign-off's clock, slack and electrical checks of that top passed; that is a trial on a copy, not yet built by a release run
 (run record Quadrant with gated array clocks, section Top stages with
 buffers for outlying sinks not in series).
 
