@@ -73,6 +73,8 @@ module l1d_regs (
 
   // crossings
   logic core_ready_sync;
+  logic core_reset_seen_n;
+  logic core_up;
   logic acknowledge_sync;
   logic acknowledge_phase_sync;
 
@@ -141,9 +143,14 @@ module l1d_regs (
   logic [2:0]  next_command;
   logic [63:0] next_wdata;
 
+  // core_ready reaches core_ready_sync two or three hclk edges after the core drops it, so a request
+  // raised in that window could cross after the core's reset and be taken as a new one; the block's
+  // own synchronizer of rst_n asserts at once and covers that window, and core_ready_sync covers the
+  // cycles after its release in which the core is still holding core_ready low
+  assign core_up = core_ready_sync && core_reset_seen_n;
   assign core_acknowledged = acknowledge_sync && acknowledge_phase_sync == request_phase;
-  assign request_start = fabric_rst_n && state == PREPARE && next_command != COMMAND_NONE && core_ready_sync && !acknowledge_sync;
-  assign request_done = state == WAIT_ACKNOWLEDGE && core_ready_sync && core_acknowledged;
+  assign request_start = fabric_rst_n && state == PREPARE && next_command != COMMAND_NONE && core_up && !acknowledge_sync;
+  assign request_done = state == WAIT_ACKNOWLEDGE && core_up && core_acknowledged;
 
   always_comb begin
     next_command = COMMAND_NONE;
@@ -177,7 +184,7 @@ module l1d_regs (
           if (next_command == COMMAND_NONE) begin
             state <= IDLE;
             hreadyout <= 1'b1;
-          end else if (!core_ready_sync) begin
+          end else if (!core_up) begin
             state <= ERROR_FIRST;
             hresp <= 1'b1;
           end else if (!acknowledge_sync) begin
@@ -187,7 +194,7 @@ module l1d_regs (
         end
 
         WAIT_ACKNOWLEDGE: begin
-          if (!core_ready_sync) begin
+          if (!core_up) begin
             state <= ERROR_FIRST;
             hresp <= 1'b1;
             request <= 1'b0;
@@ -254,7 +261,6 @@ module l1d_regs (
   // the mask clears only at the fourth hclk edge in a row with both resets seen, because rst_n seen
   // through its synchronizer stays low for up to three edges after it rises, and a fabric reset alone
   // that starts then must keep the repair
-  logic       core_reset_seen_n;
   logic       both_in_reset;
   logic [2:0] both_reset_edges;
 
@@ -275,10 +281,11 @@ module l1d_regs (
   end
 
   // way disable mask
+  // a write whose data phase a fabric reset cuts is aborted like any other pending transfer
   always_ff @(posedge hclk) begin
     if (both_in_reset && both_reset_edges == 3'b111) begin
       way_disable_mask <= 8'd0;
-    end else if (write_pending && access_word == WAY_DISABLE) begin
+    end else if (fabric_rst_n && write_pending && access_word == WAY_DISABLE) begin
       way_disable_mask <= hwdata[7:0];
     end
   end
