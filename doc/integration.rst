@@ -140,7 +140,7 @@ reset.
        a pending register access. Core traffic goes on.
    * - Both together
      - Also clears the way-disable mask. Both must be held low together for
-       at least four ``hclk`` cycles.
+       at least three ``hclk`` cycles.
 
 At power-on both resets must be asserted together, or the way-disable
 mask keeps whatever value its flops came up with. The L2 must tolerate a

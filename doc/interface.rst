@@ -126,7 +126,9 @@ for the bank conflict rule.
      - out
      - 1
      - ``clk``
-     - Response of the load sampled six edges earlier.
+     - Response of the load sampled six edges earlier. It qualifies
+       ``ldp_resp_hit``, ``ldp_resp_replay`` and ``ldp_resp_data``, which
+       have no meaning while it is 0.
    * - ``ldp_resp_hit``
      - out
      - 1
@@ -141,8 +143,8 @@ for the bank conflict rule.
      - out
      - 256
      - ``clk``
-     - Loaded bytes from bit 0 upward, zero above the load and zero unless
-       ``ldp_resp_hit`` is asserted.
+     - Loaded bytes from bit 0 upward, zero above the load and zero on a
+       miss or replay.
 
 Store port
 ----------
@@ -680,7 +682,7 @@ Lookup and write
 ----------------
 
 In its slot a store is sent to every quadrant, reads both tag copies of its
-set and writes the four banks of its half line under ``st_be`` in the way
+set and writes the four banks of its half line under ``st_be`` in every way
 that matches with good parity in either copy. A store does not write a disabled
 way. When the store's set equals the set of an open fill, it does not write
 the fill's victim way, which holds the old line's tag and part of the new
@@ -720,9 +722,9 @@ last one allocated. The rules are as follows.
 * Otherwise the store allocates a new entry, which starts with the store's
   enables and with zero in every byte that is not enabled.
 * The youngest entry is open in the cycle after a store went into it. It
-  closes at the end of a cycle in which no store went into it, and it closes
-  at once when a store to another half line takes the slot. Every older entry
-  is closed.
+  is closed from the cycle after a cycle in which no store went into it, and
+  it closes at once when a store to another half line takes the slot. Every
+  older entry is closed.
 * The oldest entry drains into the write-through queue at an edge at which it
   is closed and the queue held at most one beat after the previous edge.
   A store to another half line can therefore close the youngest entry and
@@ -792,8 +794,9 @@ Fill writes and duplicates
 --------------------------
 
 The first beat writes its half line into the victim way and every quadrant
-reads the set's tag row. The last beat writes the other half and, in every
-quadrant, writes back the row read at the first beat into both tag copies.
+reads the set's tag row from copy 0. The last beat writes the other half
+and, in every quadrant, writes back the row read at the first beat into both
+tag copies.
 The victim way gets the new entry, valid unless the fill is poisoned. Any
 other way of the set in any quadrant that holds a valid entry with the same
 tag is invalidated in the same write, so no line is present twice.
@@ -830,8 +833,10 @@ behind that beat is no longer held once the reset has emptied the cache.
 
 The L2 must build each reload so that its data includes every write-through
 beat that the L2 took at an edge before the first cycle in which the reload's
-first beat is presented. Together the two rules ensure that a valid line
-holds every store that the cache accepted.
+first beat is presented. A first beat that is presented again after a
+withdrawal starts a new reload, whose data must include every write-through
+beat that the L2 took before that presentation. Together the two rules
+ensure that a valid line holds every store that the cache accepted.
 
 Tag clear walk
 ==============
@@ -844,10 +849,10 @@ loads are replayed, stores wait in the store queue and array accesses wait.
 ``st_ready`` and ``rl_ready`` are low in every cycle of the walk. After it
 every line is invalid.
 
-A walk starts after every core reset and after every change of the
-synchronized way-disable mask. A change during a walk restarts it from row 0.
-The walk after a core reset also zeroes every round-robin pointer, including
-when a mask change restarts it.
+A walk starts after every core reset and whenever the synchronized
+way-disable mask differs from the applied mask. A change during a walk
+restarts it from row 0. The walk after a core reset also zeroes every
+round-robin pointer, including when a mask change restarts it.
 
 Way disable
 ===========
@@ -859,13 +864,15 @@ the ``hclk`` edge that ends the write's data phase. Bits of one write can
 arrive on different edges, and each step is a change.
 
 When the synchronized mask differs from the applied mask, ``rl_ready`` goes
-low in the next cycle unless a fill waits for its last beat. The walk starts
-at the first edge at which ``rl_ready`` is low, no fill is open, and no
-accepted beat waits for its slot, and the applied mask takes the new value
-at that edge. The new mask therefore applies to every fill whose first beat
-comes after the change, and an open fill completes with the victim it
-already has. The applied mask is sent to the quadrants on
-``cfg_way_disable``.
+low unless a fill waits for its last beat. It is first low in the cycle that
+ends with the second ``clk`` edge after the edge at which the synchronized
+mask changes, that is the fifth or sixth ``clk`` edge after the ``hclk`` edge
+that ends the write's data phase. The walk starts at the first edge at which
+``rl_ready`` is low, no fill is open, and no accepted beat waits for its
+slot, and the applied mask takes the new value at that edge. The new mask
+therefore applies to every fill whose first beat comes after the change, and
+an open fill completes with the victim it already has. The applied mask is
+sent to the quadrants on ``cfg_way_disable``.
 
 A disabled way does not hit, reports no parity error, is not chosen as a
 fill victim and is not written by a store. Array accesses still read and
@@ -880,7 +887,8 @@ and the walk check nothing. An entry with odd parity in an enabled way makes
 that way miss. The quadrant reports it, and the quadrant's 16-bit count rises
 by one in each cycle in which it reports any error, whatever the number of
 ways, copies or ports involved. A load's error is counted at edge n+6, the
-edge at which its response is sampled. Counts saturate at 65535, are
+edge at which its response is sampled, and a store's error at the fifth edge
+after the edge that ends its slot. Counts saturate at 65535, are
 zeroed by a core reset and are cleared through ``PARITY_CLEAR``.
 
 Register map
@@ -957,7 +965,7 @@ reset only by ``rst_n`` and ``hresetn`` together, as described under Resets.
 
 STATUS[0] falls within four ``hclk`` cycles after ``rst_n`` is asserted, and
 rises at the second or third ``hclk`` edge after the fifth ``clk`` edge that
-follows the release of ``rst_n``.
+follows the rise of ``rst_n``.
 
 Transfers
 ---------
@@ -981,7 +989,8 @@ The slave samples an address phase when ``ahb_hsel``, ``ahb_hready`` and
        in reset
    * - ARRAY_COMMAND 1 or 2, read of PARITY_COUNTq, write of PARITY_CLEAR
      - OKAY after wait states that last until the core domain acknowledges
-   * - The same while STATUS[0] is 0, or when it falls while the access waits
+   * - The same from the assertion of ``rst_n`` until STATUS[0] rises after
+       the core reset, or when ``rst_n`` is asserted while the access waits
      - One or more wait states, then ERROR
    * - ``ahb_hsize`` other than 2, ``ahb_haddr[1:0]`` not 0,
        ``ahb_haddr[11:6]`` not 0, or offset 0x008, 0x00C, 0x034, 0x038 or
@@ -1152,8 +1161,9 @@ Core reset alone
 Fabric reset alone
 ------------------
 
-* A pending transfer is aborted with no response, and ``ahb_hreadyout`` is
-  high from the first ``hclk`` edge of the reset.
+* A pending transfer, including a fabric register write in its data phase,
+  is aborted with no response, and ``ahb_hreadyout`` is high from the first
+  ``hclk`` edge of the reset.
 * ARRAY_SELECT, ARRAY_DATA_LO and ARRAY_DATA_HI are reset. WAY_DISABLE keeps
   its value, and no walk starts. This holds however close the fabric reset
   comes to the end of a core reset (see Both resets).

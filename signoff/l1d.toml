@@ -49,7 +49,7 @@ reason = "each reset pin reaches only reset synchronizers: rst_n its core synchr
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request_reg", "u_regs_core.acknowledge_reg", "u_regs_core.acknowledge_phase_reg", "u_regs_core.core_ready_reg", "u_regs.way_disable_mask[*]_reg"]
-reason = "request and acknowledge levels with the acknowledge's phase, the core's ready flag and the static way-disable mask, each through a two-flop synchronizer"
+reason = "request and acknowledge levels with the acknowledge's phase, the core's ready flag and each bit of the way-disable mask, each through a two-flop synchronizer. Software writes the mask at run time, and the bits of one write can arrive on different clk edges. The applied mask takes the synchronized mask only as a tag clear walk starts, and every step of the synchronized mask during a walk restarts it from row 0, so no intermediate mask acts outside a walk that clears every line"
 
 [[crossing]]
 scheme = "qualified"
