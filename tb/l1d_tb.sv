@@ -790,6 +790,12 @@ module l1d_tb;
     wait_cycles(at - cycle + 8);
   endtask
 
+  // last rising hclk edge, for placing a reset against an address phase
+  real hclk_rise;
+
+  always @(posedge hclk)
+    hclk_rise = $realtime;
+
   // AHB-Lite master on hclk
   task automatic ahb_transfer(bit write, bit [11:0] address, bit [31:0] write_data, bit [2:0] size,
                               output bit [31:0] read_data, output bit error);
@@ -2031,7 +2037,7 @@ module l1d_tb;
     bit [36:0] line;
     bit [31:0] value;
     int at;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 24000;
 
     // in traffic
     pool.delete();
@@ -2245,12 +2251,140 @@ module l1d_tb;
     wait_cycles(16);
     check_line(line);
     change_way_disable(8'h00);
+
+    // writes cut by a core reset
+    writes_cut_by_core_reset();
+  endtask
+
+  // the selected array word, read without the model's check
+  task automatic array_word_seen(output bit [63:0] word);
+    bit [31:0] value;
+    bit error;
+    write_register(ARRAY_COMMAND, 32'd1);
+    raw_read(ARRAY_DATA_LO, value, error);
+    word[31:0] = value;
+    raw_read(ARRAY_DATA_HI, value, error);
+    word[63:32] = value;
+  endtask
+
+  // A write whose address phase is sampled up to 0.25 ns past the earliest offset after rst_n falls, in a core reset
+  // low for the given number of clk edges. Its request reaches the core only after rst_n falls, so an ERROR answer
+  // means it is never carried out. Whether a late request can slip through depends on the offset less the time from
+  // the fall to the next rising clk edge, so rst_n falls at a falling clk edge to keep that time fixed.
+  task automatic core_reset_under_write(bit [11:0] address, bit [31:0] value, real earliest, int edges,
+                                        output bit error, output real offset);
+    bit  answer;
+    int  lead;
+    real sampled;
+    lead = -1;
+
+    // falling clk edges for the request and the reset
+    while (lead < 0) begin
+      @(negedge clk);
+      sampled = hclk_rise + 4.0;
+      if ($realtime - hclk_rise > 0.05 && $realtime - hclk_rise < 1.95)
+        for (int step = 3; step >= 0; step--) begin
+          offset = sampled - $realtime - step * clk_period;
+          if (offset >= earliest && offset < earliest + 0.25)
+            lead = step;
+        end
+    end
+
+    // the address phase is sampled at the second hclk edge from here
+    side_busy = 1;
+    fork
+      begin
+        raw_write(address, value, answer);
+        side_busy = 0;
+      end
+    join_none
+    wait_cycles(lead);
+    rst_n = 1'b0;
+    offset = sampled - $realtime;
+    wait_cycles(edges);
+    rst_n = 1'b1;
+    wait_side();
+    error = answer;
+    wait_walk();
+  endtask
+
+  // array writes and a PARITY_CLEAR sampled 0 to 3 ns after rst_n falls, in core resets of two and three edges
+  task automatic writes_cut_by_core_reset();
+    bit [31:0] data_select;
+    bit [31:0] tag_select;
+    bit [63:0] old_word;
+    bit [63:0] new_word;
+    bit [63:0] tag_word;
+    bit [63:0] word;
+    bit [31:0] value;
+    bit        error;
+    real       offset;
+    int        cases;
+    int        data_wrong;
+    int        tag_wrong;
+    string     data_cases;
+    string     tag_cases;
+    data_select = {15'h0, 1'b0, 1'b0, 3'd5, 1'b0, 3'd3, 1'b0, 7'd107};
+    tag_select = {15'h0, 1'b1, 1'b0, 3'd6, 1'b0, 3'd0, 1'b0, 7'd107};
+    old_word = 64'h0F1E_2D3C_4B5A_6978;
+    new_word = ~old_word;
+    tag_word = {make_entry(30'h2C3_0107, 1'b1), make_entry(30'h2C3_0106, 1'b1)};
+    cases = 0;
+    data_wrong = 0;
+    tag_wrong = 0;
+    data_cases = "";
+    tag_cases = "";
+    array_write(0, 5, 3, 107, old_word);
+
+    for (int edges = 2; edges <= 3; edges++)
+      for (int step = 0; step < 12; step++) begin
+        cases++;
+
+        // data word: the old value after ERROR, the new one after OKAY
+        write_register(ARRAY_SELECT, data_select);
+        write_register(ARRAY_DATA_LO, new_word[31:0]);
+        write_register(ARRAY_DATA_HI, new_word[63:32]);
+        core_reset_under_write(ARRAY_COMMAND, 32'd2, 0.25 * step, edges, error, offset);
+        array_word_seen(word);
+        if (word != (error ? old_word : new_word)) begin
+          data_wrong++;
+          data_cases = {data_cases, $sformatf(" %0.2f/%0d", offset, edges)};
+        end
+        if (word != old_word)
+          array_write(0, 5, 3, 107, old_word);
+
+        // tag row: cleared by the walk either way
+        write_register(ARRAY_SELECT, tag_select);
+        write_register(ARRAY_DATA_LO, tag_word[31:0]);
+        write_register(ARRAY_DATA_HI, tag_word[63:32]);
+        core_reset_under_write(ARRAY_COMMAND, 32'd2, 0.25 * step, edges, error, offset);
+        array_word_seen(word);
+        if (word != 64'h0) begin
+          tag_wrong++;
+          tag_cases = {tag_cases, $sformatf(" %0.2f/%0d", offset, edges)};
+          array_write(1, 6, 0, 107, 64'h0);
+        end
+
+        // A clear carried out after the release lands during the walk, before any lookup can count an event and
+        // while the counts are still zero from the reset, so only its answer and the next count read are checked.
+        core_reset_under_write(PARITY_CLEAR, 32'hF, 0.25 * step, edges, error, offset);
+        if (!error)
+          model.parity_cleared(4'hF);
+        read_register(PARITY_COUNT0, value);
+      end
+
+    if (data_wrong > 0)
+      fail($sformatf("data write cut by a core reset: carried out against its answer in %0d of %0d cases (offset ns/clk edges:%s)",
+                     data_wrong, cases, data_cases));
+    if (tag_wrong > 0)
+      fail($sformatf("tag row write cut by a core reset: row set after the walk in %0d of %0d cases (offset ns/clk edges:%s)",
+                     tag_wrong, cases, tag_cases));
   endtask
 
   // a fabric reset alone keeps the mask, a reset of both domains clears it
-  task automatic fabric_reset_pulse(int cycles);
+  task automatic fabric_reset_pulse(int cycles, real delay = 0.3);
     @(posedge hclk);
-    #0.3;
+    #delay;
     hresetn = 1'b0;
     model.fabric_reset(!rst_n);
     array_data_known = 1;
@@ -2442,6 +2576,90 @@ module l1d_tb;
     read_register(WAY_DISABLE, value);
     fill_set(112, 0, 8);
     check_tag_rows(112);
+
+    // a WAY_DISABLE write cut in its data phase
+    mask_write_cut_by_fabric_reset();
+  endtask
+
+  // a fabric reset inside the data phase of a WAY_DISABLE write aborts it: the mask keeps its value and no walk starts
+  task automatic mask_write_cut_by_fabric_reset();
+    bit [31:0] value;
+    bit        error;
+    bit        walk;
+    int        cases;
+    int        mask_wrong;
+    int        walk_wrong;
+    string     mask_cases;
+    string     walk_cases;
+    cases = 0;
+    mask_wrong = 0;
+    walk_wrong = 0;
+    mask_cases = "";
+    walk_cases = "";
+
+    for (int length = 2; length <= 4; length++)
+      for (int step = 0; step < 6; step++) begin
+        real   delay;
+        string label;
+        delay = 0.2 + 0.34 * step;
+        label = $sformatf(" %0.2f/%0d", delay, length);
+        cases++;
+        @(posedge hclk);
+        #0.1;
+        side_busy = 1;
+        fork
+          begin
+            write_register(WAY_DISABLE, 32'h04);
+            side_busy = 0;
+          end
+        join_none
+
+        // address phase on the bus
+        @(posedge hclk);
+        @(negedge hclk);
+        if (!(ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == WAY_DISABLE && ahb_hreadyout === 1'b1))
+          fail("bench placed no WAY_DISABLE address phase before the fabric reset");
+
+        // A walk that starts anyway is taken as the write's, so that the case is reported once, here, and not in
+        // every cycle of the walk.
+        walk = 0;
+        fork
+          fabric_reset_pulse(length, delay);
+          repeat (24) begin
+            @(negedge clk);
+            if (!rl_ready && !model.walk_expected) begin
+              walk = 1;
+              model.way_disable_written(8'h04);
+            end
+          end
+        join
+        wait_side();
+
+        // mask and walk
+        raw_read(WAY_DISABLE, value, error);
+        if (value[7:0] != 8'h00) begin
+          mask_wrong++;
+          mask_cases = {mask_cases, label};
+        end
+        if (walk) begin
+          walk_wrong++;
+          walk_cases = {walk_cases, label};
+        end
+        if (walk || value[7:0] != 8'h00) begin
+          wait_walk();
+          change_way_disable(8'h00);
+        end
+      end
+
+    // lines still valid
+    check_line(test_line(112, 3));
+
+    if (mask_wrong > 0)
+      fail($sformatf("WAY_DISABLE took a write cut by a fabric reset in %0d of %0d cases (delay ns/hclk cycles:%s)",
+                     mask_wrong, cases, mask_cases));
+    if (walk_wrong > 0)
+      fail($sformatf("walk after a fabric reset cut a WAY_DISABLE write in %0d of %0d cases (delay ns/hclk cycles:%s)",
+                     walk_wrong, cases, walk_cases));
   endtask
 
   // constrained random traffic on every port
