@@ -386,7 +386,7 @@ Open items of `signoff/pending`, with their figures:
 
 ## RTL freeze
 
-The RTL is frozen at commit cc057a4, the last change to `rtl/`. From here on
+The RTL was frozen at commit cc057a4. From there on
 an RTL change needs a reason from a report, a review row or a failing test.
 Areas at freeze, from `make quad-place` and `make top-place`:
 
@@ -398,8 +398,8 @@ Areas at freeze, from `make quad-place` and `make top-place`:
 The top's outline follows from the quadrants and the spine, whose width is
 set by the 256-bit result wires, not by its cells.
 
-One RTL change was made after the freeze, in the register block of the spine
-(`rtl/l1d_regs.sv`, commit 29c3fbf). The way-disable mask was also cleared by
+Two RTL changes were made after the freeze, both in the register block of
+the spine (`rtl/l1d_regs.sv`). The first is commit 29c3fbf. The way-disable mask was also cleared by
 a fabric reset asserted within about four `hclk` cycles after a core reset
 ended, because the fabric saw the core reset only through the core's ready
 flag, which lags the reset's release. A fabric reset alone must keep the mask,
@@ -411,6 +411,17 @@ unchanged. The bench's `test=fabric_reset` run asserts `hresetn` 0 to 5
 `hclk` cycles after `rst_n` rises with a way disabled, and checks that both
 resets seen at three edges keep the mask and at four clear it (Interface
 Specification, section Resets).
+
+The second, commit dd1e2b1, closes two reset windows. A core-domain access
+whose address phase came in the two or three `hclk` edges before the core's
+ready flag was seen low after a short core reset was answered ERROR but
+still carried out after the reset, and a fabric reset inside the data phase
+of a WAY_DISABLE write let the write land and start a walk. The register
+block now raises no core-domain request, and ends a waiting one with ERROR,
+while its own synchronizer of `rst_n` or the ready flag reads the core in
+reset, and it qualifies the WAY_DISABLE write with the fabric reset. The
+`test=core_reset` and `test=fabric_reset` runs cut such accesses at
+offsets across the window (run record Register block resets).
 
 ## Building and testing
 
