@@ -118,6 +118,44 @@ foreach pin [all_registers -clock_pins] {
         dict set slow_clock_drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
     }
 }
+
+# A leaf whose registers stand in two groups is split instead. In the top of
+# commit dd1e2b1 the leaf of u_write_through_queue.tail_clk drove 11 registers
+# beside it and 9 about 43 um off, which saw 63.2 ps at TT in sign-off after
+# this step had made its BUFx8 a BUFx12; on that wire even a BUFx24 gives
+# 59.9 ps. The registers farther than clock_split_span from the driver get a
+# buffer of their own at their centre.
+set clock_split_span 20.0
+set clock_splits 0
+dict for {name cell} $slow_clock_drivers {
+    lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set far {}
+    set far_x {}
+    set far_y {}
+    foreach pin $loads {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $clock_split_span} {
+            lappend far $pin
+            lappend far_x $x
+            lappend far_y $y
+        }
+    }
+    if {![llength $far] || [llength $far] == [llength $loads]} {
+        continue
+    }
+    incr clock_splits
+    set centre_x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$far_x] / [llength $far_x]}]]
+    set centre_y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$far_y] / [llength $far_y]}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $far -location [list $centre_x $centre_y] \
+        -buffer_name eco_clock_split_$clock_splits -net_name eco_clock_split_net_$clock_splits
+    puts [format "eco clock split: %s, %d of %d loads farther than %.0f um, buffered at (%.1f, %.1f)" $name \
+        [llength $far] [llength $loads] $clock_split_span $centre_x $centre_y]
+    dict unset slow_clock_drivers $name
+}
+puts "eco clock split: $clock_splits clock nets split"
+
 dict for {name cell} $slow_clock_drivers {
     set master [get_property $cell ref_name]
     if {![dict exists $stronger_clock_buffer $master]} {
