@@ -261,11 +261,11 @@ at the top, with each SRAM drawing 3 mW.
 Sign-off counts each SRAM at its kit view's own power on the workload
 (typical-only view, an estimate) with 3 mW added to each, so that the drop
 is judged at the specification's 3 mW per SRAM at least, now that a gated
-data array draws less than that. The whole sign-off run of release 1.5
-found 359.7 mW at the typical corner on the workload, 351.2 mW of it in the
+data array draws less than that. The whole sign-off run of release 1.6
+found 359.6 mW at the typical corner on the workload, 351.1 mW of it in the
 four quadrants and 216 mW of it the power added, which is about 510 mA in
-each rail at 0.7 V, or about 8 mA per feed point. Its drop was 1.33% on
-``VDD`` and 1.19% on ``VSS`` at the top and 0.37% and 0.36% in the
+each rail at 0.7 V, or about 8 mA per feed point. Its drop was 1.56% on
+``VDD`` and 1.23% on ``VSS`` at the top and 0.37% and 0.36% in the
 quadrant, within both levels' shares (run record Release run). The drop from
 the chip's bumps to the block's M9 is outside this budget.
 
@@ -357,9 +357,9 @@ model, and the top's constraints give the copies ``u_quad0`` to ``u_quad3``
 an early cell derate of 1.05 times that ratio where the quadrant is read as
 a model (0.904 at SS and 0.910 at FF in place of 0.95). A chip that times
 the block with the quadrant's models applies the same derate; one that
-reads the quadrant as a netlist leaves it out. On release 1.5's top, built
+reads the quadrant as a netlist leaves it out. On release 1.6's top, built
 on these models, the top timed with them agreed with flat timing within
-3.6 ps on all 160 port paths compared (run record Release run).
+3.3 ps on all 160 port paths compared (run record Release run).
 
 The top's models also give each output one clock-to-output arc, from the
 late path, and OpenSTA keeps only the first of two arcs between the same
@@ -427,11 +427,11 @@ The quadrant's clock-to-output arcs hold at the clock pin's slew of the
 context (53 ps at SS); a top whose clock tree presents another slew needs
 the models written again after ``make quad-context``.
 
-Flat timing of release 1.5 (commit 059f1ae) passes every check, with
-6.6 ps of margin on skew at SS: 93.4 ps against 100 ps in both modes. Each
+Flat timing of release 1.6 (commit f8b73ae) passes every check, with
+7.1 ps of margin on skew at SS: 92.9 ps against 100 ps in both modes. Each
 quadrant spreads over about 80 ps of it, and the latest sink is a register
-of the top's own. Setup at SS is +6.9 ps, hold at FF +6.1 ps and insertion
-at SS 582.9 ps.
+of the top's own. Setup at SS is +9.6 ps, hold at FF +1.1 ps and insertion
+at SS 593.8 ps.
 
 OpenSTA passes no clock edge through the kit's ICG while its test enable is
 held at 1. The checks here time ``shift`` on a copy of the sequential

@@ -423,7 +423,10 @@ therefore tried on the leaf's feed and on the net one level up, beside its
 registers, halfway to the leaf buffer and beside it, and as BUFx8 or BUFx12.
 It keeps the choice whose registers' mean arrival comes closest to that of
 the rest of the leaf at the slow corner, with at most 45 ps of slew at its
-registers there.
+registers there. A leaf that still gives a register clock pin more than
+60 ps at SS after route, and whose registers partly stand more than 20 um
+from its buffer, gets a BUFx12 at the centre of those registers in the top's
+ECO stage, since no stronger leaf buffer brings such a wire under the limit.
 The routed trunk's last net can reach one row's quadrant trunk buffer
 later than the other's, by 4 ps in one build. The top's ECO stage
 therefore times both rows' quadrant clock pins on the routed wires and,
@@ -476,8 +479,8 @@ SRAMs are clocked about 50 ps ahead of the mean register for the paths that
 start at them, and the registers behind the wide clock gates, with the late
 captures of the tight inputs, arrive up to 45 ps after it. That leaves
 7 ps of the 100 ps across both levels for the offset between the quadrant
-rows and the top's taps (5.5 ps in release 1.4). In release 1.5 flat timing measures
-79.6 to 79.7 ps in each copy at SS, and 93.4 ps across both levels. In the
+rows and the top's taps (5.5 ps in release 1.4). In release 1.6 flat timing measures
+79.6 to 79.7 ps in each copy at SS, and 92.9 ps across both levels. In the
 second release run of release 1.5, with the SRAMs 16.5 ps earlier, it
 measured 94.5 to 94.6 ps in each copy, 1.6 ps over this budget, and 97.4 ps
 across both levels; the latest sink there is each quadrant's
@@ -827,9 +830,9 @@ the enables say. In release 1.4, with every array clock free-running, the
 72 SRAMs drew 339 mW of the cache's 372.4 mW at the typical corner on the
 workload run, a quadrant about 91 mW. With the data arrays' clocks gated, a
 quadrant draws 33.8 mW of its own on the same run (macros 27.8 mW, clock
-tree 1.2 mW, the rest 4.8 mW), and the whole cache 143.7 mW against the
-target of 200 mW, of which the top's own logic is 8.6 mW (clock tree
-2.0 mW), in release 1.5's sign-off of both levels (run record Release run).
+tree 1.2 mW, the rest 4.8 mW), and the whole cache 143.6 mW against the
+target of 200 mW, of which the top's own logic is 8.5 mW (clock tree
+1.9 mW), in release 1.6's sign-off of both levels (run record Release run).
 These figures rest on the typical-only SRAM views and are estimates.
 
 For the static drop, sign-off adds 3 mW to each SRAM's own power, since a

@@ -701,6 +701,21 @@ items; setup +15.5 ps, hold +5.9 ps), the clock pin slew at TT with it.
 Flat timing in the shift mode and the rest of sign-off were not run on it,
 and no release run has built this clock stage.
 
+SRAM arrival: release 1.6
+-------------------------
+
+The release run of release 1.6 (run record Release run, section Release
+1.6) built the top from synthesis with the clock stage of 430ac62 and the
+quadrant as in the fourth run. The quadrant's SRAMs stood as in that run.
+At the top's clock stage the quadrants' clock pins were estimated at 278.8
+to 279.5 ps at SS, earlier than in the trial above, but the top's final
+report puts them at 294.2 to 297.1 ps. Flat timing put the SRAM clock pins
+at 500.9 to 517.4 ps, 508.9 ps on average, with a skew of 92.9 ps at SS.
+The shift of about 16 ps between the clock stage and the final top was not
+read. This is the fifth release run to miss the arrival together with
+sign-off at both levels, so the target stays in the pending list with
+release 1.5's 502.7 ps as the best signed-off figure.
+
 Open
 ----
 
@@ -708,7 +723,7 @@ Open
   second release run, not the 5 ps aimed at. Its ends are the earliest
   data array (478.4 ps in flat timing) and each quadrant's
   ``rd_valid_q[0]`` (575.8 ps). Two ways to widen the margin were looked
-  at after that run; neither has been built:
+  at after that run, and the second was built:
 
   - SRAMs later. Trial 7 above gave the root the masters down to BUFx2
     with ``sram_lead`` 29. Near 30 ps the masters give leads of 33.0 and
@@ -716,21 +731,11 @@ Open
     and put the SRAMs about 1 ps later than trial 6 (mean 191.8 against
     190.9 ps, earliest 186.6 against 185.6 ps). That would leave about
     3.6 ps of skew; the lead stays 33 ps.
-  - ``rd_valid_q[0]`` earlier. Read from that run's final quadrant at SS
-    with its SPEF, its input path is the port buffer ``input64``
-    (BUFx2, 22.9 ps) and one AND2x2 (23.0 ps), and its setup slack
-    33.3 ps with its late capture buffer (BUFx12, 28.0 ps). The ECO's
-    trim tries only other masters for that buffer, and none brings the
-    register under its bound of 251.8 ps (it stands at 282.4 ps). Without
-    the buffer the slack would be about 5.3 ps, under the block's worst
-    setup in its final report (13.7 ps). The SLVT twins of the two cells gain
-    about 4 to 5 ps each (``rd1_valid``'s SLVT port buffer takes 18.2 ps),
-    which would leave about 14 ps without the buffer. The latest sink in
-    flat timing would then be the top's latest register (568.0 ps) and the
-    skew about 89.6 ps. These figures are worked out from the path
-    report, not run; the ECO step that would do it (SLVT twins on the
-    capture's data path first, then the late buffer taken out where the
-    block's worst setup holds) is not written.
+  - ``rd_valid_q[0]`` earlier. The ECO step that tries a late capture
+    without its buffer chain (``bypass_late_chain``, section Late capture
+    without its buffer chain) took out ``rd_valid_q[0]``'s BUFx12 in the
+    fourth release run and in release 1.6, and the quadrant's own spread at
+    SS fell from 90.4 to 76.4 ps.
 
 - The plan asks for the SRAM clock arrival at SS of release 1.4. Flat
   timing of release 1.5 puts the SRAM clock pins at 502.7 ps on average

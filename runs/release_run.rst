@@ -188,6 +188,159 @@ tables in Diamantina-L1D Budgets and the flat timing excerpts now come from
 this release. Both sign-off runs failed in part on pending rows that nothing
 fails under any more, and were not repeated with the updated list.
 
+Release 1.6
+-----------
+
+Release 1.6 carries the register block's reset change (run record Register
+block resets) and the clock and ECO changes made after release 1.5 (run
+record Quadrant with gated array clocks). It was built by one
+``SIGNOFF_RECORD=1 make THREADS=8 signoff`` in a fresh clone of commit
+dd1e2b1 with an empty ``HOME``, its ``build/`` linked to an empty folder
+under ``/var/cache``, from 03:23 to 06:50 UTC on 2026-12-25 (207 minutes),
+with no other flow beside it. Make built both levels from synthesis. Only
+the top's sign-off failed, on the clock pin slew at TT. The clone was then
+moved to commit f8b73ae, whose top ECO splits the leaf behind that failure,
+and the same command, run again in the same build folder from 07:00 to
+07:51, ran the top again from its ECO stage and every check after it. The
+quadrant's stamps were unchanged, so its databases are those of the first
+pass. Commits a38d89a, 329bc72 and b160e5e, also in the second pass,
+change only documents, the bench and the README. All slacks rest on the
+typical-only SRAM views and are estimates.
+
+Stages of the first pass, from the times at which each stage's log was last
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis to placement
+     - clock tree and global route
+     - detailed route
+     - repair rounds and ECO
+     - final, GDS and views
+   * - ``l1d_quad``
+     - 2 min
+     - 6 min
+     - 23 min
+     - 35 min
+     - 16 min
+   * - ``l1d``
+     - 3 min
+     - 27 min
+     - 25 min
+     - 31 min
+     - 8 min
+
+The checks took 31 minutes. The quadrant came out exactly as in the fourth
+run of release 1.5 (setup +10.9 ps, hold +5.3 ps at SS and +4.1 ps at FF in
+its final report), since none of its inputs had changed. Both global
+routes had no overflow and every detailed route ended with no violation.
+
+First pass
+~~~~~~~~~~
+
+15 of 16 steps passed. Flat timing passed 28 of 28 checks, with a skew of
+82.5 ps at SS. The top's sign-off failed on one item::
+
+   fail slew/func/TT: 63.226 ps (at most 60), u_write_through_queue.tail_be[5]_reg/CLK; 9 of 3993 pins over
+   SIGNOFF FAIL l1d (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The nine pins are on the leaf ``clknet_leaf_4_u_write_through_queue.tail_clk``.
+Read from the routed top with sign-off's TT parasitics, its driver stands
+at (136.1, 274.1) um beside 11 of its 20 registers, and the other nine
+stand about 43 um above it, at y = 316 to 318 um. The ECO's clock slew step
+had found a pin over 60 ps at SS and made the BUFx8 a BUFx12
+(``eco clock slew: clkbuf_leaf_4_u_write_through_queue.tail_clk
+BUFx8_ASAP7_75t_L to BUFx12_ASAP7_75t_L``). On that wire a BUFx16f gives
+60.7 ps and a BUFx24 59.9 ps, so no driver clears it.
+
+Commit f8b73ae gives the nine registers a BUFx12 of their own at their
+centre, for any leaf whose slow registers stand more than 20 um from its
+driver::
+
+   eco clock split: clkbuf_leaf_4_u_write_through_queue.tail_clk, 9 of 20 loads farther than 20 um, buffered at (136.4, 316.7)
+   eco clock split: 1 clock nets split
+   eco clock slew: 0 clock drivers swapped
+
+Second pass
+~~~~~~~~~~~
+
+The step verdicts::
+
+   PASS flat_timing (273 s)
+   PASS flat_excerpts (1 s)
+   PASS handoff_sdc (59 s)
+   PASS handoff_check (125 s)
+   PASS handoff_check_selftest (63 s)
+   PASS model_vs_flat (145 s)
+   PASS top_model_hold (80 s)
+   PASS top_model_hold_selftest (72 s)
+   PASS scan_shift_quad (104 s)
+   PASS sram_gates (6 s)
+   PASS scan_shift_top (689 s)
+   PASS four_state (1 s)
+   PASS signoff_quad (290 s)
+   PASS signoff_top (880 s)
+   PASS budgets (113 s)
+   PASS targets (19 s)
+   16 passed, 0 failed
+   SIGNOFF PASS l1d_quad: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS l1d: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FLAT TIMING PASS: 28 checks in 4 sessions
+   MODEL VS FLAT PASS: 160 of 160 paths within 5 ps
+   TOP MODEL HOLD PASS: 2763 of 2763 outputs no later than the top's timing
+   SCAN-SHIFT PASS: 8 chains, 566 shift cycles
+   PASS ir VDD: 0.37% in l1d_quad + 1.56% in l1d = 1.92% (limit 3%)
+   PASS ir VSS: 0.36% in l1d_quad + 1.23% in l1d = 1.59% (limit 3%)
+
+The self-tests failed on their bad inputs, as they must (``TOP MODEL HOLD
+FAIL: 0 of 2763 outputs no later than the top's timing``, ``SRAM GATES
+FAIL: 1 faults in build/checks/sram_gates/flop_behind_gate.v``). The
+figures of the two sign-off runs::
+
+   l1d_quad: synth_cells=14313 die_area_um2=14071 cell_area_um2=2139.9 power_mw=87.785 period_ns=1.111 setup_slack_ns=0.009892 hold_slack_ns=0.001667 timed_endpoints=14038
+   l1d: synth_cells=15646 die_area_um2=82101 cell_area_um2=3165.4 power_mw=359.65 period_ns=1.111 setup_slack_ns=0.012916 hold_slack_ns=0.001085 timed_endpoints=21498
+
+The top's clock pin slew at TT is now 45.0 ps. Flat timing at SS and FF
+in the functional mode (the shift mode gives the same insertion, skew and
+hold)::
+
+   PASS func_SS setup: WNS 9.6 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS hold: WNS 9.8 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_SS insertion: min 500.9, mean 550.5, max 593.8 ps at u_write_through_queue.tail_be[5]_reg/CLK, 11787 flops and 136 sram clock pins, 0 unclocked (limit 600 ps)
+   PASS func_SS skew: 92.9 ps, 500.9 to 593.8 ps (limit 100 ps)
+   PASS func_FF hold: WNS 1.1 ps, TNS 0.0 ps, 0 failing endpoints (limit 0 ps)
+   PASS func_FF skew: 61.5 ps, 318.2 to 379.7 ps (limit 100 ps)
+
+The split buffer put the nine registers about 20 ps later at SS: they are
+now the latest sinks across both levels (593.1 to 593.8 ps), 6.2 ps under
+the insertion limit, the skew leaves 7.1 ps of the 100 ps (first pass:
+82.5 ps), and the worst hold at FF, 1.1 ps, is the path from
+``u_gather_buffer`` into ``u_write_through_queue.tail_data[221]_reg``. The
+ECO times the new net without parasitics, so it saw neither. Feeding the
+far group from the leaf's own feed, beside the leaf buffer, would keep them
+near the other registers; that was not built.
+
+The SRAM clock pins arrive at 500.9 to 517.4 ps at SS, 508.9 ps on average,
+which misses the arrival of release 1.4 (495.8 ps) that the plan asks for.
+Inside each quadrant they stand as in the fourth run. The quadrants' clock
+pins arrive at 294.2 to 297.1 ps at SS in the top's final report, against
+279.2 ps at its clock stage's estimate, so most of the shift comes from the
+top's tree after its clock stage; the cause was not read.
+
+After the run, ``signoff run --release`` of each level ran in the same
+clone on the same build, with the figures that the run had just recorded
+and the locked limits beside the clone (07:51 UTC, both at once, each with
+an ``--out`` of its own):
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Release 1.5, fourth run
 -----------------------
 

@@ -552,3 +552,43 @@ slow and fast corners.
      - not run
      - not recorded
      - Quadrant with gated array clocks
+   * - release 1.6, quadrant from synthesis (dd1e2b1), as in the fourth run of release 1.5
+     - ``l1d_quad``
+     - GDS, views, whole sign-off
+     - +9.9
+     - 0
+     - +1.7
+     - 0
+     - 0 router markers, 0 DRC
+     - 2,140
+     - Release run
+   * - release 1.6 first pass, top from synthesis (dd1e2b1); sign-off fails on clock pin slew at TT, 9 pins at up to 63.2 ps
+     - ``l1d``
+     - GDS, views, whole sign-off
+     - +12.9
+     - 0
+     - +6.1
+     - 0
+     - 0 router markers, 0 DRC
+     - 3,165
+     - Release run
+   * - release 1.6 second pass, top from its ECO with the split clock leaf (f8b73ae)
+     - ``l1d``
+     - GDS, views, whole sign-off
+     - +12.9
+     - 0
+     - +1.1
+     - not applicable
+     - 0 router markers, 0 DRC
+     - 3,165
+     - Release run
+   * - release 1.6, both routed levels with their SPEF; SRAMs at 508.9 ps on average, flat skew at SS 92.9 ps
+     - ``l1d`` with ``l1d_quad``
+     - flat timing at SS and FF
+     - +9.6
+     - 0
+     - +1.1
+     - not applicable
+     - not applicable
+     - not applicable
+     - Release run

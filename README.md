@@ -13,13 +13,13 @@ gather buffer, the link registers and the AHB-Lite register block.
 
 ![routed top level, quadrants outlined in black, data arrays in blue and tag arrays in red](doc/images/l1d_macros.png)
 
-The picture shows the routed top of release 1.5 with its signal wiring in
+The picture shows the routed top of release 1.6 with its signal wiring in
 grey. The SRAMs are black boxes without layout, so `scripts/macro_image.py`
 (`make top-macro-image`) draws each quadrant and its arrays as outlines
 through each copy's own placement.
 
-Release 1.5 (commit 059f1ae) is **SIGNOFF PASS** at both levels, the
-quadrant `l1d_quad` (28 checks) and the top `l1d` (29 checks), and every
+Release 1.6 (commit f8b73ae) is **SIGNOFF PASS** at both levels, the
+quadrant `l1d_quad` (29 checks) and the top `l1d` (30 checks), and every
 project check passes: flat timing across both levels at SS and FF in both
 modes (28 of 28), the quadrant's timing model against flat timing (160 of
 160 port paths within 5 ps), hold read from the top's own models at each
@@ -27,101 +27,118 @@ of its 921 outputs at SS, TT and FF, the scan shift flush of both levels,
 the SRAM gate check, the four-state simulation, the hand-off checks, the
 budget tables and the target scripts. It was judged by one
 `SIGNOFF_RECORD=1 make THREADS=8 signoff` from a fresh clone of commit
-9c96d07 with `build/` linked to an empty folder under `/var/cache`, which
-built both levels from synthesis; the clone was moved to 059f1ae, which
-changes only a run record and the pending list, before the run's sign-off
-step (run record Release run, section Release 1.5), and
-`signoff run --release` then passed at both levels. The design is signed
-off. All slacks rest on the typical-only SRAM views, so they are estimates.
+dd1e2b1 with `build/` linked to an empty folder under `/var/cache`, which
+built both levels from synthesis. The top's sign-off failed on the clock
+pin slew at TT behind one leaf, so the clone was moved to f8b73ae, whose
+top ECO splits that leaf, and the same command ran the top again from its
+ECO stage and every check after it (run record Release run, section
+Release 1.6). `signoff run --release` then passed at both levels. The
+design is signed off. All slacks rest on the typical-only SRAM views, so
+they are estimates.
 
-Release 1.5 gates each data array's `rclk` and `wclk` with a clock gate of
-its own (32 in each quadrant), since the kit's views charge every array
-clock edge and the free-running array clocks were about 338 mW of release
-1.4's 372.4 mW. The top's power at the typical corner on the workload run
-is 359.7 mW as sign-off counts it, with 3 mW added to each of the 72 SRAMs
-for the static drop, so the cache draws 143.7 mW of its own against the
-target of 200 mW and release 1.4's 372.4 mW. Flat skew at SS is 93.4 ps,
-which leaves 6.6 ps of the 100 ps (0.9 ps in release 1.4).
+Release 1.6 closes two reset windows of the register block (section RTL
+freeze below) and carries the clock and ECO changes made after release 1.5.
+The SRAM clock arrival that the plan asks for, release 1.4's at SS, is
+still missed: the SRAM clock pins arrive at 508.9 ps on average in flat
+timing (release 1.4: 495.8 ps, release 1.5: 502.7 ps). Five release runs
+have missed it together with sign-off, so it stays in `tb/pending` with
+release 1.5's figure as the best signed off (run record Quadrant with gated
+array clocks, sections SRAM arrival).
 
-A second release run of release 1.5, of commit 751b89a, built clock trees
-that bring the SRAMs to release 1.4's arrival: the quadrant's data arrays
-take their strongest channel driver and the tag arrays follow the earliest
-data array, and the top's buffers for outlying registers no longer set its
-latest sink (run record Quadrant with gated array clocks, sections SRAM
-arrival). Every project check of that run passed, flat timing with the
-SRAM clock pins at 486.2 ps on average at SS (release 1.4: 495.8 ps) and a
-skew of 97.4 ps, but sign-off failed on slew at both levels: in the
-quadrant 96 pins of two way select nets that its ECO had re-buffered
-without parasitics (478.1 ps at SS, limit 320), and at the top 23 scan
-enable pins at FF (336.7 ps). It is therefore no release (run record
-Release run, section Release 1.5, second run). The ECO step that now
-buffers such nets (`buffer_far_loads`) was run on that run's repaired
-databases: sign-off's electrical, slack and clock checks then passed at
-both levels. A third release run, of commit 5b0c9ad, built that ECO from
-synthesis: both levels passed sign-off (SIGNOFF PASS, 28 and 29 checks)
-and the SRAM clock pins came to 482.0 ps on average at SS, but flat skew at
-SS was 101.1 ps, 1.1 ps over its limit, with the top's latest registers
-(`u_response.parity_event[1]` and `track_replay`, 575.4 ps) behind a
-buffer for outlying sinks that the top's clock stage never measured; it is
-no release (run record Release run, section Release 1.5, third run).
-A fourth release run, of commit 5e9a1a3, adds the ECO step that takes a
-late capture's buffer out where the block's slacks hold (it took
-`rd_valid_q[0]`'s, and the quadrant's own spread at SS fell from 90.4 to
-76.4 ps in its final report). Its top's clock stage put buffers for
-outlying sinks in series, up to four; from commit 430ac62 only registers
-and macro clock pins count as outlying sinks (run record Quadrant with
-gated array clocks, section SRAM arrival: fourth release run). In that
-run flat timing passed 28 of 28 with a skew of 91.1 ps at SS, but the SRAM
-clock pins came to 503.6 ps on average, the quadrant passed sign-off and
-the top failed its clock check on 4 clock pins at up to 60.81 ps of slew at
-TT (limit 60), the sinks of the last buffer of such a chain; it is no
-release (run record Release run, section Release 1.5, fourth run). The
-top's stages run again on a copy of that run's placed top with the clock
-stage of 430ac62 gave, in flat timing of the functional mode with that
-run's quadrant, SRAM clock pins at 495.5 ps on average and a skew of
-79.9 ps at SS, and sign-off's clock, slack and electrical checks of that top passed; that is a trial on a copy, not yet built by a release run
-(run record Quadrant with gated array clocks, section Top stages with
-buffers for outlying sinks not in series).
-
-Release 1.4 (commit db00125) is the release before; it was not built
-again in this release.
+Release 1.5 (commit 059f1ae) and release 1.4 (commit db00125) are the
+releases before; they were not built again for release 1.6.
 
 ## Targets and results
 
-The figures below come from release 1.5 (commit 059f1ae), the run of
+The figures below come from release 1.6 (commit f8b73ae), the run of
 `make signoff` described above. All slacks rest on the typical-only SRAM
 views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 1.111 ns | quadrant +10.4 ps; top +12.4 ps with the quadrant models; flat across both levels +6.9 ps | sign-off of each level, flat timing |
-| hold | closed at every corner | quadrant +5.6 ps (at SS; +6.3 ps at FF), top +6.1 ps (at FF), flat +6.8 ps at SS and +6.1 ps at FF | sign-off of each level, flat timing |
+| core clock, setup at SS | 1.111 ns | quadrant +9.9 ps; top +12.9 ps with the quadrant models; flat across both levels +9.6 ps | sign-off of each level, flat timing |
+| hold | closed at every corner | quadrant +1.7 ps (at SS; +4.1 ps at FF), top +1.1 ps (at FF), flat +9.8 ps at SS and +1.1 ps at FF | sign-off of each level, flat timing |
 | fabric clock | 500 MHz | met in the top's sign-off | top sign-off |
-| clock insertion delay | at most 600 ps | 582.9 ps at SS, 382.2 ps at FF, corner pin to every flop and SRAM | flat timing |
-| clock skew across both levels | at most 100 ps | 93.4 ps at SS (6.6 ps left), 65.9 ps at FF, both modes | flat timing |
-| SRAM clock arrival at SS | as in release 1.4 | 489.5 to 514.8 ps, mean 502.7 ps (release 1.4: 488.2 to 504.1 ps, mean 495.8 ps); in the second release run, which failed sign-off on slew, 478.4 to 494.7 ps, mean 486.2 ps, with a skew of 97.4 ps | flat timing |
-| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 36.1 ps at SS (`rd_valid_q[0]_reg`), top 22.0 ps | sign-off of each level |
-| clock pin slew at typical | at most 60 ps | quadrant 37.5 ps, top 50.3 ps | sign-off of each level |
+| clock insertion delay | at most 600 ps | 593.8 ps at SS, 379.7 ps at FF, corner pin to every flop and SRAM | flat timing |
+| clock skew across both levels | at most 100 ps | 92.9 ps at SS (7.1 ps left), 61.5 ps at FF, both modes | flat timing |
+| SRAM clock arrival at SS | as in release 1.4 | not met: 500.9 to 517.4 ps, mean 508.9 ps (release 1.4: 488.2 to 504.1 ps, mean 495.8 ps; release 1.5: mean 502.7 ps), listed in `tb/pending` | flat timing |
+| port registers' clock skew | 5% of the period (55.5 ps) | quadrant 30.3 ps at SS (`rd_valid_q[1]_reg`), top 30.9 ps (`u_store_queue.input_be[19]_reg`) | sign-off of each level |
+| clock pin slew at typical | at most 60 ps | quadrant 37.3 ps, top 45.0 ps | sign-off of each level |
 | clock gating checks | met at SS and FF | setup and hold at every array gate's enable are among the quadrant's endpoints, which all pass at SS, TT and FF in both modes | quadrant sign-off (slack) |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst slew at SS 315.7 ps in the quadrant and 317.9 ps at the top (limit 320) | sign-off of each level |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | clean at both levels; worst slew at SS 318.5 ps in the quadrant and 315.9 ps at the top (limit 320) | sign-off of each level |
 | load latency | at most 7 cycles, identical in every quadrant | 6 cycles in quadrants 0 to 3 | workload run, bench of each level |
 | load bandwidth | 64 bytes per cycle | 64.0 | workload run |
 | store throughput | 1 per cycle at every gather depth | 1.000 at depths 1, 2, 3 and 4 | `scripts/gather_depths.py` |
-| gather buffer depth | 1 to 4, set by trial synthesis | 1 (top 15,739 cells at depth 1, 16,495 at 2, 17,380 at 3, 17,816 at 4) | trial synthesis, Design Specification |
-| cells | quadrant about 22,000, top about 14,000 | quadrant 14,313 synthesized, 16,116 in the final database; top 15,733 synthesized, 22,345 in the final database; 86,809 cells at both levels (four quadrants and the top) | sign-off of each level, `make slvt` |
+| gather buffer depth | 1 to 4, set by trial synthesis | 1 (top 15,739 cells at depth 1, 16,495 at 2, 17,380 at 3, 17,816 at 4, before commit dd1e2b1) | trial synthesis, Design Specification |
+| cells | quadrant about 22,000, top about 14,000 | quadrant 14,313 synthesized, 16,095 in the final database; top 15,646 synthesized, 22,162 in the final database; 86,542 cells at both levels (four quadrants and the top) | sign-off of each level |
 | die area | quadrant at most 14,100 um2, top at most 82,200 um2 | 14,071.4 and 82,101.5 um2 | sign-off goals of each level |
-| starting utilization | 54% | quadrant 55.0% with its SRAMs (28.3% of the rows outside them at placement); top 73.1% with the quadrants (12.4% of the spine's rows) | sign-off of each level, `make utilization` |
+| starting utilization | 54% | quadrant 55.0% with its SRAMs (28.3% of the rows outside them at placement); top 73.0% with the quadrants (12.4% of the spine's rows) | sign-off of each level, `make utilization` |
 | channels between quadrants | at most 12 um | 8.02 um between the stacked quadrants, spine 55.3 um | `make channels` |
 | layers | quadrant M1 to M6, top M1 to M7, M8 and M9 power | as set, checked by sign-off's routing check | sign-off of each level |
-| SLVT share | at most 32% of cells | quadrant 1.3%, top 0.1% | `make slvt` |
-| static IR drop | at most 3% per rail (1% quadrant, 2% top), at 3 mW for each SRAM | quadrant 0.37% on VDD, 0.36% on VSS; top 1.33% and 1.19%; sum 1.70% and 1.54% | sign-off of each level, `make ir-sum` |
+| SLVT share | at most 32% of cells | quadrant 1.4%, top 0.1% | `make slvt` |
+| static IR drop | at most 3% per rail (1% quadrant, 2% top), at 3 mW for each SRAM | quadrant 0.37% on VDD, 0.36% on VSS; top 1.56% and 1.23%; sum 1.92% and 1.59% | sign-off of each level, `make ir-sum` |
 | DRC, LVS | no class of error beyond a stock block's | clean at both levels; LVS by trace passes at both levels | sign-off of each level |
-| coverage | 90% of lines and branches | top bench 99.0% of lines, 97.6% of branches; quadrant 100% and 100% | sign-off of each level |
-| mutants | 85% of 30, 70% of 20 in control logic | top 96.7% and 100%; quadrant 96.7% and 95% in its sign-off run | sign-off of each level |
+| coverage | 90% of lines and branches | top bench 99.0% of lines, 97.2% of branches; quadrant 100% and 100% | sign-off of each level |
+| mutants | 85% of 30, 70% of 20 in control logic | top 93.3% and 100%; quadrant 96.7% and 95% | sign-off of each level |
 | scan | every chain shifts | quadrant 8 chains, flattened top with its quadrants 40 chains, all flushed | `make scan-shift`, `make scan-shift-top` |
-| power | top at most 200 mW without the 3 mW for each SRAM that sign-off adds (at most 416 mW as counted) | top 359.7 mW as counted, 143.7 mW without the 216 mW added; quadrant 87.8 mW, 33.8 mW without its 54 mW; typical corner, workload run | sign-off of each level |
-| quadrant timing model against flat timing | within 5 ps on the worst 20 port paths of each direction and check at SS and FF | 160 of 160, differences -2.7 to +3.6 ps | `make model-vs-flat` |
+| power | top at most 200 mW without the 3 mW for each SRAM that sign-off adds (at most 416 mW as counted) | top 359.6 mW as counted, 143.6 mW without the 216 mW added; quadrant 87.8 mW, 33.8 mW without its 54 mW; typical corner, workload run | sign-off of each level |
+| quadrant timing model against flat timing | within 5 ps on the worst 20 port paths of each direction and check at SS and FF | 160 of 160, differences -2.1 to +3.3 ps | `make model-vs-flat` |
 | top's models, hold at its outputs | never more optimistic than the top's own timing | 2,763 of 2,763 output checks (921 outputs at SS, TT and FF) | `make top-model-hold` |
+
+## Release 1.6
+
+Release 1.6 is commit f8b73ae. Its quadrant and the top up to its ECO
+stage were built from commit dd1e2b1, and the top's ECO, final stages and
+every check from f8b73ae (run record Release run, section Release 1.6).
+Changes from release 1.5, each with its run record or section:
+
+- The register block raises no core-domain request, and ends a waiting one
+  with ERROR, while its own synchronizer of `rst_n` or the core's ready
+  flag reads the core in reset, and a fabric reset aborts a WAY_DISABLE
+  write in its data phase (run record Register block resets). The bench's
+  `test=core_reset` and `test=fabric_reset` runs cut such accesses.
+- The quadrant's data arrays take the channel driver with the earliest
+  mean arrival, and the tag arrays are brought to the earliest data array.
+  The quadrant's ECO trims a late capture without its buffer chain where
+  the block's worst setup and hold hold (it took `rd_valid_q[0]`'s buffer).
+- The top's clock stage takes only registers and macro clock pins as
+  outlying sinks, so its buffers for them no longer hang in series.
+- Both ECOs buffer a net that their own repair left with its driver far
+  from its loads (`buffer_far_loads`), and the top's ECO gives the far
+  group of a clock leaf over the clock pin slew limit a buffer of its own.
+- Repair and ECO summaries count the nets that their edits left without a
+  wire.
+
+| check | release 1.5 (059f1ae) | release 1.6 (f8b73ae) |
+|---|---|---|
+| top power at TT, workload run, as sign-off counts it | 359.7 mW | 359.6 mW |
+| the same without the added 216 mW (target 200 mW) | 143.7 mW | 143.6 mW |
+| top: macro power (the four quadrants) | 351.2 mW | 351.1 mW |
+| top: its own clock power | 1.95 mW | 1.95 mW |
+| top: the rest | 6.6 mW | 6.6 mW |
+| quadrant power | 87.8 mW | 87.8 mW |
+| quadrant: macro, clock, the rest | 81.8, 1.22 and 4.8 mW | 81.8, 1.21 and 4.8 mW |
+| setup at SS: quadrant, top, flat | +10.4, +12.4, +6.9 ps | +9.9, +12.9, +9.6 ps |
+| hold: quadrant, top, flat at FF | +5.6 (at SS), +6.1, +6.1 ps | +1.7 (at SS), +1.1, +1.1 ps |
+| insertion, flat, at SS and FF | 582.9 and 382.2 ps | 593.8 and 379.7 ps |
+| skew across both levels at SS and FF, margin at SS | 93.4 and 65.9 ps, 6.6 ps left | 92.9 and 61.5 ps, 7.1 ps left |
+| SRAM clock pins at SS, flat, mean | 502.7 ps | 508.9 ps |
+| quadrant's own spread at SS (final report) | 73.5 ps | 76.4 ps |
+| static drop, quadrant VDD and VSS | 0.37% and 0.36% | 0.37% and 0.36% |
+| static drop, top VDD and VSS | 1.33% and 1.19% | 1.56% and 1.23% |
+| static drop, sum of both levels, VDD and VSS (at most 3%) | 1.70% and 1.54% | 1.92% and 1.59% |
+| cells: quadrant, top (final database), both levels | 16,116, 22,345, 86,809 | 16,095, 22,162, 86,542 |
+| cell area: quadrant, top | 2,138.9 and 3,182.7 um2 | 2,139.9 and 3,165.4 um2 |
+| die area: quadrant, top | 14,071.4 and 82,101.5 um2 | 14,071.4 and 82,101.5 um2 |
+
+The top's latest sinks and its worst hold at FF are the nine registers of
+the clock leaf that the ECO split, which its new buffer made about 20 ps
+later at SS; the ECO times that net without parasitics. After the run,
+`signoff run --release` of each level, in the same clone and on the same
+build, with the figures that the run had just recorded, ended:
+
+    SIGNOFF PASS l1d_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS l1d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ## Release 1.5
 
@@ -163,7 +180,7 @@ synthesis and judged them, from 00:16 to 03:37 UTC on 2026-12-24 (201
 minutes). Before its sign-off step began, the clone was moved to commit
 059f1ae, whose pending list no longer holds the rows of the quadrant's
 slew pin, its recorded figures and the top; no file that make reads
-changed. All 16 steps passed. Its figures are in `runs/signoff.csv`.
+changed. All 16 steps passed. Its figures were recorded in `runs/signoff.csv` at that commit.
 
 | check | release 1.4 (db00125) | release 1.5 (059f1ae) |
 |---|---|---|
@@ -207,8 +224,8 @@ late captures trimmed after route). The quadrant's spread at SS went from
 db00125, with `build/` linked to a copy of release 1.3's build folder, an
 empty `HOME` and the locked limits beside the clone, rebuilt the quadrant
 from its ECO stage and the top from synthesis and judged both, from 05:13
-to 07:44 UTC on 2026-12-23 (151 minutes). Its figures are in
-`runs/signoff.csv`.
+to 07:44 UTC on 2026-12-23 (151 minutes). Its figures were recorded in
+`runs/signoff.csv` at that commit.
 
 | check | release 1.4 |
 |---|---|
@@ -241,8 +258,8 @@ that folder, an empty `HOME` and the locked limits beside the clone, judged
 it from 03:16 to 04:11 UTC on 2026-12-23. Make wrote the quadrant's models
 again (their script had changed since they were written, their content
 had not), ran the top's synthesis again with the same netlist, and found
-every other stage up to date by content. Its figures are in
-`runs/signoff.csv`.
+every other stage up to date by content. Its figures were recorded in
+`runs/signoff.csv` at that commit.
 
 | check | release 1.3 |
 |---|---|
@@ -295,8 +312,8 @@ top at 7 and, after one ECO change, its ECO stage onwards at 8), and one
 the clone, judged it from 21:44 to 22:22 UTC on 2026-12-22. Make found every
 build stage up to date by content and wrote only the stand-alone SDCs
 again. Release 1.1 had shown the whole build from an empty folder in one
-command (321 minutes); release 1.2 was not rebuilt so. Its figures are in
-`runs/signoff.csv`.
+command (321 minutes); release 1.2 was not rebuilt so. Its figures were recorded in
+`runs/signoff.csv` at that commit.
 
 | check | release 1.2 |
 |---|---|
@@ -448,8 +465,9 @@ views, then runs the whole sign-off of the quadrant and of the top, flat
 timing with its excerpts, the hand-off SDC check, the timing model against
 flat timing, hold from the top's models, the SRAM gate check, the budget
 tables, the scan shift flush of both routed levels, the four-state
-simulation and the target scripts. Release 1.5 took 3 hours 21 minutes on 8
-threads, from an empty build folder. With `SIGNOFF_RECORD=1` in the environment, both sign-off runs
+simulation and the target scripts. Release 1.6 took 3 hours 27 minutes on 8
+threads, from an empty build folder, and 51 minutes more to run the top
+again from its ECO stage with every check. With `SIGNOFF_RECORD=1` in the environment, both sign-off runs
 also write their figures to `runs/signoff.csv`, which the command's record
 check compares later runs with.
 
@@ -471,29 +489,30 @@ check compares later runs with.
 
 ## Open items
 
+- The SRAM clock arrival of release 1.4 at SS, which the plan asks for, is
+  missed: 508.9 ps on average in flat timing of release 1.6 against
+  495.8 ps. Five release runs have missed it together with sign-off at
+  both levels, and the best signed-off figure is release 1.5's 502.7 ps.
+  In release 1.6 the top's final report puts the quadrants' clock pins
+  16 ps later at SS than its clock stage estimated, which was not read
+  further (`tb/pending`, run record Release run, section Release 1.6).
+- The top's ECO buffers the far group of a clock leaf from the leaf's own
+  output, which made those nine registers the latest sinks (593.8 ps at SS,
+  6.2 ps under the insertion limit) and left 1.1 ps of hold at FF on one of
+  them. Feeding the group beside the leaf buffer was not built.
 - Two mutants that hold a write gate open survive the testbench, since
   they change no array access; `make sram-clock` fails on both edits.
 - The quadrant mutant 94 changes only reads that no output uses; mutants 28,
   95, 108 and 109 are caught only by the quadrant's port bench, which
   sign-off does not count at a release.
-- Release 1.5's SRAM clock pins arrive 6.9 ps later at SS on average in
-  flat timing than release 1.4's (502.7 against 495.8 ps), against the
-  plan's target of the same arrival. The second release run met it
-  (486.2 ps) with a skew of 97.4 ps at SS, 2.6 ps under the limit and not
-  the 5 ps aimed at, but failed sign-off on slew at both levels. The ECO
-  step that clears those pins was run only on that run's repaired
-  databases (sign-off's electrical, slack and clock checks passed there at
-  both levels). A release run of the main line's head has not run
-  (`tb/pending`).
-- In the second release run the latest sink across both levels is each
-  quadrant's `rd_valid_q[0]`, a late capture of a tight input 29.6 ps
-  after the quadrant's latest other register, which the ECO's trim could
-  not bring in; it sets the skew's margin.
+- A PARITY_CLEAR that a short core reset cuts is checked only by its answer
+  and the next count read, since one carried out late cannot be seen at
+  the ports (run record Register block resets).
 - The worst slew at SS is within 5 ps of the 320 ps limit at both levels
-  (315.7 ps in the quadrant, 317.9 ps at the top).
+  (318.5 ps in the quadrant, 315.9 ps at the top).
 - A first `make top-model-hold` call in a development build folder
   reported a Liberty file missing that existed; a second call passed. The
-  cause was not traced; in the release run the check passed at its first
+  cause was not traced; in the release runs the check passed at its first
   call.
 - The four-state simulation is X-optimistic in RTL and starts checking at the
   release of reset.
