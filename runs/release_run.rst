@@ -204,7 +204,8 @@ and the same command, run again in the same build folder from 07:00 to
 07:51, ran the top again from its ECO stage and every check after it. The
 quadrant's stamps were unchanged, so its databases are those of the first
 pass. Commits a38d89a, 329bc72 and b160e5e, also in the second pass,
-change only documents, the bench and the README. All slacks rest on the
+change only documents, the reason of a crossing entry in the top's sign-off
+configuration, the bench and the README. All slacks rest on the
 typical-only SRAM views and are estimates.
 
 Stages of the first pass, from the times at which each stage's log was last

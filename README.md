@@ -25,15 +25,16 @@ modes (28 of 28), the quadrant's timing model against flat timing (160 of
 160 port paths within 5 ps), hold read from the top's own models at each
 of its 921 outputs at SS, TT and FF, the scan shift flush of both levels,
 the SRAM gate check, the four-state simulation, the hand-off checks, the
-budget tables and the target scripts. It was judged by one
-`SIGNOFF_RECORD=1 make THREADS=8 signoff` from a fresh clone of commit
+budget tables and the target scripts. It was built and judged by
+`SIGNOFF_RECORD=1 make THREADS=8 signoff` in a fresh clone of commit
 dd1e2b1 with `build/` linked to an empty folder under `/var/cache`, which
 built both levels from synthesis. The top's sign-off failed on the clock
 pin slew at TT behind one leaf, so the clone was moved to f8b73ae, whose
 top ECO splits that leaf, and the same command ran the top again from its
 ECO stage and every check after it (run record Release run, section
-Release 1.6). `signoff run --release` then passed at both levels. The
-design is signed off. All slacks rest on the typical-only SRAM views, so
+Release 1.6). `signoff run --release` then passed at both levels. One
+target of the plan, the SRAM clock arrival below, is missed, so the design
+is not signed off against every target. All slacks rest on the typical-only SRAM views, so
 they are estimates.
 
 Release 1.6 closes two reset windows of the register block (section RTL
